@@ -1,0 +1,726 @@
+Barbtail-DPU specification
+==========================
+
+Barbtail-DPU is a hard macro in IHP SG13G2 that turns one strip of a time-of-flight depth frame into
+plane-classified points and a table of planar regions. A chip places four instances abutted in a row to cover a
+1024 x 1024 sensor at 30 frames a second. Each instance owns 256 columns and also receives three halo columns on
+either side, so a strip is 262 pixels wide. The core runs on ``clk`` at 117.5 MHz (8.51 ns). The register file
+runs on ``hclk`` at 50 MHz, which is asynchronous to ``clk``.
+
+Ports, registers, packet formats and the outcome of colliding requests are given in the interface document
+(``interface.rst``). Notes for placing the macro on a chip are in ``integration.rst``.
+
+Function and data flow
+----------------------
+
+Depths enter at the south edge in raster order and are summed into a modular integral image. For each owned
+point the read scheduler picks a window from the depth of the point and reads the window corners. The normal
+datapath forms four half-window sums, back-projects them through the camera intrinsics, takes two tangents and
+their cross product, rotates the normal into the world frame with the pitch and roll matrix of the frame and
+classifies it as horizontal, vertical or intermediate. The region grower joins each classified point to its
+upper or left neighbour in one raster pass. At frame end the region statistics are resolved and sent east on
+the result chain, which also forwards the traffic of the instances to the west. The boundary link carries one
+record a row between neighbours, so that regions that cross a strip edge can be paired.
+
+The plane classification, the row-parity banking of the integral image with one address FIFO per bank and the
+single-pass region growing follow Jeon et al., A 0.6V, 8mW 3D Vision Processor for a Navigation Device for the
+Visually Impaired, ISSCC 2016 (sections on surface normal calculation and plane classification, out-of-order
+integral image access with Figure 4, and single-pass region growing with Figure 5). The paper also brings wide
+operands to 16 bits by block floating point, which is used here for the tangents and the normal. Everything else
+below is a decision of this design.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 18 60 22
+
+   * - Unit
+     - Function
+     - Memories
+   * - ``ahb_regs``
+     - AHB-Lite slave and register file on ``hclk``
+     -
+   * - ``config_cdc``
+     - committed configuration to the core, status back to the register file
+     -
+   * - ``integral_builder``
+     - depth input, frame control, 21-bit integral rows and run counts
+     - writes both integral banks
+   * - ``integral_bank`` (two)
+     - even and odd rows of the ten-row ring, builder before scheduler
+     - ``sram_512x64`` each
+   * - ``read_scheduler``
+     - own depth, half-size, window validity, corner reads through one address FIFO per bank
+     -
+   * - ``normal_datapath``
+     - box sums, back-projection, tangents, cross product, on ``NUM_MULTIPLIERS`` shared multipliers
+     -
+   * - ``plane_classifier``
+     - rotation, thresholds and height, inside ``normal_datapath``
+     -
+   * - ``region_grower``
+     - labels, merges, boundary records, frame-end resolution and label map
+     - row buffer ``sram_256x32``, equivalence table ``sram_512x16``
+   * - ``region_stats``
+     - per-label statistics and the region table
+     - two ``sram_512x64``
+   * - ``chain_boundary``
+     - boundary link, link states and pairing
+     -
+   * - ``chain_result``
+     - result chain pass-through, point stream packing and local insertion
+     -
+
+Technology cells are reached only through the wrappers ``sram_512x64``, ``sram_256x32``, ``sram_512x16``,
+``clock_gate``, ``sync_2ff`` and ``reset_sync``. The SRAM wrappers hold the BIST inputs inactive, tie ``A_DLY``
+high and the bit mask to all ones, since all writes are full words.
+
+Rounding and saturation
+-----------------------
+
+Every rescale in the design uses these operations, and the reference model uses them by the same names.
+
+``rnd(x, s)``
+    rounds ``x / 2^s`` to nearest with ties away from zero. ``rnd(x, 0) = x``. For ``s > 0`` it is
+    ``(x + 2^(s-1)) >> s`` when ``x >= 0`` and ``-((-x + 2^(s-1)) >> s)`` when ``x < 0``.
+
+``satN(x)``
+    clamps ``x`` to the signed N-bit range ``[-2^(N-1), 2^(N-1) - 1]``.
+
+``bfp(v, N)``
+    is block floating point. It finds the smallest ``s >= 0`` for which ``rnd(v_i, s)`` lies in the signed
+    N-bit range for all elements, and returns all ``rnd(v_i, s)``. One shift serves the whole vector.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 64
+
+   * - Clock
+     - Period
+     - Notes
+   * - ``clk``
+     - 8.51 ns (117.5 MHz)
+     - core, all units except the register file
+   * - ``hclk``
+     - 20 ns (50 MHz)
+     - register file and the fabric side of the configuration crossing, asynchronous to ``clk``
+
+The functional mode ``func`` has ``scan_en`` and ``test_mode`` at 0. The mode ``shift`` runs both clocks at
+40 ns (25 MHz) with ``scan_en`` and ``test_mode`` at 1. Timing is closed at the slow corner (1.08 V, 125 C)
+with 5% on-chip variation, and hold also at the fast corner (1.32 V, -40 C). Setup uncertainty is 3% of each
+period (0.2553 ns on ``clk``, 0.6 ns on ``hclk``, 1.2 ns in ``shift``) and hold uncertainty is 50 ps.
+
+Integral image
+--------------
+
+A pixel arrives as 16 bits in millimetres and is saturated on entry, ``d = min(depth_data, 32767)``. A depth
+of 0 marks an invalid pixel. A frame holds ``FRAME_ROWS`` rows of 262 pixels (strip columns ``x = 0`` to 261),
+and the owned columns are ``x = 3`` to 258 (owned index ``o = x - 3``).
+
+The builder keeps ``I(x, y)``, the sum of ``d`` over ``x' <= x`` and ``y' <= y``, modulo 2^21, with
+``I(-1, y) = I(x, -1) = 0``. A box sum formed from four corners modulo 2^21 is exact whenever the true sum is
+below 2^21. That holds for any box of up to 7 x 7 pixels, because 49 x 32,767 = 1,605,583 is below 2,097,152.
+The largest box that the design reads is a half-window of 21 pixels, at most 688,107.
+
+Row ``y`` is stored in bank ``y & 1`` at ring slot ``s = (y >> 1) mod 5``, so each bank holds five rows and the
+two banks hold ten. Three 21-bit entries fill 63 bits of a 64-bit word, so a row takes 88 words (262 columns
+rounded up to 264) and five rows take 440 of the 512 words. Column ``x`` is at word ``s*88 + x div 3``, entry
+``k = x mod 3`` at bits ``[21k+20 : 21k]``. Bit 63 and the entries for ``x = 262`` and 263 are 0.
+
+For each three pixels the builder reads one word of row ``y-1`` from one bank and writes one word of row ``y``
+into the other. It has priority over the scheduler at each bank. It starts row ``y`` only when all points of
+rows up to ``y-6`` has finished its reads, and the scheduler reads for a point of row ``y`` only when rows up to
+``y+3`` are complete. The widest window spans rows ``y-4`` to ``y+3``, so the ring holds those eight rows and
+two rows for the builder.
+
+Window validity uses a run count per pixel, the number of consecutive valid pixels ending at row ``y`` in
+column ``x``, capped at 7::
+
+    c(x, y) = 0                          if d(x, y) = 0
+    c(x, y) = min(c(x, y-1) + 1, 7)      otherwise, with c(x, -1) = 0
+
+The run counts of row ``y`` are stored in the same bank and slot as the row, 21 columns of 3 bits to a word, at
+word ``440 + s*13 + x div 21``, bits ``[3k+2 : 3k]`` with ``k = x mod 21`` and bit 63 at 0. The 13 words a row
+bring the use of each bank to 505 of 512 words. The builder reads and writes one run-count word per 21 pixels.
+
+Windows
+-------
+
+A point exists at each owned column of each row, and points are processed in raster order. A point gets a
+normal only if ``3 <= y <= FRAME_ROWS - 4``, its depth is not 0 and its window is valid. All other points are
+class 0 (invalid). The three halo columns and the three-row margins keep all window corners inside the strip
+or on its zero edge (``I(-1, y)`` and ``I(x, -1)``).
+
+The scheduler first recovers the point's own depth from four corners,
+``d = I(x, y) - I(x-1, y) - I(x, y-1) + I(x-1, y-1)`` modulo 2^21. The half-size ``r`` then follows from the two
+depth registers::
+
+    r = 3   if d < DEPTH_NEAR
+    r = 2   if DEPTH_NEAR <= d < DEPTH_FAR
+    r = 1   otherwise
+
+The window is the square of ``(2r+1) x (2r+1)`` pixels centred on the point. It is valid only if
+``c(x', y+r) >= 2r+1`` for each ``x'`` from ``x-r`` to ``x+r``, which means that all pixels in it are valid.
+The cap of 7 in the run count covers the tallest window.
+
+The corners lie on rows ``y-r-1``, ``y-1``, ``y`` and ``y+r`` and on columns ``x-r-1``, ``x-1``, ``x`` and
+``x+r``. Rows ``y-r-1`` and ``y+r`` lie in opposite banks, as do rows ``y-1`` and ``y``, so each point reads
+eight corners from each bank, and the own-depth corners are among them. The run counts of row ``y+r`` take one
+or two more words from the bank of that row. Each bank has its own address FIFO, so two points can have reads in
+flight and complete out of order, and they leave the read stage in order. A small cache of recently read words
+per bank, tagged by the low bits of the row number and the word address, brings the reads to about two words per
+bank a point, against about eight without reuse. The tag includes the row, so a word of a slot that the builder
+has since overwritten cannot hit.
+
+With ``B(x0, x1, y0, y1) = I(x1, y1) - I(x0, y1) - I(x1, y0) + I(x0, y0)``, taken modulo 2^21 as unsigned,
+the four half-window sums are::
+
+    L = B(x-r-1, x-1, y-r-1, y+r)      R = B(x, x+r, y-r-1, y+r)
+    U = B(x-r-1, x+r, y-r-1, y-1)      D = B(x-r-1, x+r, y, y+r)
+
+Each covers ``r(2r+1)`` pixels. They are not divided by their area, because the four areas are equal and a
+common scale leaves the direction of the normal unchanged. One common shift brings them to 16 bits,
+``s = smallest s >= 0 with rnd(max(L, R, U, D), s) <= 65535``, and ``L' = rnd(L, s)`` and likewise for ``R'``,
+``U'`` and ``D'``. The shift is at most 4, since 688,107 / 16 rounds to 43,007.
+
+Normal
+------
+
+The back-projection factors are stepped in half pixels ``h`` on 32-bit two's complement, wrapping::
+
+    ku(h) = KU0 + h * KU_HSTEP          kv(h) = KV0 + h * KV_HSTEP
+    q(k)  = sat17(rnd(k, 10))           (Q7.24 to Q2.14 in 17 bits)
+
+    kuL = q(ku(2x - r - 1))   kuC = q(ku(2x))   kuR = q(ku(2x + r + 1))
+    kvU = q(kv(2y - r - 1))   kvC = q(kv(2y))   kvD = q(kv(2y + r + 1))
+
+The factors are formed by additions along the raster, so they take no multiplier. The tangents are exact
+integers, and each is brought to 16 bits by its own block floating point shift::
+
+    thx = R'*kuR - L'*kuL     thy = (R' - L')*kvC     thz = (R' - L') * 2^14
+    tvx = (D' - U')*kuC       tvy = D'*kvD - U'*kvU   tvz = (D' - U') * 2^14
+    t_h = bfp(th, 16)         t_v = bfp(tv, 16)
+
+The normal is the cross product of the two 16-bit tangents, also brought to 16 bits::
+
+    nx = thy*tvz - thz*tvy    ny = thz*tvx - thx*tvz    nz = thx*tvy - thy*tvx
+    n  = bfp(n, 16)
+
+A point whose normal is ``(0, 0, 0)`` is class 0.
+
+Classification and height
+-------------------------
+
+The normal is rotated into the world frame by the matrix ``M`` (signed Q1.14, world = M x camera), with one
+bit more of shift than the matrix scale::
+
+    w_i = sat16(rnd(M_i0*nx + M_i1*ny + M_i2*nz, 15))      i = 0, 1, 2
+
+The extra bit keeps the rotated vector in range. A rotation can turn the whole length of the normal into one
+component, and that length reaches 1.73 times the 16-bit range when all three components are at full scale.
+Halved, each component stays within 28,378 for any rotation matrix. The saturation only guards a matrix that
+is not a rotation. ``w_1`` is the vertical.
+
+The squared norm is rounded to 16 bits before it meets the thresholds::
+
+    qx = w0^2   qy = w1^2   qz = w2^2   N = qx + qy + qz   N16 = rnd(N, 16)      (0 to 49,152)
+    th_h = SIN2_H * N16                  th_v = COS2_V * N16
+
+A point with ``N16 = 0`` is class 0. Otherwise it is horizontal (1) if ``N - qy <= th_h``, else vertical (2) if
+``qy <= th_v``, else intermediate (3). The reset thresholds are sin^2 18 degrees and cos^2 72 degrees (6258 in
+Q0.16), so a horizontal plane has its normal within 18 degrees of the vertical and a vertical plane within 18
+degrees of the horizontal. A class-0 point reports ``w = (0, 0, 0)``.
+
+The height of a point in units of 2 mm uses the world row of the matrix. It is computed for each point with
+``d != 0``, class 0 included, but only labeled points use it::
+
+    X = sat16(rnd(d*kuC, 15))   Y = sat16(rnd(d*kvC, 15))   Z = rnd(d, 1)
+    height = sat16(rnd(M10*X + M11*Y + M12*Z, 14))
+
+.. list-table:: Products per point
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Step
+     - Products
+   * - tangents
+     - 6
+   * - position for the height (``d*kuC``, ``d*kvC``)
+     - 2
+   * - cross product
+     - 6
+   * - height row of the matrix
+     - 3
+   * - rotation
+     - 9
+   * - squares
+     - 3
+   * - thresholds
+     - 2
+   * - total
+     - 31
+
+All operands fit a 17 x 17 signed multiplier, so each product takes one pass. The pool has
+``NUM_MULTIPLIERS`` multipliers (6 to 12, default 8), and the pipeline takes one point every
+``ceil(31 / NUM_MULTIPLIERS)`` cycles. The parameter changes only the schedule and not the results.
+
+.. list-table:: Rescaling summary
+   :header-rows: 1
+   :widths: 34 40 26
+
+   * - Value
+     - Rescale
+     - Result
+   * - half-window sums
+     - common shift, ``rnd``, shift chosen to fit
+     - 16-bit unsigned
+   * - back-projection factors
+     - ``sat17(rnd(k, 10))``
+     - Q2.14 in 17 bits
+   * - tangents
+     - ``bfp(., 16)`` per tangent
+     - 16-bit signed
+   * - normal
+     - ``bfp(., 16)``
+     - 16-bit signed
+   * - rotated normal
+     - ``sat16(rnd(., 15))``
+     - 16-bit signed
+   * - squared norm
+     - ``rnd(N, 16)``
+     - 0 to 49,152
+   * - position for the height
+     - ``sat16(rnd(., 15))``, ``rnd(d, 1)``
+     - 16-bit signed, 2 mm
+   * - height
+     - ``sat16(rnd(., 14))``
+     - 16-bit signed, 2 mm
+   * - boundary depth
+     - ``min(rnd(d, 4), 2047)``
+     - 11-bit, 16 mm
+
+Region growing
+--------------
+
+Points of class 0 take no part. The other points are compared, in raster order over the owned columns, with
+its upper neighbour (same column, row ``y-1``) and its left neighbour (column ``x-1``, none at ``o = 0``). A
+neighbour qualifies if it is labeled, of the same class, and ``|d - d_nb| <= DEPTH_STEP``.
+
+* If neither qualifies, the point takes the next unused label. Labels run 0, 1, 2 and up in order of allocation
+  and restart with each frame.
+* If one qualifies, or both qualify with the same root, the point joins it.
+* If both qualify with different roots, the point takes the smaller root, which becomes the parent of the larger
+  root.
+
+The label of a point, used in its statistics, its boundary record and the label map, is the new label or the
+current root of the joined neighbour (the smaller root on a merge). The parent of a label is always smaller
+than the label, and the root of a set is its smallest label. The partition and the root labels therefore
+do not depend on how the grower chases parents.
+
+The row buffer (256 x 32) holds the labels, classes and depths of the previous row. The equivalence table
+(512 x 16) holds the parent of each label. When all 512 labels are in use, a point that needs a new label gets
+none. It counts as unlabeled for later neighbours and enters no statistics, ``DROPPED_POINTS`` increments and
+``LABELS_EXHAUSTED`` is set.
+
+Each labeled point updates the statistics of its label by a read-modify-write in two 512 x 64 banks at the
+address of the label. The SRAM data are registered before the update stage, so the loop that closes in one cycle
+is only the update and its bypass, which serves back-to-back updates of the same label.
+
+.. list-table:: Statistics record
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - Bank
+     - Layout (most significant field first)
+     - Note
+   * - ``stats_a``
+     - two zero bits, ``merged``, ``class[1:0]``, ``vmin[9:0]``, ``umax[7:0]``, ``umin[7:0]``,
+       ``min_depth[14:0]``, ``count[17:0]``
+     - count at [17:0]
+   * - ``stats_b``
+     - 18 zero bits, ``height_sum[35:0]``, ``vmax[9:0]``
+     - vmax at [9:0]
+
+At most 256 x 1,018 = 260,608 points of a frame carry a normal, so the count fits 18 bits and the sum of their
+16-bit heights fits 34 of the 36 bits of ``height_sum``, which wraps. ``umin`` and ``umax`` are owned indices
+and ``vmin`` and ``vmax`` are rows. The class of the region, which its record needs, is kept at [60:59] of
+``stats_a``, and ``merged`` at [61] marks a label whose statistics have been added into its root at frame end.
+
+At frame end, once the boundary link has finished the frame, the grower resolves each label to its root in one
+ascending pass (the parent is always smaller, so its root is already known). The statistics of each non-root
+label are added into its root: counts and height sums add, the minimum depth takes the minimum, and the box
+takes the outer bounds. The label map is sent, then one region record per root in ascending order. The frame
+end of 512 labels takes about 5,000 cycles (estimate), under 0.3% of a full frame.
+
+Result chain
+------------
+
+The result chain carries 32-bit words on valid/ready from west to east. Bit 31 marks a header, which gives the
+packet type, the sending strip (``CHAIN_ID``), the frame number, an index and the payload length of 1 to 16
+words. Payload words carry 31 bits. The packet types are the region table, the cross-strip pairs, the label map
+(raw label to root, needed to use the pairs), the restart header and the point stream.
+
+A west word passes through three register stages (west port register, arbiter register, east port register),
+so pass-through takes three cycles without contention and runs at one word a cycle. A local packet is built in
+one of two packet buffers and inserted only once complete and only at a packet boundary of the west traffic.
+When a west packet and a local packet both wait at a boundary, they alternate. Because a local packet is
+complete before it claims the chain, a stalled insertion cannot hold the chain while the local logic waits on
+it.
+
+The receiving side tracks packets by their headers. A header where payload is due closes the open packet short,
+and payload outside a packet is dropped. Inside one instance, the packets of frame N go out as its pair packets,
+then its label map packets, then its region table packets, each in index order. The point stream packets of a
+frame go in index order and are free against the other types.
+
+The point stream sends the class and the rotated normal of all owned points, eight points to a packet. It
+serves verification and bring-up. At most one instance of a row may enable it, because four streams would need
+about 104% of the last link.
+
+Boundary link
+-------------
+
+The boundary link carries 24-bit records east, one for each row of a frame in row order. The record is that of
+the point at ``o = 255`` (``x = 258``). Row 0 is sent as a first-row record, the other rows as row records. An
+unlabeled point gives class 0, label 0 and depth 0. The depth travels in 16 mm units,
+``depth16 = min(rnd(d, 4), 2047)``.
+
+The receiving instance keeps a FIFO of eight of its local first-column records (``o = 0``), tagged with their
+rows, and pairs them by row with the records from the west. A pair is emitted (local label, west label, row)
+when both records are labeled, of the same class, and ``16 * |dw16 - do16| <= DEPTH_STEP``. With ``PAIR_EN`` at
+0, west records are accepted and dropped and no local records are kept.
+
+The link state follows the frame at the region grower. It is ``WAIT_FIRST`` at the grower's frame start and
+returns to ``IDLE`` once the frame end has been handled. It is also ``IDLE`` after a core reset until the grower
+begins a frame.
+
+.. list-table:: Link states
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - West record
+     - ``WAIT_FIRST``
+     - ``LIVE``
+     - ``DEAD``
+     - ``IDLE``
+   * - first row
+     - accepted, state ``LIVE``, west row 0
+     - held (``west_bnd_ready`` 0)
+     - held
+     - held
+   * - row
+     - dropped
+     - paired with the oldest local record, held while no local record waits
+     - dropped
+     - dropped
+   * - restart
+     - ignored
+     - state ``DEAD``, ``LOST_LINKS`` + 1, local FIFO flushed
+     - ignored
+     - ignored
+
+While the state is ``WAIT_FIRST`` or ``LIVE`` and ``PAIR_EN`` is 1, a full local FIFO stalls the grower, and no
+record is dropped. In ``DEAD`` and ``IDLE`` the local records are dropped. At the grower's frame end in ``LIVE``,
+the frame end waits until all local records are paired. In ``WAIT_FIRST`` or ``DEAD``, the unpaired local records
+are dropped at frame end. The last pair packet of the frame then leaves with the remainder.
+
+**Deadlock.** The link couples two growers through two waits. The east grower waits for the west when its
+FIFO is full. The west grower waits for the east when the east holds a west row record because it has no local
+record of that row yet. The FIFO cannot be full and empty at once, so these two waits cannot form a cycle. The
+only other path between the growers runs through the depth input.
+
+* When the strips are fed independently, a stalled east grower holds back only its own input, and the west
+  goes on to the row that the east waits for. This holds for any FIFO depth.
+* When one camera readout feeds all four strips, a strip that stops taking pixels stops them all. A grower then
+  runs at least four rows behind the input it has taken (a point of row ``y`` needs rows up to ``y+3``) and at
+  most about ten (the ring), so two neighbours stay within about six rows of each other. The FIFO needs at least
+  six records for this. With eight it also covers the row that a record spends in transit, so it does not fill
+  under a shared readout and the east grower does not hold the readout back.
+
+At a frame edge, a first-row record of the next frame waits until the east grower begins that frame. The east
+leaves its current frame once its local records are paired, which needs only west records that come before the
+first-row record on the link, so the frame edge adds no cycle either.
+
+The argument assumes that both neighbours run all frames. A west neighbour that is reset before the east has
+taken its first-row record for a frame leaves the east in ``WAIT_FIRST`` for that frame, since the reset
+instance discards the rest of its own frame. The east then stalls after eight rows until the west sends the
+first-row record of a later frame, and with a shared readout that record cannot come.
+
+Restart rules
+-------------
+
+An instance leaving a core reset sends one restart record as its first boundary record, and one restart header
+(length 0) as its first result chain word. The header carries ``CHAIN_ID``, so it leaves as soon as the
+configuration copy has arrived, without waiting for west traffic. It closes any packet that the reset cut in
+the east neighbour, and the instances downstream then find the next packet boundary. The instance drops west
+payload words until the first west header. Until its grower begins a frame, it drops west row records and holds
+a west first-row record.
+
+An east neighbour that receives the restart record in ``LIVE`` stops pairing for the rest of that frame
+(``DEAD``) and counts the loss in ``LOST_LINKS``. The next frame starts again in ``WAIT_FIRST``.
+
+Frame control
+-------------
+
+A ``depth_sof`` with ``depth_valid`` asks for a new frame. ``depth_ready`` stays 0 until the core holds a
+configuration and the last point of the previous frame has left the classifier. Frames never overlap inside an
+instance, because row 0 of the next frame would otherwise overwrite ring slot 0 while the previous frame still
+reads it. At admission the committed configuration loads into the front shadow registers, the ring restarts at
+slot 0, the frame number increments and the sof pixel is accepted. The frame number is a 6-bit count of admitted
+frames since core reset, starting at 0. ``FRAME_ROWS`` is clamped to 8 to 1024 at admission.
+
+The drain costs the fill of the next frame. The builder needs four rows (1,048 pixels) before the first point
+can read, which is under 0.1% of a 1024-row frame at 6 cycles a point.
+
+The grower takes the first point of a frame only after the region table of the previous frame has been sent,
+because the new frame would overwrite the statistics and the equivalence table that are still being read out. The
+configuration used by the grower, the boundary link and the chain follows the frame into a back shadow, loaded
+when the grower takes the first point of the frame, so the tail of one frame and the head of the next each use
+their own set.
+
+A ``depth_sof`` that arrives before the current frame has received all of its ``FRAME_ROWS`` x 262 pixels is
+held with ``depth_ready`` at 0. The builder completes the current frame internally with pixels of depth 0,
+``EARLY_SOFS`` increments, and the new frame is then admitted as usual. Pixels offered without ``depth_sof``
+while no frame is open, after the last pixel of a frame or after a core reset, are accepted and discarded.
+
+Throughput
+----------
+
+The throughput figure is the number of ``clk`` cycles between the acceptance of ``depth_sof`` of one frame and
+of the next, divided by 262 x ``FRAME_ROWS``, over back-to-back frames with the depth stream always valid, all
+downstream readies held at 1 and the point stream on. It is printed as ``FIGURE cycles_per_point`` and must not
+exceed 8. A 1024-row strip (268,288 pixels) then takes 2,146,304 cycles, 18.3 ms of the 33.3 ms frame. The
+design aims at 6 (13.7 ms), which leaves 25% for bank conflicts, chain back-pressure and the frame end.
+
+.. list-table:: Budget at 6 cycles a point
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - Resource
+     - Use per point
+     - Load
+   * - multipliers
+     - 31 products
+     - 5.2 cycles at 6 multipliers (6 as a whole-cycle schedule), 3.9 at 8 (4), 2.6 at 12 (3)
+   * - each integral bank
+     - about 2 reads with reuse, plus 0.39 builder accesses a pixel (101 a row)
+     - about 40% busy
+   * - read stage
+     - two points in flight
+     - only the read stage is limited to two points, the rest is in order with one point a stage
+   * - row buffer
+     - 1 read and 1 write
+     - 33% busy
+   * - statistics banks
+     - 1 read and 1 write each
+     - 33% busy
+   * - frame end
+     - up to 512 labels and 2,176 region table words
+     - under 0.3% of a frame
+   * - result chain, east port of the last strip
+     - four instances' tables, maps and pairs (at most 13,784 words) and one point stream (557,056 words)
+     - 35% busy (27% at 8 cycles a point)
+
+The figure counts 262 pixels for 256 points, so a datapath that takes 6 cycles a point gives 5.86 cycles a
+pixel. The target must hold with 6 and with 12 multipliers.
+
+Resets and clock-domain crossings
+---------------------------------
+
+``rst_n`` resets the core. It is asserted asynchronously and released through a two-stage ``reset_sync`` on
+``clk``, so the core leaves reset two ``clk`` edges after the pin rises. ``hresetn`` resets the register file
+and the fabric side of the configuration crossing directly, without a synchronizer, because AHB-Lite releases
+it on an ``hclk`` edge and a master may start a transfer in the next cycle. Its release is timed as recovery
+and removal against ``hclk``. A second ``reset_sync`` brings ``hresetn`` into the ``clk`` domain to clear the
+core end of the configuration handshake. In ``test_mode`` both synchronizers pass the reset pins straight
+through, so the tester controls the resets. Control registers reset asynchronously, and wide data registers may
+have no reset as long as no control output is unknown after reset. No port accepts a transfer while the logic
+behind it is in reset. The interface document gives what each port does during and after each reset.
+
+Configuration is written into staged registers on ``hclk`` and takes effect only through ``COMMIT``, which
+copies the staged set into a holding register and sends it to the core. The core keeps the last received set and
+loads it into its shadow registers at the next frame admission, so a frame cannot see a half-written matrix or
+the settings of another frame.
+
+.. list-table:: Crossings
+   :header-rows: 1
+   :widths: 28 16 56
+
+   * - Signal
+     - Direction
+     - Scheme
+   * - configuration set
+     - ``hclk`` to ``clk``
+     - holding register held stable, qualified by a toggle through ``sync_2ff``
+   * - acknowledge
+     - ``clk`` to ``hclk``
+     - toggle through ``sync_2ff``
+   * - fresh-copy request after a core reset
+     - ``clk`` to ``hclk``
+     - level through ``sync_2ff``, held until the copy arrives
+   * - status counters and ``CORE_CONFIGURED``
+     - ``clk`` to ``hclk``
+     - snapshot held stable, qualified by a toggle, refreshed continuously
+   * - fabric reset
+     - ``hclk`` to ``clk``
+     - ``reset_sync``, asynchronous assertion and synchronous release
+
+No multi-bit signal crosses unless it is held stable and qualified by a synchronized toggle. The data paths of the
+held crossings are bounded by a maximum delay, ignoring clock latency, shorter than the two destination cycles of
+the synchronizer, and are not checked for hold.
+
+Scan and clock gating
+---------------------
+
+All flip-flops are on scan chains. Chains 0 to 6 hold the ``clk`` flip-flops and chain 7 the ``hclk``
+flip-flops, so no chain crosses a clock. The chains are stitched in the flow after synthesis, and the RTL ties
+``scan_out`` to 0. The SRAMs are not on the chains.
+
+Register groups of 32 bits or more that load on a shared enable, idle most cycles, are clocked through
+``clock_gate`` (``sg13g2_slgcp_1``), with the load condition as the enable and ``scan_en`` as the test enable.
+The stage registers of the normal datapath, which advance once a point, are the main example.
+
+Floorplan
+---------
+
+The six SRAM macros take 0.695 mm2.
+
+.. list-table:: Macros
+   :header-rows: 1
+   :widths: 22 14 24 20 20
+
+   * - Macro
+     - Count
+     - Size (um)
+     - Area (mm2)
+     - Use
+   * - 512 x 64
+     - 4
+     - 784.48 x 191.34
+     - 0.600
+     - integral banks, statistics banks
+   * - 256 x 32
+     - 1
+     - 416.64 x 118.78
+     - 0.049
+     - row buffer
+   * - 512 x 16
+     - 1
+     - 236.80 x 191.34
+     - 0.045
+     - equivalence table
+
+With about 0.50 mm2 of standard cells at synthesis (estimate), a utilization of 56% (standard cells and macros
+over the core area, at floorplan, before scan and the clock tree) gives a core of about 2.13 mm2. The core height
+is held at 1.68 mm, and the width follows from the utilization, 1.27 mm at 0.50 mm2 (estimate), which is 1.32
+tall to 1 wide. The outline is fixed from the measured cell area at RTL freeze.
+
+The four 512 x 64 macros stand upright (rotated by 90 degrees, 191 um wide and 784 um tall) flush with the west
+and east core edges, with their pins facing the core centre. The integral banks take the lower half, even rows
+on the west and odd rows on the east, and the statistics banks take the upper half. Two stacked macros are
+1,569 um tall, so the core height of 1.68 mm leaves a channel of 111 um at mid-height on each side. The height is
+held rather than derived from the cell area, so that the channel stays at least 110 um whatever the area turns
+out to be. The chain pins, their port registers and their hold cells sit in this channel. The 60 chain pins of a
+side need 86 um at three Metal3 tracks (1.44 um) a pin. Between the upright macros a central column of about
+0.89 mm (1.27 mm less two widths of 191 um, before keep-outs) holds the logic.
+
+The row buffer and the equivalence table sit unrotated, pins facing south, along the north edge in the central
+column, one on each side of the north pin group. This leaves about 230 um before keep-outs for the 108 north
+pins, which need 136 um at three Metal2 tracks (1.26 um) a pin.
+
+Data flows from south to north. The depth pins and the integral builder sit at the south centre, the read
+scheduler and the normal datapath between the integral banks, the classifier above them, the region grower and
+the statistics logic between the statistics banks, and the register file near the north pins. The chain logic
+sits in the mid-height band with its port registers against the west and east edges.
+
+.. list-table:: Pin sides
+   :header-rows: 1
+   :widths: 14 66 20
+
+   * - Edge
+     - Pins
+     - Layer
+   * - north
+     - clocks, resets, scan and AHB-Lite (108 pins)
+     - Metal2
+   * - south
+     - depth stream (19 pins)
+     - Metal2
+   * - west
+     - ``west_bnd_*`` and ``west_res_*`` (60 pins)
+     - Metal3
+   * - east
+     - ``east_bnd_*`` and ``east_res_*`` (60 pins), each at the height of its west twin
+     - Metal3
+
+Power grid
+----------
+
+The grid uses Metal1 rails, Metal5 horizontal straps and TopMetal1 vertical straps. Its supply pins are the
+TopMetal1 straps, which the chip joins from TopMetal2. The Metal4 supply pins of an upright SRAM run horizontally
+and are joined from the straps above them. The unrotated SRAMs are joined by Metal5 straps across their Metal4
+pins. The SRAM array supply pin joins ``VDD``. Signals use Metal1 to Metal5 only, and not TopMetal1 or TopMetal2.
+
+The static drop limit of 2% per rail is shared out between the levels, because their drops add. The macro takes
+1.5% (18 mV of the nominal 1.20 V) and the row or chip above it 0.5% (6 mV).
+
+Clock tree
+----------
+
+The ``clk`` tree must reach the port registers between 2.0 and 2.7 ns at the slow corner, aiming at 2.35 ns,
+with at most 0.5 ns of skew over the flip-flops. The window is bounded on both sides because the chip does not
+balance the four instances, and the chain ports carry half of the 0.7 ns window as hold margin on each side. A
+fixed trunk runs from the ``clk`` pin at the north edge to the core centre and is sized so that the leaves land
+at 2.35 ns whatever the tree builder adds below it.
+
+The SRAM clock pins are fed from the trunk about 1 ns ahead of the flip-flop leaves. The offset gives 1 ns more to
+the read paths, whose clock to output is 6.4 to 6.6 ns for a 512-word macro at the slow corner. It also covers the
+SRAM input hold times, up to 1.38 ns at the slow corner and 0.64 ns at the fast one, which would otherwise need
+delay cells on about 500 SRAM inputs. The offset is reported apart from the skew. The ``hclk`` tree serves only
+the register file and the fabric side of the crossing.
+
+Timing budgets
+--------------
+
+.. list-table:: Port budgets
+   :header-rows: 1
+   :widths: 24 22 16 38
+
+   * - Ports
+     - Input and output delay (max, min)
+     - Load
+     - Reason
+   * - ``west_*``, ``east_*``
+     - 2.98 ns, -0.35 ns on ``clk``
+     - 10 fF
+     - 35% of the period each side, and half of the 0.7 ns tree window as hold margin each side
+   * - ``depth_*``
+     - 4.26 ns, 0 ns on ``clk``
+     - 20 fF
+     - from the camera interface across the die
+   * - ``ahb_*``
+     - 9.0 ns, 0 ns on ``hclk``
+     - 20 fF
+     - fabric
+   * - ``scan_in``, ``scan_out`` in ``shift``
+     - 16 ns (40% of 40 ns)
+     -
+     - tester
+
+Input ports are timed as driven by ``sg13g2_buf_2``. Chain inputs go straight into a port register and chain
+outputs leave straight from one, because the chain latency is fixed and pipelining cannot absorb the neighbour
+path.
+
+Inside the macro, SRAM read data go straight into a register, with no logic between the SRAM output and the
+capture flip-flop, because the 512-word read takes 6.4 to 6.6 ns of the cycle (5.1 to 5.3 ns for 256 words) plus
+the 5% derate. The SRAM address, data and enables may carry logic, with about 5 ns available. Each cycle is held
+to one 17 x 17 multiply or about 25 gate levels, and not a multiply and a wide add chain together.
+
+Size
+----
+
+The planned size is 32,000 placed cells (estimate), about half of them in the normal datapath. The count is taken
+at the first synthesis, and ``NUM_MULTIPLIERS`` is then set within 6 to 12 to come nearest to it. A count that
+is still far off is corrected here, and nothing is padded or cut. The cell area of 0.50 mm2 and the outline of
+1.27 x 1.68 mm are estimates until the synthesis and floorplan runs measure them.
