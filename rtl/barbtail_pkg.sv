@@ -55,21 +55,22 @@ package barbtail_pkg;
     logic [8:0][15:0] m;
   } cfg_t;
 
-  localparam cfg_t CFG_RESET = '{
-    point_stream_en: 1'b0,
-    pair_en: 1'b0,
-    frame_rows: 11'd1024,
-    chain_id: 2'd0,
-    depth_near: 15'd1500,
-    depth_far: 15'd3000,
-    depth_step: 15'd50,
-    sin2_h: 16'd6258,
-    cos2_v: 16'd6258,
-    ku0: 32'hFFBCEDCA,
-    ku_hstep: 32'd16777,
-    kv0: 32'hFEF9DC00,
-    kv_hstep: 32'd16777,
-    m: {16'd16384, 16'd0, 16'd0, 16'd0, 16'd16384, 16'd0, 16'd0, 16'd0, 16'd16384}
+  // positional, in field order
+  localparam cfg_t CFG_RESET = {
+    1'b0,
+    1'b0,
+    11'd1024,
+    2'd0,
+    15'd1500,
+    15'd3000,
+    15'd50,
+    16'd6258,
+    16'd6258,
+    32'hFFBCEDCA,
+    32'd16777,
+    32'hFEF9DC00,
+    32'd16777,
+    {16'd16384, 16'd0, 16'd0, 16'd0, 16'd16384, 16'd0, 16'd0, 16'd0, 16'd16384}
   };
 
   // core counters, mirrored to the register file

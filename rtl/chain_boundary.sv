@@ -1,0 +1,334 @@
+module chain_boundary
+  import barbtail_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  // the restart record needs no configuration, so cfg_valid is not used here
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic cfg_valid,
+  // verilator lint_on UNUSEDSIGNAL
+  input  logic pair_en,
+  input  logic [14:0] depth_step,
+  input  logic frame_begin,
+  input  logic [5:0] frame_number,
+  input  logic frame_end,
+  output logic link_done,
+
+  input  logic west_bnd_valid,
+  input  logic [23:0] west_bnd_data,
+  output logic west_bnd_ready,
+
+  output logic east_bnd_valid,
+  output logic [23:0] east_bnd_data,
+  input  logic east_bnd_ready,
+
+  input  logic own_last_valid,
+  output logic own_last_ready,
+  input  logic [23:0] own_last_record,
+
+  input  logic own_first_valid,
+  output logic own_first_ready,
+  // the kept records need no type
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [23:0] own_first_record,
+  // verilator lint_on UNUSEDSIGNAL
+  input  logic [9:0] own_first_row,
+
+  output logic pair_valid,
+  input  logic pair_ready,
+  output pkt_word_t pair_word,
+
+  output logic [15:0] lost_links
+);
+
+  typedef enum logic [1:0] {
+    IDLE,
+    WAIT_FIRST,
+    LIVE,
+    DEAD
+  } link_state_t;
+
+  typedef struct packed {
+    logic [9:0] row;
+    logic [8:0] label;
+    logic [1:0] cls;
+    logic [10:0] depth;
+  } own_entry_t;
+
+  // east port: restart record first, then the last-column records
+  logic east_valid;
+  logic [23:0] east_data;
+  logic skid_valid;
+  logic [23:0] skid_data;
+  logic restart_pending;
+  logic east_load;
+  logic own_last_take;
+
+  assign east_load = !east_valid || east_bnd_ready;
+  assign own_last_ready = !skid_valid && !restart_pending;
+  assign own_last_take = own_last_valid && own_last_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      east_valid <= 1'b0;
+      east_data <= '0;
+      skid_valid <= 1'b0;
+      skid_data <= '0;
+      restart_pending <= 1'b1;
+    end else begin
+      if (east_load) begin
+        if (restart_pending) begin
+          east_valid <= 1'b1;
+          east_data <= {BND_RESTART, 22'd0};
+          restart_pending <= 1'b0;
+        end else if (skid_valid) begin
+          east_valid <= 1'b1;
+          east_data <= skid_data;
+          skid_valid <= 1'b0;
+        end else if (own_last_take) begin
+          east_valid <= 1'b1;
+          east_data <= own_last_record;
+        end else begin
+          east_valid <= 1'b0;
+        end
+      end else if (own_last_take) begin
+        skid_valid <= 1'b1;
+        skid_data <= own_last_record;
+      end
+    end
+  end
+
+  assign east_bnd_valid = east_valid;
+  assign east_bnd_data = east_data;
+
+  // west port register, one record every other cycle at most
+  logic west_valid;
+  logic [23:0] west_data;
+  logic west_ready;
+  logic west_done;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      west_valid <= 1'b0;
+      west_ready <= 1'b0;
+    end else begin
+      if (west_bnd_valid && west_ready) begin
+        west_valid <= 1'b1;
+      end else if (west_done) begin
+        west_valid <= 1'b0;
+      end
+      west_ready <= !(west_bnd_valid && west_ready) && (!west_valid || west_done);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (west_bnd_valid && west_ready) begin
+      west_data <= west_bnd_data;
+    end
+  end
+
+  assign west_bnd_ready = west_ready;
+
+  logic [1:0] west_type;
+  logic [8:0] west_label;
+  logic [1:0] west_class;
+  logic [10:0] west_depth;
+
+  assign west_type = west_data[23:22];
+  assign west_label = west_data[21:13];
+  assign west_class = west_data[12:11];
+  assign west_depth = west_data[10:0];
+
+  // own first-column records
+  own_entry_t own_fifo [OWN_FIFO_DEPTH];
+  logic [2:0] own_write;
+  logic [2:0] own_read;
+  logic [3:0] own_count;
+  own_entry_t own_head;
+  logic own_keep;
+  logic own_push;
+  logic own_pop;
+  logic own_flush;
+  link_state_t state;
+
+  // records are kept from the frame start on, so the first one is never lost to the state change
+  assign own_keep = pair_en && (state == WAIT_FIRST || state == LIVE || frame_begin);
+  assign own_first_ready = !own_keep || (own_count != 4'(OWN_FIFO_DEPTH));
+  assign own_push = own_first_valid && own_first_ready && own_keep;
+  assign own_head = own_fifo[own_read];
+
+  always_ff @(posedge clk) begin
+    if (own_push) begin
+      own_fifo[own_write] <= {own_first_row, own_first_record[21:0]};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      own_write <= '0;
+      own_read <= '0;
+      own_count <= '0;
+    end else if (own_flush) begin
+      own_write <= '0;
+      own_read <= '0;
+      own_count <= '0;
+    end else begin
+      if (own_push) begin
+        own_write <= own_write + 3'd1;
+      end
+      if (own_pop) begin
+        own_read <= own_read + 3'd1;
+      end
+      own_count <= own_count + 4'(own_push) - 4'(own_pop);
+    end
+  end
+
+  // pair test
+  logic [10:0] depth_difference;
+  logic [14:0] depth_distance;
+  logic match;
+
+  assign depth_difference = (west_depth >= own_head.depth) ? west_depth - own_head.depth
+                                                           : own_head.depth - west_depth;
+  assign depth_distance = {depth_difference, 4'd0};
+  assign match = west_class != CLASS_INVALID && west_class == own_head.cls
+                 && depth_distance <= depth_step;
+
+  // held pair and pair output
+  logic held_valid;
+  logic [27:0] held_data;
+  logic [14:0] held_number;
+  logic [5:0] held_frame;
+  logic [14:0] pair_count;
+  logic out_valid;
+  pkt_word_t out_word;
+  logic out_free;
+  logic pair_space;
+  logic pair_fire;
+  logic flushing;
+  logic held_move;
+  logic held_last;
+
+  assign out_free = !out_valid || pair_ready;
+  assign pair_space = !held_valid || out_free;
+  assign held_last = held_number[3:0] == 4'd15;
+  assign held_move = held_valid && out_free && (held_last || pair_fire || flushing);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_valid <= 1'b0;
+      held_data <= '0;
+      held_number <= '0;
+      held_frame <= '0;
+      pair_count <= '0;
+      out_valid <= 1'b0;
+      out_word <= '0;
+    end else begin
+      if (held_move) begin
+        out_valid <= 1'b1;
+        out_word.last <= held_last || !pair_fire;
+        out_word.frame <= held_frame;
+        out_word.index <= {held_number[14:4], 4'd0};
+        out_word.data <= {3'd0, held_data};
+      end else if (pair_ready) begin
+        out_valid <= 1'b0;
+      end
+      if (pair_fire) begin
+        held_valid <= 1'b1;
+        held_data <= {own_head.row, west_label, own_head.label};
+        held_number <= pair_count;
+        held_frame <= frame_number;
+        pair_count <= pair_count + 15'd1;
+      end else if (held_move) begin
+        held_valid <= 1'b0;
+      end
+      if (frame_begin) begin
+        pair_count <= '0;
+      end
+    end
+  end
+
+  assign pair_valid = out_valid;
+  assign pair_word = out_word;
+
+  // link state and west records
+  logic ending;
+  logic closing;
+  logic pairing;
+  logic restart_in_live;
+
+  // first-row records wait in the port register outside WAIT_FIRST
+  always_comb begin
+    west_done = 1'b0;
+    pairing = 1'b0;
+    restart_in_live = 1'b0;
+    if (west_valid) begin
+      case (west_type)
+        BND_FIRST_ROW: begin
+          if (state == WAIT_FIRST) begin
+            if (!pair_en) begin
+              west_done = 1'b1;
+            end else if (own_count != 4'd0 && !ending) begin
+              pairing = 1'b1;
+              west_done = !match || pair_space;
+            end
+          end
+        end
+        BND_ROW: begin
+          if (state == LIVE && pair_en) begin
+            if (own_count != 4'd0) begin
+              pairing = 1'b1;
+              west_done = !match || pair_space;
+            end
+          end else begin
+            west_done = 1'b1;
+          end
+        end
+        BND_RESTART: begin
+          west_done = 1'b1;
+          restart_in_live = state == LIVE;
+        end
+        default: begin
+          west_done = 1'b1;
+        end
+      endcase
+    end
+  end
+
+  assign pair_fire = pairing && match && pair_space;
+  assign own_pop = pairing && west_done;
+
+  // frame end: in LIVE every own record is paired first, otherwise the rest is dropped
+  assign flushing = ending && (state != LIVE || own_count == 4'd0);
+  assign closing = flushing && !held_valid && !out_valid;
+  assign own_flush = restart_in_live || (ending && state != LIVE);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      ending <= 1'b0;
+      link_done <= 1'b0;
+      lost_links <= '0;
+    end else begin
+      link_done <= closing;
+      if (frame_end) begin
+        ending <= 1'b1;
+      end else if (closing) begin
+        ending <= 1'b0;
+      end
+      if (frame_begin) begin
+        state <= WAIT_FIRST;
+      end else if (closing) begin
+        state <= IDLE;
+      end else if (restart_in_live) begin
+        state <= DEAD;
+      end else if (pairing && west_done && state == WAIT_FIRST) begin
+        state <= LIVE;
+      end
+      if (restart_in_live && lost_links != 16'hFFFF) begin
+        lost_links <= lost_links + 16'd1;
+      end
+    end
+  end
+
+endmodule
