@@ -4,6 +4,7 @@
     "rtl/barbtail_pkg.sv",
     "rtl/ahb_regs.sv",
     "rtl/barbtail.sv",
+    "rtl/booth_multiplier.sv",
     "rtl/chain_boundary.sv",
     "rtl/chain_result.sv",
     "rtl/clock_gate.sv",

@@ -4,6 +4,8 @@
     "rtl/barbtail_pkg.sv",
     "rtl/ahb_regs.sv",
     "rtl/barbtail.sv",
+    "rtl/barbtail_row.sv",
+    "rtl/booth_multiplier.sv",
     "rtl/chain_boundary.sv",
     "rtl/chain_result.sv",
     "rtl/clock_gate.sv",
@@ -24,8 +26,7 @@
     "rtl/sram_512x16.sv",
     "rtl/sram_512x64.sv",
     "rtl/sync_2ff.sv",
-    "rtl/window_delay.sv",
-    "rtl/barbtail_row.sv"
+    "rtl/window_delay.sv"
   ],
   "inc": [],
   "clocks": [

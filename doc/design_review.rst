@@ -122,31 +122,34 @@ that covers it. R1 to R12 come from the first review and S1 to S6 from the secon
      - ``macro +test=rotate``, not run yet
    * - S3
      - A frame cut short by a new ``depth_sof`` never delivers its last point, so the drain of R1 waits
-       forever and the depth port hangs.
+       forever and the depth port hangs. A core reset in mid-frame left the same question open.
      - high
      - The builder completes the cut frame with depth-0 pixels and counts it in ``EARLY_SOFS``, then admits
-       the new frame.
-     - ``macro +test=early_sof``, not run yet
+       the new frame. After a core reset the port accepts and discards pixels until a ``depth_sof``.
+     - ``macro +test=early_sof`` and ``macro +test=core_reset``, not run yet
    * - S4
-     - ``u_strip0`` is reset while its packet passes ``u_strip1``. The restart header waited for the next
-       west header, and the west end of the row carries no traffic, so ``u_strip1`` kept the cut packet open
-       and could insert none of its packets again.
+     - ``u_strip0`` is reset while its region table passes ``u_strip1``. The restart header waited for the
+       next west header, and the west end of the row carries no traffic, so ``u_strip1`` kept the cut packet
+       open, could insert none of its own packets, stopped taking boundary records once its pair buffer was
+       full, and so stalled ``u_strip0``.
      - high
      - The restart header leaves as soon as the configuration copy has arrived, without waiting for west
-       traffic, and closes the cut packet downstream.
-     - ``row +test=reset``, not run yet
+       traffic, and closes the cut packet downstream. West payload words are dropped until the first west
+       header.
+     - ``macro +test=core_reset`` (restart header), ``row +test=reset``, not run yet
    * - S5
-     - When the east strip runs ahead, its frame ends with up to eight local records unpaired. The west's last
-       records then arrived outside the east's frame and were dropped, with the pairs of the last rows.
-     - medium
-     - In ``LIVE`` the frame end waits until all local records are paired. In ``WAIT_FIRST`` or ``DEAD`` the
-       unpaired records are dropped at frame end.
-     - ``row +test=workload`` and ``row +test=coupled``, not run yet
+     - A frame ends with 400 labels while the result receiver holds ``east_res_ready`` low for 1 ms. The next
+       frame is admitted once the last point has left the classifier, and its first classified point
+       allocates label 0 and overwrites statistics and an equivalence entry that have not been sent.
+     - high
+     - The grower takes the first point of a frame only after the previous frame's label map and region table
+       have been read out of the memories.
+     - ``macro +test=stalls`` (back-to-back frames under back-pressure), not run yet
    * - S6
-     - When the west strip runs ahead at a frame edge, its first-row record of the next frame arrives while the
-       east is still in the current one. Taken there, it restarted the west row count inside the wrong frame,
-       and the pairs of a whole frame were lost or joined to the wrong rows.
+     - Strips fed independently: ``u_strip1`` starts a frame ten rows before ``u_strip2``, which is still
+       between frames. The first-row record was dropped as arriving outside a frame, so no later record of
+       that frame could be numbered and every pair across that edge was lost, without being counted.
      - high
      - A first-row record is accepted only in ``WAIT_FIRST``. Otherwise ``west_bnd_ready`` holds 0 until the
-       east grower begins its next frame.
+       east grower begins its next frame. Records are dropped only in a frame that has lost its link.
      - ``macro +test=chain``, not run yet

@@ -317,7 +317,7 @@ Registers
      - ``LOST_LINKS``
      - RO
      - 0
-     - [15:0] restart records that ended pairing in a live frame
+     - [15:0] restart records that ended pairing of a frame
    * - 0x088
      - ``DROPPED_POINTS``
      - RO

@@ -415,10 +415,10 @@ begins a frame.
      - dropped
      - dropped
    * - restart
-     - ignored
+     - state ``DEAD``, ``LOST_LINKS`` + 1, local FIFO flushed
      - state ``DEAD``, ``LOST_LINKS`` + 1, local FIFO flushed
      - ignored
-     - ignored
+     - next frame starts ``DEAD``, ``LOST_LINKS`` + 1 (ignored before the first frame since reset)
 
 While the state is ``WAIT_FIRST`` or ``LIVE`` and ``PAIR_EN`` is 1, a full local FIFO stalls the grower, and no
 record is dropped. In ``DEAD`` and ``IDLE`` the local records are dropped. At the grower's frame end in ``LIVE``,
@@ -442,10 +442,14 @@ At a frame edge, a first-row record of the next frame waits until the east growe
 leaves its current frame once its local records are paired, which needs only west records that come before the
 first-row record on the link, so the frame edge adds no cycle either.
 
-The argument assumes that both neighbours run all frames. A west neighbour that is reset before the east has
-taken its first-row record for a frame leaves the east in ``WAIT_FIRST`` for that frame, since the reset
-instance discards the rest of its own frame. The east then stalls after eight rows until the west sends the
-first-row record of a later frame, and with a shared readout that record cannot come.
+The argument assumes that both neighbours run all frames. A west neighbour that is reset discards the rest of
+its own frame, so the east must not wait for that frame's first-row record. A restart record that reaches the
+east in ``WAIT_FIRST``, or between frames, therefore ends pairing for that frame or for the next one.
+
+A weakness remains. The link carries no frame identity, so after a west reset the east pairs its next live
+frame with the next first-row record that the west sends. Under a shared readout both come from the same camera
+frame. With independent feeds that are more than a frame apart, the pairs of that frame can join the wrong
+camera frames until both strips have passed a frame in step.
 
 Restart rules
 -------------
@@ -457,8 +461,10 @@ the east neighbour, and the instances downstream then find the next packet bound
 payload words until the first west header. Until its grower begins a frame, it drops west row records and holds
 a west first-row record.
 
-An east neighbour that receives the restart record in ``LIVE`` stops pairing for the rest of that frame
-(``DEAD``) and counts the loss in ``LOST_LINKS``. The next frame starts again in ``WAIT_FIRST``.
+An east neighbour that receives the restart record in ``WAIT_FIRST`` or ``LIVE`` stops pairing for the rest of
+that frame (``DEAD``) and counts the loss in ``LOST_LINKS``. One that receives it between frames starts its next
+frame in ``DEAD`` and counts the loss. The frame after that starts again in ``WAIT_FIRST``. Before the first
+frame since its own reset, an instance ignores restart records, since every instance sends one after power-up.
 
 Frame control
 -------------

@@ -675,7 +675,10 @@ class Barbtail:
                     self.west_slot = (self.west_row, record)
                 else:
                     self.west_records.popleft()
-                    if kind == RECORD_RESTART and self.link_state == LINK_LIVE:
+                    # a restart that reaches a frame waiting for its first row, or between frames after the
+                    # first, ends pairing for that frame; one before the first frame since reset is ignored
+                    cut = self.link_state == LINK_LIVE or (self.link_state == LINK_WAIT_FIRST and self.frames)
+                    if kind == RECORD_RESTART and cut:
                         self.link_state = LINK_DEAD
                         self.lost_links += 1
                         self.link_lost = True

@@ -1,7 +1,7 @@
 module barbtail
   import barbtail_pkg::*;
 #(
-  parameter int NUM_MULTIPLIERS = 8
+  parameter int NUM_MULTIPLIERS = 6
 ) (
   input  logic clk,
   input  logic hclk,

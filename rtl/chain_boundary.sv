@@ -150,9 +150,10 @@ module chain_boundary
   logic own_pop;
   logic own_flush;
   link_state_t state;
+  logic next_dead;
 
   // records are kept from the frame start on, so the first one is never lost to the state change
-  assign own_keep = pair_en && (state == WAIT_FIRST || state == LIVE || frame_begin);
+  assign own_keep = pair_en && (state == WAIT_FIRST || state == LIVE || (frame_begin && !next_dead));
   assign own_first_ready = !own_keep || (own_count != 4'(OWN_FIFO_DEPTH));
   assign own_push = own_first_valid && own_first_ready && own_keep;
   assign own_head = own_fifo[own_read];
@@ -256,12 +257,15 @@ module chain_boundary
   logic closing;
   logic pairing;
   logic restart_in_live;
+  logic restart_between;
+  logic frame_seen;
 
   // first-row records wait in the port register outside WAIT_FIRST
   always_comb begin
     west_done = 1'b0;
     pairing = 1'b0;
     restart_in_live = 1'b0;
+    restart_between = 1'b0;
     if (west_valid) begin
       case (west_type)
         BND_FIRST_ROW: begin
@@ -286,7 +290,8 @@ module chain_boundary
         end
         BND_RESTART: begin
           west_done = 1'b1;
-          restart_in_live = state == LIVE;
+          restart_in_live = state == LIVE || state == WAIT_FIRST;
+          restart_between = state == IDLE && frame_seen;
         end
         default: begin
           west_done = 1'b1;
@@ -306,6 +311,8 @@ module chain_boundary
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
+      next_dead <= 1'b0;
+      frame_seen <= 1'b0;
       ending <= 1'b0;
       link_done <= 1'b0;
       lost_links <= '0;
@@ -317,7 +324,8 @@ module chain_boundary
         ending <= 1'b0;
       end
       if (frame_begin) begin
-        state <= WAIT_FIRST;
+        state <= next_dead ? DEAD : WAIT_FIRST;
+        frame_seen <= 1'b1;
       end else if (closing) begin
         state <= IDLE;
       end else if (restart_in_live) begin
@@ -325,7 +333,13 @@ module chain_boundary
       end else if (pairing && west_done && state == WAIT_FIRST) begin
         state <= LIVE;
       end
-      if (restart_in_live && lost_links != 16'hFFFF) begin
+      // a west neighbour that restarted between frames cannot be matched to the next frame
+      if (frame_begin) begin
+        next_dead <= 1'b0;
+      end else if (restart_between) begin
+        next_dead <= 1'b1;
+      end
+      if ((restart_in_live || restart_between) && lost_links != 16'hFFFF) begin
         lost_links <= lost_links + 16'd1;
       end
     end

@@ -2,9 +2,10 @@ module multiplier_pool #(
   parameter int NUM_MULTIPLIERS = 8,
   parameter int PRODUCTS = 31,
   parameter int SOURCES = 40,
+  parameter int SOURCE_BITS = 6,
   parameter int PHASES = (PRODUCTS + NUM_MULTIPLIERS - 1) / NUM_MULTIPLIERS,
-  parameter int OPERAND_A [PRODUCTS] = '{default: 0},
-  parameter int OPERAND_B [PRODUCTS] = '{default: 0}
+  parameter logic [SOURCE_BITS*PRODUCTS-1:0] OPERAND_A = '0,
+  parameter logic [SOURCE_BITS*PRODUCTS-1:0] OPERAND_B = '0
 ) (
   input  logic clk,
   input  logic scan_en,
@@ -39,21 +40,23 @@ module multiplier_pool #(
   endfunction
 
   function automatic int landing_phase(int product);
-    return (product - first_product(multiplier_of(product)) + 1) % PHASES;
+    return (product - first_product(multiplier_of(product)) + 2) % PHASES;
   endfunction
 
   function automatic logic [PHASES-1:0] phases_selecting(int multiplier, int source, bit second);
     logic [PHASES-1:0] mask;
+    logic [SOURCE_BITS-1:0] entry;
     mask = '0;
     for (int p = first_product(multiplier); p < first_product(multiplier + 1); p++) begin
-      if ((second ? OPERAND_B[p] : OPERAND_A[p]) == source) begin
+      entry = second ? OPERAND_B[SOURCE_BITS*p +: SOURCE_BITS] : OPERAND_A[SOURCE_BITS*p +: SOURCE_BITS];
+      if (int'(entry) == source) begin
         mask[p - first_product(multiplier)] = 1'b1;
       end
     end
     return mask;
   endfunction
 
-  // operand registers load every running cycle
+  // operand and carry-save registers load every running cycle
   logic operand_clk;
 
   clock_gate u_operand_gate (
@@ -70,9 +73,8 @@ module multiplier_pool #(
     logic [SOURCES-1:0] select_b;
     logic [16:0] next_a;
     logic [16:0] next_b;
-    logic signed [16:0] operand_a;
-    logic signed [16:0] operand_b;
-    logic signed [33:0] product;
+    logic [16:0] operand_a;
+    logic [16:0] operand_b;
 
     for (genvar s = 0; s < SOURCES; s++) begin : g_select
       localparam logic [PHASES-1:0] MASK_A = phases_selecting(m, s, 1'b0);
@@ -95,11 +97,15 @@ module multiplier_pool #(
       operand_b <= next_b;
     end
 
-    assign product = operand_a * operand_b;
-    assign multiplier_out[m] = product;
+    booth_multiplier u_multiplier (
+      .clk(operand_clk),
+      .multiplicand(operand_a),
+      .multiplier(operand_b),
+      .product(multiplier_out[m])
+    );
   end
 
-  // a product lands one cycle after its operands were taken
+  // a product lands two cycles after its operands were taken
   for (genvar p = 0; p < PRODUCTS; p++) begin : g_product
     logic [33:0] held;
 

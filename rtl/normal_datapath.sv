@@ -96,54 +96,82 @@ module normal_datapath
   localparam int PRODUCT_THRESHOLD_H = 29;
   localparam int PRODUCT_THRESHOLD_V = 30;
 
-  localparam int OPERAND_A [PRODUCTS] = '{
-    SOURCE_THY, SOURCE_THX, SOURCE_THX, SOURCE_THZ, SOURCE_THZ, SOURCE_THY,
-    SOURCE_KV_CENTER, SOURCE_KV_CENTER, SOURCE_KU_CENTER, SOURCE_KU_CENTER,
-    SOURCE_KU_RIGHT, SOURCE_KU_LEFT, SOURCE_KV_DOWN, SOURCE_KV_UP,
-    SOURCE_X, SOURCE_N0, SOURCE_N0, SOURCE_N0, SOURCE_N1, SOURCE_N1, SOURCE_N1,
-    SOURCE_Y, SOURCE_Z, SOURCE_N2, SOURCE_N2, SOURCE_N2,
-    SOURCE_W0, SOURCE_W1, SOURCE_W2, SOURCE_NORM16, SOURCE_NORM16
-  };
+  localparam int SOURCE_BITS = 6;
 
-  localparam int OPERAND_B [PRODUCTS] = '{
-    SOURCE_TVZ, SOURCE_TVZ, SOURCE_TVY, SOURCE_TVY, SOURCE_TVX, SOURCE_TVX,
-    SOURCE_RIGHT_LEFT, SOURCE_DEPTH, SOURCE_DEPTH, SOURCE_DOWN_UP,
-    SOURCE_RIGHT, SOURCE_LEFT, SOURCE_DOWN, SOURCE_UP,
-    SOURCE_M10, SOURCE_M10, SOURCE_M00, SOURCE_M20, SOURCE_M21, SOURCE_M01, SOURCE_M11,
-    SOURCE_M11, SOURCE_M12, SOURCE_M12, SOURCE_M02, SOURCE_M22,
-    SOURCE_W0, SOURCE_W1, SOURCE_W2, SOURCE_SIN2_H, SOURCE_COS2_V
-  };
+  // operand sources of each product, multiplicand first
+  function automatic int operand_source(int product, bit second);
+    case (product)
+      PRODUCT_NX_PLUS: return second ? SOURCE_TVZ : SOURCE_THY;
+      PRODUCT_NY_MINUS: return second ? SOURCE_TVZ : SOURCE_THX;
+      PRODUCT_NZ_PLUS: return second ? SOURCE_TVY : SOURCE_THX;
+      PRODUCT_NX_MINUS: return second ? SOURCE_TVY : SOURCE_THZ;
+      PRODUCT_NY_PLUS: return second ? SOURCE_TVX : SOURCE_THZ;
+      PRODUCT_NZ_MINUS: return second ? SOURCE_TVX : SOURCE_THY;
+      PRODUCT_THY: return second ? SOURCE_RIGHT_LEFT : SOURCE_KV_CENTER;
+      PRODUCT_POSITION_Y: return second ? SOURCE_DEPTH : SOURCE_KV_CENTER;
+      PRODUCT_POSITION_X: return second ? SOURCE_DEPTH : SOURCE_KU_CENTER;
+      PRODUCT_TVX: return second ? SOURCE_DOWN_UP : SOURCE_KU_CENTER;
+      PRODUCT_THX_RIGHT: return second ? SOURCE_RIGHT : SOURCE_KU_RIGHT;
+      PRODUCT_THX_LEFT: return second ? SOURCE_LEFT : SOURCE_KU_LEFT;
+      PRODUCT_TVY_DOWN: return second ? SOURCE_DOWN : SOURCE_KV_DOWN;
+      PRODUCT_TVY_UP: return second ? SOURCE_UP : SOURCE_KV_UP;
+      PRODUCT_HEIGHT_X: return second ? SOURCE_M10 : SOURCE_X;
+      PRODUCT_ROTATE_10: return second ? SOURCE_M10 : SOURCE_N0;
+      PRODUCT_ROTATE_00: return second ? SOURCE_M00 : SOURCE_N0;
+      PRODUCT_ROTATE_20: return second ? SOURCE_M20 : SOURCE_N0;
+      PRODUCT_ROTATE_21: return second ? SOURCE_M21 : SOURCE_N1;
+      PRODUCT_ROTATE_01: return second ? SOURCE_M01 : SOURCE_N1;
+      PRODUCT_ROTATE_11: return second ? SOURCE_M11 : SOURCE_N1;
+      PRODUCT_HEIGHT_Y: return second ? SOURCE_M11 : SOURCE_Y;
+      PRODUCT_HEIGHT_Z: return second ? SOURCE_M12 : SOURCE_Z;
+      PRODUCT_ROTATE_12: return second ? SOURCE_M12 : SOURCE_N2;
+      PRODUCT_ROTATE_02: return second ? SOURCE_M02 : SOURCE_N2;
+      PRODUCT_ROTATE_22: return second ? SOURCE_M22 : SOURCE_N2;
+      PRODUCT_SQUARE_0: return SOURCE_W0;
+      PRODUCT_SQUARE_1: return SOURCE_W1;
+      PRODUCT_SQUARE_2: return SOURCE_W2;
+      PRODUCT_THRESHOLD_H: return second ? SOURCE_SIN2_H : SOURCE_NORM16;
+      default: return second ? SOURCE_COS2_V : SOURCE_NORM16;
+    endcase
+  endfunction
 
-  // Load edges, in clk cycles after the edge that loads the level 1 operands.
-  // Products of a level land up to PHASES + 1 edges after its operands load, so
-  // its sum stage loads one edge later, just before the next point's first
-  // product overwrites a product register.
+  function automatic logic [SOURCE_BITS*PRODUCTS-1:0] operand_table(bit second);
+    logic [SOURCE_BITS*PRODUCTS-1:0] result;
+    for (int p = 0; p < PRODUCTS; p++) begin
+      result[SOURCE_BITS*p +: SOURCE_BITS] = SOURCE_BITS'(operand_source(p, second));
+    end
+    return result;
+  endfunction
+
+  // load edges, in clk cycles after the edge that loads the level 1 operands
+  // products of a level land up to PHASES + 2 edges after its operands load, so its
+  // sum stage loads one edge later, just before the next point's first product lands
   localparam int EDGE_BOXES = -2;
   localparam int EDGE_SHIFT = -1;
   localparam int EDGE_LEVEL1 = 0;
-  localparam int EDGE_TANGENT_SUM = EDGE_LEVEL1 + PHASES + 2;
+  localparam int EDGE_TANGENT_SUM = EDGE_LEVEL1 + PHASES + 3;
   localparam int EDGE_TANGENT_SHIFT = EDGE_TANGENT_SUM + 1;
   localparam int EDGE_LEVEL2 = EDGE_TANGENT_SUM + 2;
-  localparam int EDGE_CROSS_SUM = EDGE_LEVEL2 + PHASES + 2;
+  localparam int EDGE_CROSS_SUM = EDGE_LEVEL2 + PHASES + 3;
   localparam int EDGE_CROSS_SHIFT = EDGE_CROSS_SUM + 1;
   localparam int EDGE_LEVEL3 = EDGE_CROSS_SUM + 2;
-  localparam int EDGE_ROTATION_SUM = EDGE_LEVEL3 + PHASES + 2;
+  localparam int EDGE_ROTATION_SUM = EDGE_LEVEL3 + PHASES + 3;
   localparam int EDGE_ROTATION_ROUND = EDGE_ROTATION_SUM + 1;
   localparam int EDGE_LEVEL4 = EDGE_ROTATION_SUM + 2;
-  localparam int EDGE_LEVEL5 = EDGE_LEVEL4 + PHASES + 2;
-  localparam int EDGE_OUT = EDGE_LEVEL5 + PHASES + 2;
+  localparam int EDGE_LEVEL5 = EDGE_LEVEL4 + PHASES + 3;
+  localparam int EDGE_OUT = EDGE_LEVEL5 + PHASES + 3;
 
   // phase of the cycle that ends at a load edge
   function automatic int phase_of(int load_edge);
     return ((load_edge - 1) % PHASES + PHASES) % PHASES;
   endfunction
 
-  // boundary-clocked registers that carry a value from its producer to a consumer
+  // boundary hops from a producer to a consumer
   function automatic int hops_between(int producer, int consumer);
     return (consumer + PHASES - 1) / PHASES - 1 - producer / PHASES;
   endfunction
 
-  // side-band hop that a consumer at a load edge reads
+  // side-band hop read at a load edge
   function automatic int side_tap(int load_edge);
     return (load_edge + PHASES - 1) / PHASES - 1;
   endfunction
@@ -201,7 +229,8 @@ module normal_datapath
     return rounded[16:0];
   endfunction
 
-  // block floating point to 16 bits: the doubled value keeps the rounding bit
+  // block floating point to 16 bits
+  // the doubled value keeps the rounding bit through the shift, also for a shift of 0
   function automatic logic fits16(logic [33:0] value, int shift);
     logic [35:0] doubled;
     logic [35:0] scaled;
@@ -251,7 +280,6 @@ module normal_datapath
     logic [9:0] y;
     logic [7:0] o;
     logic window;
-    logic [14:0] depth;
   } side_t;
 
   // window phase and stall
@@ -263,6 +291,7 @@ module normal_datapath
   logic boundary_clk;
   logic [SIDE_HOPS-1:0] side_valid;
   side_t side [SIDE_HOPS];
+  logic [SIDE_HOPS-1:0][14:0] side_depth;
 
   for (genvar p = 0; p < PHASES; p++) begin : g_phase
     assign phase_now[p] = phase == 3'(p);
@@ -278,7 +307,8 @@ module normal_datapath
 
   assign boundary_clk = phase_clk[PHASE_LEVEL1];
 
-  // the whole pipeline holds while the output register still waits for the grower
+  // the pipeline holds as one while the output point waits
+  // the stall reads registers only, so cls_ready never reaches a clock-gate enable
   assign run = !(phase_now[PHASE_OUT] && cls_valid && side_valid[SIDE_HOPS-1]);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -295,6 +325,7 @@ module normal_datapath
   logic [3:0][3:0][20:0] corner;
   logic box_valid;
   side_t box_side;
+  logic [14:0] box_depth;
   logic [3:0][20:0] box_sum;
   logic [31:0] ku_offset;
   logic [31:0] kv_offset;
@@ -310,15 +341,13 @@ module normal_datapath
   end
 
   always_ff @(posedge phase_clk[PHASE_BOXES]) begin
-    box_side <= '{
-      frame: win_point.frame,
-      first: win_point.first,
-      last: win_point.last,
-      y: win_point.y,
-      o: win_point.o,
-      window: win_point.window,
-      depth: win_point.depth
-    };
+    box_side.frame <= win_point.frame;
+    box_side.first <= win_point.first;
+    box_side.last <= win_point.last;
+    box_side.y <= win_point.y;
+    box_side.o <= win_point.o;
+    box_side.window <= win_point.window;
+    box_depth <= win_point.depth;
     box_sum[0] <= box(corner[3][1], corner[3][0], corner[0][1], corner[0][0]);
     box_sum[1] <= box(corner[3][3], corner[3][2], corner[0][3], corner[0][2]);
     box_sum[2] <= box(corner[1][3], corner[1][0], corner[0][3], corner[0][0]);
@@ -339,8 +368,8 @@ module normal_datapath
     endcase
   end
 
-  // Back-projection factors at the point are stepped along the raster, which
-  // relies on every owned point of every row arriving in order.
+  // factors at the point are stepped along the raster, which relies on every
+  // owned point of every row arriving in order
   logic step_load;
   logic step_clk;
   logic [31:0] ku_center;
@@ -383,7 +412,8 @@ module normal_datapath
     kv_down <= kv_center + kv_offset;
   end
 
-  // level 1 operands, rounding box sums that still hold from two edges before
+  // level 1 operands
+  // box_sum holds for a whole window, so the rounding reads it two edges after it loads
   logic [3:0][15:0] level1_sum;
   logic [16:0] level1_right_left;
   logic [16:0] level1_down_up;
@@ -424,10 +454,16 @@ module normal_datapath
 
   always_ff @(posedge boundary_clk) begin
     side[0] <= box_side;
+    side_depth[0] <= box_depth;
     for (int i = 1; i < SIDE_HOPS; i++) begin
       side[i] <= side[i-1];
+      side_depth[i] <= side_depth[i-1];
     end
   end
+
+  side_t side_out;
+
+  assign side_out = side[SIDE_HOPS-1];
 
   // multiplier pool
   logic [PRODUCTS-1:0][33:0] products;
@@ -447,7 +483,7 @@ module normal_datapath
   assign sources[SOURCE_UP] = {1'b0, level1_sum[2]};
   assign sources[SOURCE_RIGHT_LEFT] = level1_right_left;
   assign sources[SOURCE_DOWN_UP] = level1_down_up;
-  assign sources[SOURCE_DEPTH] = {2'b0, side[0].depth};
+  assign sources[SOURCE_DEPTH] = {2'b0, side_depth[0]};
   assign sources[SOURCE_KU_LEFT] = level1_ku_left;
   assign sources[SOURCE_KU_CENTER] = level1_ku_center;
   assign sources[SOURCE_KU_RIGHT] = level1_ku_right;
@@ -482,9 +518,10 @@ module normal_datapath
     .NUM_MULTIPLIERS(NUM_MULTIPLIERS),
     .PRODUCTS(PRODUCTS),
     .SOURCES(SOURCES),
+    .SOURCE_BITS(SOURCE_BITS),
     .PHASES(PHASES),
-    .OPERAND_A(OPERAND_A),
-    .OPERAND_B(OPERAND_B)
+    .OPERAND_A(operand_table(1'b0)),
+    .OPERAND_B(operand_table(1'b1))
   ) u_multiplier_pool (
     .clk(clk),
     .scan_en(scan_en),
@@ -526,7 +563,7 @@ module normal_datapath
     tangent_shift_v <= block_shift(tangent_sum_v);
   end
 
-  // sums hold for a whole window, so rounding reads them two edges later
+  // the sums hold for a whole window, so the rounding reads them two edges later
   always_ff @(posedge phase_clk[phase_of(EDGE_LEVEL2)]) begin
     for (int i = 0; i < 3; i++) begin
       level2_tangent_h[i] <= round16(tangent_sum_h[i], tangent_shift_h);
@@ -610,7 +647,7 @@ module normal_datapath
     .square_clk(phase_clk[phase_of(EDGE_LEVEL5)]),
     .boundary_clk(boundary_clk),
     .out_clk(out_clk),
-    .depth(side[side_tap(EDGE_LEVEL2)].depth),
+    .depth(side_depth[side_tap(EDGE_LEVEL2)]),
     .position_products({products[PRODUCT_POSITION_Y][31:0], products[PRODUCT_POSITION_X][31:0]}),
     .height_products({products[PRODUCT_HEIGHT_Z][31:0], products[PRODUCT_HEIGHT_Y][31:0],
                       products[PRODUCT_HEIGHT_X][31:0]}),
@@ -618,7 +655,7 @@ module normal_datapath
     .square_products({products[PRODUCT_SQUARE_2][30:0], products[PRODUCT_SQUARE_1][30:0],
                       products[PRODUCT_SQUARE_0][30:0]}),
     .threshold_products({products[PRODUCT_THRESHOLD_V][31:0], products[PRODUCT_THRESHOLD_H][31:0]}),
-    .normal_valid(side[SIDE_HOPS-1].window && !normal_zero_delayed),
+    .normal_valid(side_out.window && !normal_zero_delayed),
     .position_x(position_x),
     .position_y(position_y),
     .position_z(position_z),
@@ -657,28 +694,29 @@ module normal_datapath
       out_side.y <= '0;
       out_side.o <= '0;
     end else begin
-      out_side.frame <= side[SIDE_HOPS-1].frame;
-      out_side.first <= side[SIDE_HOPS-1].first;
-      out_side.last <= side[SIDE_HOPS-1].last;
-      out_side.y <= side[SIDE_HOPS-1].y;
-      out_side.o <= side[SIDE_HOPS-1].o;
+      out_side.frame <= side_out.frame;
+      out_side.first <= side_out.first;
+      out_side.last <= side_out.last;
+      out_side.y <= side_out.y;
+      out_side.o <= side_out.o;
     end
   end
 
   always_ff @(posedge out_clk) begin
-    out_side.depth <= side[SIDE_HOPS-1].depth;
+    out_side.depth <= side_depth[SIDE_HOPS-1];
   end
 
-  assign cls_point = '{
-    frame: out_side.frame,
-    first: out_side.first,
-    last: out_side.last,
-    y: out_side.y,
-    o: out_side.o,
-    cls: class_out,
-    depth: out_side.depth,
-    height: height_out,
-    w: w_out
+  // fields in the order of cls_point_t
+  assign cls_point = {
+    out_side.frame,
+    out_side.first,
+    out_side.last,
+    out_side.y,
+    out_side.o,
+    class_out,
+    out_side.depth,
+    height_out,
+    w_out
   };
 
 endmodule

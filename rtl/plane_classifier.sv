@@ -1,4 +1,6 @@
-module plane_classifier #(
+module plane_classifier
+  import barbtail_pkg::*;
+#(
   parameter int HEIGHT_HOPS = 1,
   parameter int ROTATED_HOPS = 1,
   parameter int SQUARE_HOPS = 1
@@ -35,11 +37,6 @@ module plane_classifier #(
   output logic [15:0] height,
   output logic [2:0][15:0] w
 );
-
-  import barbtail_pkg::CLASS_INVALID;
-  import barbtail_pkg::CLASS_HORIZONTAL;
-  import barbtail_pkg::CLASS_VERTICAL;
-  import barbtail_pkg::CLASS_INTERMEDIATE;
 
   // round half away from zero by a constant shift
   function automatic logic [33:0] round_away(logic [33:0] value, int shift);
@@ -109,21 +106,17 @@ module plane_classifier #(
   logic [2:0][33:0] rotation_rounded;
   logic [2:0][15:0] rotated_delayed;
 
-  always_ff @(posedge rotation_sum_clk) begin
-    for (int i = 0; i < 3; i++) begin
+  for (genvar i = 0; i < 3; i++) begin : g_row
+    always_ff @(posedge rotation_sum_clk) begin
       rotation_sum[i] <= widen(rotation_products[i][0]) + widen(rotation_products[i][1])
                          + widen(rotation_products[i][2]);
     end
-  end
 
-  always_ff @(posedge rotation_round_clk) begin
-    for (int i = 0; i < 3; i++) begin
+    always_ff @(posedge rotation_round_clk) begin
       rotation_rounded[i] <= round_away(rotation_sum[i], 15);
     end
-  end
 
-  always_ff @(posedge rotated_clk) begin
-    for (int i = 0; i < 3; i++) begin
+    always_ff @(posedge rotated_clk) begin
       rotated[i] <= saturate16(rotation_rounded[i]);
     end
   end
