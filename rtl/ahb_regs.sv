@@ -3,6 +3,7 @@ module ahb_regs
 (
   input  logic hclk,
   input  logic hresetn,
+  input  logic scan_en,
 
   // only word accesses are defined, so the byte lanes and the size are not decoded
   // verilator lint_off UNUSEDSIGNAL
@@ -76,41 +77,140 @@ module ahb_regs
     end
   end
 
+  // Icarus selects no member of a parameter, so the reset values come through a net
+  cfg_t reset_set;
+  logic [1:0][15:0] angle_reset;
+  logic [3:0][31:0] factor_reset;
+
+  assign reset_set = CFG_RESET;
+  assign angle_reset = {reset_set.cos2_v, reset_set.sin2_h};
+  assign factor_reset = {reset_set.kv_hstep, reset_set.kv0, reset_set.ku_hstep, reset_set.ku0};
+
   // staged set, written in the data phase
   cfg_t staged;
+  logic [1:0] staged_ctrl;
+  logic [10:0] staged_frame_rows;
+  logic [1:0] staged_chain_id;
+  logic [14:0] staged_depth_near;
+  logic [14:0] staged_depth_far;
+  logic [14:0] staged_depth_step;
 
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
-      staged <= CFG_RESET;
+      staged_ctrl <= {reset_set.pair_en, reset_set.point_stream_en};
+      staged_frame_rows <= reset_set.frame_rows;
+      staged_chain_id <= reset_set.chain_id;
+      staged_depth_near <= reset_set.depth_near;
+      staged_depth_far <= reset_set.depth_far;
+      staged_depth_step <= reset_set.depth_step;
     end else if (write_phase) begin
       case (address)
-        ADDR_CTRL: begin
-          staged.point_stream_en <= ahb_hwdata[0];
-          staged.pair_en <= ahb_hwdata[1];
-        end
-        ADDR_FRAME_ROWS: staged.frame_rows <= ahb_hwdata[10:0];
-        ADDR_CHAIN_ID: staged.chain_id <= ahb_hwdata[1:0];
-        ADDR_DEPTH_NEAR: staged.depth_near <= ahb_hwdata[14:0];
-        ADDR_DEPTH_FAR: staged.depth_far <= ahb_hwdata[14:0];
-        ADDR_DEPTH_STEP: staged.depth_step <= ahb_hwdata[14:0];
-        ADDR_SIN2_H: staged.sin2_h <= ahb_hwdata[15:0];
-        ADDR_COS2_V: staged.cos2_v <= ahb_hwdata[15:0];
-        ADDR_KU0: staged.ku0 <= ahb_hwdata;
-        ADDR_KU_HSTEP: staged.ku_hstep <= ahb_hwdata;
-        ADDR_KV0: staged.kv0 <= ahb_hwdata;
-        ADDR_KV_HSTEP: staged.kv_hstep <= ahb_hwdata;
-        ADDR_MATRIX + 10'd0: staged.m[0] <= ahb_hwdata[15:0];
-        ADDR_MATRIX + 10'd1: staged.m[1] <= ahb_hwdata[15:0];
-        ADDR_MATRIX + 10'd2: staged.m[2] <= ahb_hwdata[15:0];
-        ADDR_MATRIX + 10'd3: staged.m[3] <= ahb_hwdata[15:0];
-        ADDR_MATRIX + 10'd4: staged.m[4] <= ahb_hwdata[15:0];
-        ADDR_MATRIX + 10'd5: staged.m[5] <= ahb_hwdata[15:0];
-        ADDR_MATRIX + 10'd6: staged.m[6] <= ahb_hwdata[15:0];
-        ADDR_MATRIX + 10'd7: staged.m[7] <= ahb_hwdata[15:0];
-        ADDR_MATRIX + 10'd8: staged.m[8] <= ahb_hwdata[15:0];
+        ADDR_CTRL: staged_ctrl <= ahb_hwdata[1:0];
+        ADDR_FRAME_ROWS: staged_frame_rows <= ahb_hwdata[10:0];
+        ADDR_CHAIN_ID: staged_chain_id <= ahb_hwdata[1:0];
+        ADDR_DEPTH_NEAR: staged_depth_near <= ahb_hwdata[14:0];
+        ADDR_DEPTH_FAR: staged_depth_far <= ahb_hwdata[14:0];
+        ADDR_DEPTH_STEP: staged_depth_step <= ahb_hwdata[14:0];
         default: ;
       endcase
     end
+  end
+
+  // words of 16 bits and more load through a clock gate each, indexed from their first address
+  logic [1:0][15:0] staged_angle;
+  logic [3:0][31:0] staged_factor;
+  logic [8:0][15:0] staged_matrix;
+
+  for (genvar k = 0; k < 2; k++) begin : g_angle
+    logic word_write;
+    logic word_clk;
+    logic [15:0] word;
+
+    assign word_write = write_phase && (address == ADDR_SIN2_H + 10'(k));
+
+    clock_gate u_gate (
+      .clk(hclk),
+      .enable(word_write),
+      .test_enable(scan_en),
+      .gated_clk(word_clk)
+    );
+
+    always_ff @(posedge word_clk or negedge hresetn) begin
+      if (!hresetn) begin
+        word <= angle_reset[k];
+      end else begin
+        word <= ahb_hwdata[15:0];
+      end
+    end
+
+    assign staged_angle[k] = word;
+  end
+
+  for (genvar k = 0; k < 4; k++) begin : g_factor
+    logic word_write;
+    logic word_clk;
+    logic [31:0] word;
+
+    assign word_write = write_phase && (address == ADDR_KU0 + 10'(k));
+
+    clock_gate u_gate (
+      .clk(hclk),
+      .enable(word_write),
+      .test_enable(scan_en),
+      .gated_clk(word_clk)
+    );
+
+    always_ff @(posedge word_clk or negedge hresetn) begin
+      if (!hresetn) begin
+        word <= factor_reset[k];
+      end else begin
+        word <= ahb_hwdata;
+      end
+    end
+
+    assign staged_factor[k] = word;
+  end
+
+  for (genvar k = 0; k < 9; k++) begin : g_matrix
+    logic word_write;
+    logic word_clk;
+    logic [15:0] word;
+
+    assign word_write = write_phase && (address == ADDR_MATRIX + 10'(k));
+
+    clock_gate u_gate (
+      .clk(hclk),
+      .enable(word_write),
+      .test_enable(scan_en),
+      .gated_clk(word_clk)
+    );
+
+    always_ff @(posedge word_clk or negedge hresetn) begin
+      if (!hresetn) begin
+        word <= reset_set.m[k];
+      end else begin
+        word <= ahb_hwdata[15:0];
+      end
+    end
+
+    assign staged_matrix[k] = word;
+  end
+
+  always_comb begin
+    staged.point_stream_en = staged_ctrl[0];
+    staged.pair_en = staged_ctrl[1];
+    staged.frame_rows = staged_frame_rows;
+    staged.chain_id = staged_chain_id;
+    staged.depth_near = staged_depth_near;
+    staged.depth_far = staged_depth_far;
+    staged.depth_step = staged_depth_step;
+    staged.sin2_h = staged_angle[0];
+    staged.cos2_v = staged_angle[1];
+    staged.ku0 = staged_factor[0];
+    staged.ku_hstep = staged_factor[1];
+    staged.kv0 = staged_factor[2];
+    staged.kv_hstep = staged_factor[3];
+    staged.m = staged_matrix;
   end
 
   assign cfg_staged = staged;

@@ -77,6 +77,7 @@ module barbtail
   ahb_regs u_ahb_regs (
     .hclk(hclk),
     .hresetn(hresetn),
+    .scan_en(scan_en),
     .ahb_hsel(ahb_hsel),
     .ahb_haddr(ahb_haddr),
     .ahb_htrans(ahb_htrans),
@@ -96,6 +97,7 @@ module barbtail
   config_cdc u_config_cdc (
     .hclk(hclk),
     .hresetn(hresetn),
+    .scan_en(scan_en),
     .cfg_staged(cfg_staged),
     .commit_request(commit_request),
     .commit_pending(commit_pending),
@@ -148,6 +150,7 @@ module barbtail
   integral_builder u_integral_builder (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .depth_valid(depth_valid),
     .depth_ready(depth_ready),
     .depth_data(depth_data),
@@ -190,6 +193,7 @@ module barbtail
   read_scheduler u_read_scheduler (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .frame_start(frame_start),
     .frame_number(frame_number),
     .frame_rows(cfg_front.frame_rows),
@@ -275,6 +279,7 @@ module barbtail
   region_grower u_region_grower (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .depth_step(grow_frame_begin ? cfg_front.depth_step : cfg_back.depth_step),
     .pair_en(cfg_back.pair_en),
     .cls_valid(cls_valid && (stream_ready || !stream_on)),
@@ -314,6 +319,7 @@ module barbtail
   region_stats u_region_stats (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .frame_number(grow_frame_number),
     .stat_update_valid(stat_update_valid),
     .stat_update_ready(stat_update_ready),
@@ -339,6 +345,7 @@ module barbtail
   chain_boundary u_chain_boundary (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .cfg_valid(cfg_valid),
     .pair_en(grow_frame_begin ? cfg_front.pair_en : cfg_back.pair_en),
     .depth_step(cfg_back.depth_step),

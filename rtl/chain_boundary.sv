@@ -3,6 +3,7 @@ module chain_boundary
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   // the restart record needs no configuration, so cfg_valid is not used here
   // verilator lint_off UNUSEDSIGNAL
   input  logic cfg_valid,
@@ -158,10 +159,25 @@ module chain_boundary
   assign own_push = own_first_valid && own_first_ready && own_keep;
   assign own_head = own_fifo[own_read];
 
-  always_ff @(posedge clk) begin
-    if (own_push) begin
-      own_fifo[own_write] <= {own_first_row, own_first_record[21:0]};
+  for (genvar k = 0; k < OWN_FIFO_DEPTH; k++) begin : g_own
+    logic own_take;
+    logic own_clk;
+    own_entry_t own_entry;
+
+    assign own_take = own_push && (own_write == 3'(k));
+
+    clock_gate u_own_gate (
+      .clk(clk),
+      .enable(own_take),
+      .test_enable(scan_en),
+      .gated_clk(own_clk)
+    );
+
+    always_ff @(posedge own_clk) begin
+      own_entry <= {own_first_row, own_first_record[21:0]};
     end
+
+    assign own_fifo[k] = own_entry;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -323,8 +339,11 @@ module chain_boundary
       end else if (closing) begin
         ending <= 1'b0;
       end
-      if (frame_begin) begin
-        state <= next_dead ? DEAD : WAIT_FIRST;
+      if (frame_begin && next_dead) begin
+        state <= DEAD;
+        frame_seen <= 1'b1;
+      end else if (frame_begin) begin
+        state <= WAIT_FIRST;
         frame_seen <= 1'b1;
       end else if (closing) begin
         state <= IDLE;

@@ -3,6 +3,7 @@ module config_cdc
 (
   input  logic hclk,
   input  logic hresetn,
+  input  logic scan_en,
   input  cfg_t cfg_staged,
   input  logic commit_request,
   output logic commit_pending,
@@ -87,10 +88,19 @@ module config_cdc
   // falls with the acknowledgement but may arrive one cycle after it
   assign start_copy = wanted_synced && !busy && !was_busy && !start_commit;
 
-  always_ff @(posedge hclk or negedge hresetn) begin
+  logic holding_clk;
+
+  clock_gate u_holding_gate (
+    .clk(hclk),
+    .enable(start_commit),
+    .test_enable(scan_en),
+    .gated_clk(holding_clk)
+  );
+
+  always_ff @(posedge holding_clk or negedge hresetn) begin
     if (!hresetn) begin
       holding <= CFG_RESET;
-    end else if (start_commit) begin
+    end else begin
       holding <= cfg_staged;
     end
   end
@@ -161,18 +171,42 @@ module config_cdc
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (status_free) begin
-      status_hold <= status_core;
-    end
+  logic status_clk;
+  logic status_arrived;
+  logic arrived_clk;
+
+  clock_gate u_status_gate (
+    .clk(clk),
+    .enable(status_free),
+    .test_enable(scan_en),
+    .gated_clk(status_clk)
+  );
+
+  always_ff @(posedge status_clk) begin
+    status_hold <= status_core;
   end
+
+  assign status_arrived = status_synced != status_seen;
+
+  clock_gate u_arrived_gate (
+    .clk(hclk),
+    .enable(status_arrived),
+    .test_enable(scan_en),
+    .gated_clk(arrived_clk)
+  );
 
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
       status_seen <= 1'b0;
-      status_fabric <= '0;
-    end else if (status_synced != status_seen) begin
+    end else if (status_arrived) begin
       status_seen <= status_synced;
+    end
+  end
+
+  always_ff @(posedge arrived_clk or negedge hresetn) begin
+    if (!hresetn) begin
+      status_fabric <= '0;
+    end else begin
       status_fabric <= status_hold;
     end
   end

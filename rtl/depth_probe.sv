@@ -3,6 +3,7 @@ module depth_probe
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic frame_start,
   input  logic [10:0] frame_rows,
   input  logic [14:0] depth_near,
@@ -35,11 +36,6 @@ module depth_probe
   output logic window_aligned,
   output logic [7:0][20:0] head_own
 );
-
-  // Rows y-1 (stream 0) and y (stream 1) pass column by column through a window
-  // of columns x-4 to x+4, where x is the oldest point of the row not yet retired.
-  // It holds the own-row corners of both points in flight and slides when a
-  // point retires.
 
   function automatic logic [2:0] slot_after(input logic [2:0] slot);
     return (slot == 3'(RING_SLOTS - 1)) ? 3'd0 : slot + 3'd1;
@@ -74,15 +70,17 @@ module depth_probe
   assign row_last = ({1'b0, row} + 11'd1 == frame_rows);
   assign take = point_valid && point_ready;
 
-  // column stream
+  // rows y-1 (stream 0) and y (stream 1) pass column by column through a window
+  // of columns x-4 to x+4, x being the oldest point of the row not yet retired,
+  // so it holds the own-row corners of both points in flight. It slides when a
+  // point retires.
   logic [8:0] shift_column;
   logic [1:0] shift_field;
   logic [1:0][6:0] request_word;
-  logic [1:0][1:0] queued;
-  logic [1:0][1:0] in_flight;
-  logic [1:0] queue_head;
-  logic [1:0] queue_tail;
-  logic [1:0][1:0][62:0] queue;
+  logic [1:0] queued;
+  logic [1:0] in_flight;
+  logic [1:0][62:0] queue;
+  logic [1:0][20:0] spare;
   logic [1:0][8:0][20:0] window;
   logic [1:0][14:0] depth;
   logic [1:0][1:0] radius;
@@ -100,12 +98,14 @@ module depth_probe
 
   // shift_column is the column entering the window plus 1; columns -1 and 262 are zero
   assign column_left = (shift_column <= 9'(STRIP_COLUMNS + 1));
+  // the last column of a word moves to a spare register when the one before it
+  // enters the window, so the next word is asked for one column earlier
   assign column_ready = (shift_column == 9'd0) || (shift_column == 9'(STRIP_COLUMNS + 1))
-                        || ((queued[0] != 2'd0) && (queued[1] != 2'd0));
+                        || (shift_field == 2'd2) || (queued[0] && queued[1]);
   assign debt_after = {1'b0, debt} + {2'b00, advance};
   assign shift = stream_on && column_left && column_ready && (filling || (debt_after != 3'd0));
   assign pop = shift && (shift_column != 9'd0) && (shift_column != 9'(STRIP_COLUMNS + 1))
-               && ((shift_field == 2'd2) || (shift_column == 9'(STRIP_COLUMNS)));
+               && ((shift_field == 2'd1) || (shift_column == 9'(STRIP_COLUMNS)));
   assign window_aligned = (debt == 2'd0);
 
   assign stream_bank[0] = !row[0];
@@ -113,24 +113,28 @@ module depth_probe
   assign stream_slot[0] = row[0] ? half_slot : slot_before(half_slot);
   assign stream_slot[1] = half_slot;
 
-  always_comb begin
-    for (int s = 0; s < 2; s++) begin
+  for (genvar s = 0; s < 2; s++) begin : g_column
+    always_comb begin
       if ((shift_column == 9'd0) || (shift_column == 9'(STRIP_COLUMNS + 1))) begin
         column_value[s] = 21'd0;
+      end else if (shift_field == 2'd2) begin
+        column_value[s] = spare[s];
+      end else if (shift_field == 2'd1) begin
+        column_value[s] = queue[s][41:21];
       end else begin
-        column_value[s] = queue[s][queue_head[s]][21*shift_field +: 21];
+        column_value[s] = queue[s][20:0];
       end
     end
   end
 
-  // reads, up to two words ahead per stream
+  // reads, one word at a time per stream
   logic [1:0] stream_req;
   logic [1:0] stream_taken;
   logic [1:0] stream_return;
 
   always_comb begin
     for (int s = 0; s < 2; s++) begin
-      stream_req[s] = stream_on && (request_word[s] < 7'(WORDS_PER_ROW)) && ({1'b0, queued[s]} + {1'b0, in_flight[s]} < 3'd2);
+      stream_req[s] = stream_on && (request_word[s] < 7'(WORDS_PER_ROW)) && !queued[s] && !in_flight[s];
     end
     for (int b = 0; b < 2; b++) begin
       logic s;
@@ -167,8 +171,6 @@ module depth_probe
       request_word <= '0;
       queued <= '0;
       in_flight <= '0;
-      queue_head <= '0;
-      queue_tail <= '0;
       point_word <= 7'd1;
       point_field <= 2'd0;
       point_group <= 4'd0;
@@ -198,30 +200,20 @@ module depth_probe
         shift_column <= 9'd0;
         shift_field <= 2'd0;
         request_word <= '0;
-        queue_head <= '0;
-        queue_tail <= '0;
       end
 
       for (int s = 0; s < 2; s++) begin
-        logic [1:0] queued_next;
-        logic [1:0] in_flight_next;
-        queued_next = queued[s];
-        in_flight_next = in_flight[s];
         if (stream_req[s] && stream_taken[s]) begin
           request_word[s] <= request_word[s] + 7'd1;
-          in_flight_next = in_flight_next + 2'd1;
+          in_flight[s] <= 1'b1;
         end
         if (stream_return[s]) begin
-          queue_tail[s] <= !queue_tail[s];
-          in_flight_next = in_flight_next - 2'd1;
-          queued_next = queued_next + 2'd1;
+          in_flight[s] <= 1'b0;
+          queued[s] <= 1'b1;
         end
         if (pop) begin
-          queue_head[s] <= !queue_head[s];
-          queued_next = queued_next - 2'd1;
+          queued[s] <= 1'b0;
         end
-        queued[s] <= queued_next;
-        in_flight[s] <= in_flight_next;
       end
 
       // window slides: nine columns to fill, then one per retired point
@@ -283,22 +275,54 @@ module depth_probe
   end
 
   // word queues and the window hold data only
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < 2; s++) begin
-      if (stream_return[s]) begin
-        queue[s][queue_tail[s]] <= bank_rdata[stream_bank[s]];
-      end
+  logic spare_clk;
+  logic window_clk;
+
+  clock_gate u_spare_gate (
+    .clk(clk),
+    .enable(pop),
+    .test_enable(scan_en),
+    .gated_clk(spare_clk)
+  );
+
+  clock_gate u_window_gate (
+    .clk(clk),
+    .enable(shift),
+    .test_enable(scan_en),
+    .gated_clk(window_clk)
+  );
+
+  for (genvar s = 0; s < 2; s++) begin : g_stream
+    logic queue_clk;
+    logic [62:0] word;
+
+    clock_gate u_queue_gate (
+      .clk(clk),
+      .enable(stream_return[s]),
+      .test_enable(scan_en),
+      .gated_clk(queue_clk)
+    );
+
+    always_ff @(posedge queue_clk) begin
+      word <= bank_rdata[stream_bank[s]];
     end
-    if (shift) begin
-      for (int s = 0; s < 2; s++) begin
-        window[s][7:0] <= window[s][8:1];
-        window[s][8] <= column_value[s];
-      end
-      depth[0] <= depth[1];
-      radius[0] <= radius[1];
-      depth[1] <= depth_next;
-      radius[1] <= half_size(depth_next, depth_near, depth_far);
+
+    assign queue[s] = word;
+
+    always_ff @(posedge spare_clk) begin
+      spare[s] <= queue[s][62:42];
     end
+
+    always_ff @(posedge window_clk) begin
+      window[s] <= {column_value[s], window[s][8:1]};
+    end
+  end
+
+  always_ff @(posedge window_clk) begin
+    depth[0] <= depth[1];
+    radius[0] <= radius[1];
+    depth[1] <= depth_next;
+    radius[1] <= half_size(depth_next, depth_near, depth_far);
   end
 
   // the second point in flight sits one column right of the oldest
@@ -307,7 +331,8 @@ module depth_probe
   assign second = (offered != 2'd0);
 
   always_comb begin
-    point_valid = active && !offers_done && (!row_reading || (stream_on && !filling && (offered != 2'd2) && (debt == 2'd0)));
+    point_valid = active && !offers_done
+                  && (!row_reading || (stream_on && !filling && (offered != 2'd2) && (debt == 2'd0)));
     point_o = point;
     point_y = row;
     point_reading = row_reading;
@@ -315,11 +340,26 @@ module depth_probe
     point_r = radius[second];
     point_half_tag = half_tag;
     point_half_slot = half_slot;
-    for (int s = 0; s < 2; s++) begin
-      head_own[4*s + 0] = window[s][3 - head_r];
+  end
+
+  for (genvar s = 0; s < 2; s++) begin : g_own
+    always_comb begin
       head_own[4*s + 1] = window[s][3];
       head_own[4*s + 2] = window[s][4];
-      head_own[4*s + 3] = window[s][4 + head_r];
+      case (head_r)
+        2'd1: begin
+          head_own[4*s + 0] = window[s][2];
+          head_own[4*s + 3] = window[s][5];
+        end
+        2'd2: begin
+          head_own[4*s + 0] = window[s][1];
+          head_own[4*s + 3] = window[s][6];
+        end
+        default: begin
+          head_own[4*s + 0] = window[s][0];
+          head_own[4*s + 3] = window[s][7];
+        end
+      endcase
     end
   end
 

@@ -3,6 +3,7 @@ module read_scheduler
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic frame_start,
   input  logic [5:0] frame_number,
   input  logic [10:0] frame_rows,
@@ -30,7 +31,8 @@ module read_scheduler
   endfunction
 
   // word and entry of column 3*word + field + offset
-  function automatic logic [8:0] column_place(input logic [6:0] word, input logic [1:0] field, input logic signed [3:0] offset);
+  function automatic logic [8:0] column_place(input logic [6:0] word, input logic [1:0] field,
+                                              input logic signed [3:0] offset);
     logic signed [4:0] sum;
     sum = $signed({3'b000, field}) + 5'(offset);
     if (sum < -5'sd3) begin
@@ -43,15 +45,15 @@ module read_scheduler
     return {word + 7'd1, 2'(sum - 5'sd3)};
   endfunction
 
-  function automatic logic counts_reach(input logic [62:0] counts, input logic [1:0] radius, input logic [4:0] first, input logic [4:0] last);
-    logic reach;
-    reach = 1'b1;
+  function automatic logic all_reach(input logic [20:0] reach, input logic [4:0] first, input logic [4:0] last);
+    logic result;
+    result = 1'b1;
     for (int i = 0; i < 21; i++) begin
-      if ((5'(i) >= first) && (5'(i) <= last) && (counts[3*i +: 3] < {radius, 1'b1})) begin
-        reach = 1'b0;
+      if ((5'(i) >= first) && (5'(i) <= last) && !reach[i]) begin
+        result = 1'b0;
       end
     end
-    return reach;
+    return result;
   endfunction
 
   // depth probe
@@ -79,9 +81,13 @@ module read_scheduler
   logic window_aligned;
   logic [7:0][20:0] head_own;
 
+  assign probe_rdata[0] = bank_rdata[0][62:0];
+  assign probe_rdata[1] = bank_rdata[1][62:0];
+
   depth_probe u_depth_probe (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .frame_start(frame_start),
     .frame_rows(frame_rows),
     .depth_near(depth_near),
@@ -112,64 +118,48 @@ module read_scheduler
     .head_own(head_own)
   );
 
-  // window setup of the offered point
+  // window setup of the offered point, rows y-r-1 and y+r as half-row steps from row y
   logic setup_normal;
   logic setup_low_bank;
   logic setup_low_valid;
   logic setup_left_valid;
   logic [1:0] step_low;
   logic [1:0] step_high;
-  logic [1:0][2:0] setup_tag;
-  logic [1:0][2:0] setup_slot;
+  logic [2:0] tag_low;
+  logic [2:0] tag_high;
+  logic [2:0] slot_low;
+  logic [2:0] slot_high;
+  logic signed [3:0] radius_signed;
   logic [3:0][6:0] setup_word;
   logic [3:0][1:0] setup_field;
   logic [3:0] group_low;
   logic [3:0] group_high;
   logic [4:0] position_low;
   logic [4:0] position_high;
+  logic [1:0][2:0] setup_tag;
+  logic [1:0][2:0] setup_slot;
   logic [1:0][5:0] setup_pending;
 
+  assign setup_normal = point_reading && (point_depth != 15'd0);
+  assign setup_low_bank = !(point_y[0] ^ point_r[0]);
+  assign setup_low_valid = (point_y > {8'd0, point_r});
+  assign setup_left_valid = !((point_o == 8'd0) && (point_r == 2'd3));
+  assign step_low = 2'(({1'b0, point_r} + 3'd2 - {2'b00, point_y[0]}) >> 1);
+  assign step_high = 2'(({2'b00, point_y[0]} + {1'b0, point_r}) >> 1);
+  assign tag_low = point_half_tag - {1'b0, step_low};
+  assign tag_high = point_half_tag + {1'b0, step_high};
+  assign slot_low = slot_minus(point_half_slot, step_low);
+  assign slot_high = slot_plus(point_half_slot, step_high);
+  assign radius_signed = $signed({2'b00, point_r});
+
+  // columns x-r-1, x-1, x, x+r
+  assign {setup_word[0], setup_field[0]} = column_place(point_word, point_field, -radius_signed - 4'sd1);
+  assign {setup_word[1], setup_field[1]} = column_place(point_word, point_field, -4'sd1);
+  assign {setup_word[2], setup_field[2]} = column_place(point_word, point_field, 4'sd0);
+  assign {setup_word[3], setup_field[3]} = column_place(point_word, point_field, radius_signed);
+
+  // run-count words of columns x-r and x+r
   always_comb begin
-    for (int b = 0; b < 2; b++) begin
-      probe_rdata[b] = bank_rdata[b][62:0];
-    end
-  end
-
-  always_comb begin
-    logic [2:0] tag_low;
-    logic [2:0] tag_high;
-    logic [2:0] slot_low;
-    logic [2:0] slot_high;
-    logic [3:0][8:0] place;
-
-    setup_normal = point_reading && (point_depth != 15'd0);
-    setup_low_bank = !(point_y[0] ^ point_r[0]);
-    setup_low_valid = (point_y > {8'd0, point_r});
-    setup_left_valid = !((point_o == 8'd0) && (point_r == 2'd3));
-
-    // ring rows y-r-1 and y+r, as half-row steps from row y
-    step_low = 2'(({1'b0, point_r} + 3'd2 - {2'b00, point_y[0]}) >> 1);
-    step_high = 2'(({2'b00, point_y[0]} + {1'b0, point_r}) >> 1);
-    tag_low = point_half_tag - {1'b0, step_low};
-    tag_high = point_half_tag + {1'b0, step_high};
-    slot_low = slot_minus(point_half_slot, step_low);
-    slot_high = slot_plus(point_half_slot, step_high);
-    setup_tag[0] = setup_low_bank ? tag_high : tag_low;
-    setup_tag[1] = setup_low_bank ? tag_low : tag_high;
-    setup_slot[0] = setup_low_bank ? slot_high : slot_low;
-    setup_slot[1] = setup_low_bank ? slot_low : slot_high;
-
-    // columns x-r-1, x-1, x, x+r
-    place[0] = column_place(point_word, point_field, -4'($signed({2'b00, point_r})) - 4'sd1);
-    place[1] = column_place(point_word, point_field, -4'sd1);
-    place[2] = column_place(point_word, point_field, 4'sd0);
-    place[3] = column_place(point_word, point_field, 4'($signed({2'b00, point_r})));
-    for (int j = 0; j < 4; j++) begin
-      setup_word[j] = place[j][8:2];
-      setup_field[j] = place[j][1:0];
-    end
-
-    // run-count words of columns x-r and x+r
     if (point_position >= {3'b000, point_r}) begin
       group_low = point_group;
       position_low = point_position - {3'b000, point_r};
@@ -184,59 +174,95 @@ module read_scheduler
       group_high = point_group + 4'd1;
       position_high = point_position + {3'b000, point_r} - 5'd21;
     end
+  end
 
-    for (int b = 0; b < 2; b++) begin
-      logic row_valid;
-      logic count_bank;
-      row_valid = (b[0] == setup_low_bank) ? setup_low_valid : 1'b1;
-      count_bank = (b[0] != setup_low_bank);
-      setup_pending[b][0] = setup_normal && row_valid && setup_left_valid;
-      setup_pending[b][1] = setup_normal && row_valid;
-      setup_pending[b][2] = setup_normal && row_valid;
-      setup_pending[b][3] = setup_normal && row_valid;
-      setup_pending[b][4] = setup_normal && count_bank;
-      setup_pending[b][5] = setup_normal && count_bank && (group_low != group_high);
-    end
+  for (genvar b = 0; b < 2; b++) begin : g_setup
+    logic low_row;
+    logic row_valid;
+    assign low_row = (b[0] == setup_low_bank);
+    assign row_valid = setup_normal && (!low_row || setup_low_valid);
+    assign setup_tag[b] = low_row ? tag_low : tag_high;
+    assign setup_slot[b] = low_row ? slot_low : slot_high;
+    assign setup_pending[b][0] = row_valid && setup_left_valid;
+    assign setup_pending[b][3:1] = {3{row_valid}};
+    assign setup_pending[b][4] = setup_normal && !low_row;
+    assign setup_pending[b][5] = setup_normal && !low_row && (group_low != group_high);
   end
 
   // two point slots, filled and retired in raster order
+  typedef struct packed {
+    logic [7:0] o;
+    logic [9:0] y;
+    logic first;
+    logic last;
+    logic [14:0] depth;
+    logic [1:0] r;
+    logic low_bank;
+    logic [3:0][6:0] word;
+    logic [3:0][1:0] field;
+    logic [3:0] group_low;
+    logic [3:0] group_high;
+    logic [4:0] position_low;
+    logic [4:0] position_high;
+    logic [1:0][2:0] tag;
+    logic [1:0][2:0] ring;
+    logic [1:0][3:0] alt_read;
+  } slot_t;
+
   logic [1:0] busy;
   logic [1:0] done;
   logic allocate;
   logic head;
   logic retire;
+  logic [1:0] load;
   logic [1:0][7:0] slot_o;
   logic [1:0][9:0] slot_y;
   logic [1:0] slot_first;
   logic [1:0] slot_last;
+  logic [1:0] slot_reading;
   logic [1:0] slot_normal;
   logic [1:0] slot_counts_ok;
   logic [1:0][14:0] slot_depth;
   logic [1:0][1:0] slot_r;
   logic [1:0] slot_low_bank;
-  logic [1:0] slot_reading;
-  logic [1:0][1:0][3:0][20:0] slot_alt;
-  logic [1:0][1:0][3:0] slot_alt_read;
-  logic [1:0][1:0][2:0] slot_tag;
-  logic [1:0][1:0][2:0] slot_ring;
   logic [1:0][3:0][6:0] slot_word;
   logic [1:0][3:0][1:0] slot_field;
   logic [1:0][3:0] slot_group_low;
   logic [1:0][3:0] slot_group_high;
   logic [1:0][4:0] slot_position_low;
   logic [1:0][4:0] slot_position_high;
+  logic [1:0][1:0][2:0] slot_tag;
+  logic [1:0][1:0][2:0] slot_ring;
   logic [1:0][1:0][5:0] slot_pending;
   logic [1:0][1:0][5:0] slot_requested;
+  logic [1:0][1:0][3:0] slot_alt_read;
+  logic [1:0][1:0][3:0][20:0] slot_alt;
 
-  // a slot retiring in this cycle takes the next point at the same edge
-  assign point_ready = !busy[allocate] || (retire && (head == allocate));
+  // a slot retiring in this cycle takes the next point at the same edge, and the
   // own-row corners of the head come from the probe window once it has caught up
+  assign point_ready = !busy[allocate] || (retire && (head == allocate));
   assign win_valid = busy[head] && done[head] && (!slot_reading[head] || window_aligned);
   assign retire = win_valid && win_ready;
   assign advance = retire && slot_reading[head];
   assign head_r = slot_r[head];
+  assign load[0] = point_valid && point_ready && !allocate;
+  assign load[1] = point_valid && point_ready && allocate;
 
-  // one slot per bank and cycle looks up the word store, turn about when both wait
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      allocate <= 1'b0;
+      head <= 1'b0;
+    end else begin
+      if (point_valid && point_ready) begin
+        allocate <= !allocate;
+      end
+      if (retire) begin
+        head <= !head;
+      end
+    end
+  end
+
+  // per bank, one slot a cycle looks up the word store; the slots take turns when both wait
   logic [1:0][1:0] wants;
   logic [1:0] lookup;
   logic [1:0] served;
@@ -247,55 +273,63 @@ module read_scheduler
   logic [1:0][5:0] lane_requested;
   logic [1:0][5:0] lane_hit;
   logic [1:0][3:0][20:0] lane_data;
-  logic [1:0][62:0] count_data;
+  logic [1:0][20:0] lane_reach;
   logic [1:0][5:0] lane_mark;
   logic [1:0][2:0] lookup_tag;
   logic [1:0][2:0] lookup_slot;
+  logic [1:0][1:0] lookup_radius;
+  logic [1:0] count_found;
+  logic [1:0] count_reach;
   logic expire;
   logic expire_bank;
   logic [2:0] expire_tag;
 
-  always_comb begin
-    for (int s = 0; s < 2; s++) begin
-      for (int b = 0; b < 2; b++) begin
-        wants[s][b] = busy[s] && !done[s] && (slot_pending[s][b] != 6'd0);
-      end
-    end
-    for (int b = 0; b < 2; b++) begin
-      logic s;
-      lookup[b] = wants[0][b] || wants[1][b];
-      served[b] = (wants[0][b] && wants[1][b]) ? turn[b] : wants[1][b];
-      s = served[b];
-      lookup_tag[b] = slot_tag[s][b];
-      lookup_slot[b] = slot_ring[s][b];
-      for (int j = 0; j < 4; j++) begin
-        lane_word[b][j] = slot_word[s][j];
-        lane_field[b][j] = slot_field[s][j];
-      end
-      lane_word[b][4] = 7'(WORDS_PER_ROW) + {3'b000, slot_group_low[s]};
-      lane_word[b][5] = 7'(WORDS_PER_ROW) + {3'b000, slot_group_high[s]};
-      lane_pending[b] = lookup[b] ? slot_pending[s][b] : 6'd0;
-      lane_requested[b] = slot_requested[s][b];
-    end
-  end
+  for (genvar b = 0; b < 2; b++) begin : g_bank
+    logic low_word;
+    logic [4:0] first;
+    logic [4:0] last;
 
-  for (genvar b = 0; b < 2; b++) begin : g_cache
+    assign wants[0][b] = busy[0] && !done[0] && (slot_pending[0][b] != 6'd0);
+    assign wants[1][b] = busy[1] && !done[1] && (slot_pending[1][b] != 6'd0);
+    assign lookup[b] = wants[0][b] || wants[1][b];
+    assign served[b] = (wants[0][b] && wants[1][b]) ? turn[b] : wants[1][b];
+
+    assign lookup_tag[b] = served[b] ? slot_tag[1][b] : slot_tag[0][b];
+    assign lookup_slot[b] = served[b] ? slot_ring[1][b] : slot_ring[0][b];
+    assign lookup_radius[b] = served[b] ? slot_r[1] : slot_r[0];
+    assign lane_word[b][3:0] = served[b] ? slot_word[1] : slot_word[0];
+    assign lane_field[b] = served[b] ? slot_field[1] : slot_field[0];
+    assign lane_word[b][4] = 7'(WORDS_PER_ROW) + {3'b000, served[b] ? slot_group_low[1] : slot_group_low[0]};
+    assign lane_word[b][5] = 7'(WORDS_PER_ROW) + {3'b000, served[b] ? slot_group_high[1] : slot_group_high[0]};
+    assign lane_pending[b] = !lookup[b] ? 6'd0 : served[b] ? slot_pending[1][b] : slot_pending[0][b];
+    assign lane_requested[b] = served[b] ? slot_requested[1][b] : slot_requested[0][b];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        turn[b] <= 1'b0;
+      end else if (lookup[b]) begin
+        turn[b] <= !served[b];
+      end
+    end
+
     corner_cache u_corner_cache (
       .clk(clk),
       .rst_n(rst_n),
+      .scan_en(scan_en),
       .flush(frame_start),
       .expire(expire && (expire_bank == b[0])),
       .expire_tag(expire_tag),
       .lookup(lookup[b]),
       .lookup_tag(lookup_tag[b]),
       .lookup_slot(lookup_slot[b]),
+      .lookup_radius(lookup_radius[b]),
       .lane_word(lane_word[b]),
       .lane_field(lane_field[b]),
       .lane_pending(lane_pending[b]),
       .lane_requested(lane_requested[b]),
       .lane_hit(lane_hit[b]),
       .lane_data(lane_data[b]),
-      .count_data(count_data[b]),
+      .count_reach(lane_reach[b]),
       .lane_mark(lane_mark[b]),
       .stream_req(probe_req[b]),
       .stream_slot(probe_slot[b]),
@@ -307,139 +341,156 @@ module read_scheduler
       .sch_grant(sch_grant[b]),
       .rdata(bank_rdata[b][62:0])
     );
+
+    // run counts of the word found for the served slot
+    assign low_word = lane_pending[b][4] && lane_hit[b][4];
+    assign count_found[b] = low_word || (lane_pending[b][5] && lane_hit[b][5]);
+    assign first = !low_word ? 5'd0 : served[b] ? slot_position_low[1] : slot_position_low[0];
+    assign last = (low_word && (lane_word[b][4] != lane_word[b][5])) ? 5'd20
+                  : served[b] ? slot_position_high[1] : slot_position_high[0];
+    assign count_reach[b] = all_reach(lane_reach[b], first, last);
   end
 
-  // run counts of the word found for the served slot
-  logic [1:0] count_found;
-  logic [1:0] count_reach;
+  for (genvar s = 0; s < 2; s++) begin : g_slot
+    logic [1:0] served_here;
+    logic [1:0][5:0] pending_next;
+    logic counts_ok_next;
 
-  always_comb begin
-    for (int b = 0; b < 2; b++) begin
-      logic s;
-      logic low_word;
-      logic [4:0] first;
-      logic [4:0] last;
-      s = served[b];
-      low_word = lane_pending[b][4] && lane_hit[b][4];
-      count_found[b] = low_word || (lane_pending[b][5] && lane_hit[b][5]);
-      first = low_word ? slot_position_low[s] : 5'd0;
-      last = (low_word && (slot_group_low[s] != slot_group_high[s])) ? 5'd20 : slot_position_high[s];
-      count_reach[b] = counts_reach(count_data[b], slot_r[s], first, last);
-    end
-  end
+    assign served_here[0] = lookup[0] && (served[0] == s[0]);
+    assign served_here[1] = lookup[1] && (served[1] == s[0]);
 
-  // slot update
-  logic [1:0][1:0][5:0] pending_next;
-  logic [1:0] counts_ok_next;
-  logic [1:0] load;
-
-  always_comb begin
-    for (int s = 0; s < 2; s++) begin
-      load[s] = point_valid && point_ready && (allocate == s[0]);
-      counts_ok_next[s] = slot_counts_ok[s];
+    always_comb begin
+      counts_ok_next = slot_counts_ok[s];
       for (int b = 0; b < 2; b++) begin
-        pending_next[s][b] = slot_pending[s][b];
-        if (lookup[b] && (served[b] == s[0])) begin
-          pending_next[s][b][3:0] = slot_pending[s][b][3:0] & ~lane_hit[b][3:0];
-          if (slot_pending[s][b][4] && lane_hit[b][4]) begin
-            pending_next[s][b][4] = 1'b0;
-          end else if (slot_pending[s][b][5] && lane_hit[b][5]) begin
-            pending_next[s][b][5] = 1'b0;
-          end
-          if (count_found[b] && !count_reach[b]) begin
-            counts_ok_next[s] = 1'b0;
-          end
+        pending_next[b] = slot_pending[s][b];
+      end
+      if (served_here[0]) begin
+        pending_next[0][3:0] = slot_pending[s][0][3:0] & ~lane_hit[0][3:0];
+        pending_next[0][4] = slot_pending[s][0][4] && !lane_hit[0][4];
+        pending_next[0][5] = slot_pending[s][0][5] && !(lane_hit[0][5] && !(slot_pending[s][0][4] && lane_hit[0][4]));
+        if (count_found[0] && !count_reach[0]) begin
+          counts_ok_next = 1'b0;
+        end
+      end
+      if (served_here[1]) begin
+        pending_next[1][3:0] = slot_pending[s][1][3:0] & ~lane_hit[1][3:0];
+        pending_next[1][4] = slot_pending[s][1][4] && !lane_hit[1][4];
+        pending_next[1][5] = slot_pending[s][1][5] && !(lane_hit[1][5] && !(slot_pending[s][1][4] && lane_hit[1][4]));
+        if (count_found[1] && !count_reach[1]) begin
+          counts_ok_next = 1'b0;
         end
       end
     end
-  end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      busy <= 2'b00;
-      done <= 2'b00;
-      allocate <= 1'b0;
-      head <= 1'b0;
-      turn <= 2'b00;
-      slot_pending <= '0;
-      slot_requested <= '0;
-      slot_counts_ok <= 2'b00;
-      slot_normal <= 2'b00;
-    end else begin
-      for (int b = 0; b < 2; b++) begin
-        if (lookup[b]) begin
-          turn[b] <= !served[b];
-        end
-      end
-      for (int s = 0; s < 2; s++) begin
-        if (load[s]) begin
-          busy[s] <= 1'b1;
-          done[s] <= (setup_pending == '0);
-          slot_pending[s] <= setup_pending;
-          slot_requested[s] <= '0;
-          slot_counts_ok[s] <= 1'b1;
-          slot_normal[s] <= setup_normal;
-        end else if (busy[s] && !done[s]) begin
-          slot_pending[s] <= pending_next[s];
-          slot_counts_ok[s] <= counts_ok_next[s];
-          done[s] <= (pending_next[s] == '0);
-          for (int b = 0; b < 2; b++) begin
-            if (lookup[b] && (served[b] == s[0])) begin
-              slot_requested[s][b] <= slot_requested[s][b] | lane_mark[b];
-            end
-          end
-        end else if (retire && (head == s[0])) begin
-          busy[s] <= 1'b0;
-          done[s] <= 1'b0;
-        end
-      end
-      if (point_valid && point_ready) begin
-        allocate <= !allocate;
-      end
-      if (retire) begin
-        head <= !head;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < 2; s++) begin
-      if (load[s]) begin
-        slot_o[s] <= point_o;
-        slot_y[s] <= point_y;
-        slot_first[s] <= (point_y == 10'd0) && (point_o == 8'd0);
-        slot_last[s] <= ({1'b0, point_y} + 11'd1 == frame_rows) && (point_o == 8'd255);
-        slot_depth[s] <= point_reading ? point_depth : 15'd0;
-        slot_r[s] <= point_reading ? point_r : 2'd0;
-        slot_low_bank[s] <= setup_low_bank;
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        busy[s] <= 1'b0;
+        done[s] <= 1'b0;
+        slot_pending[s] <= '0;
+        slot_requested[s] <= '0;
+        slot_counts_ok[s] <= 1'b0;
+        slot_normal[s] <= 1'b0;
+        slot_reading[s] <= 1'b0;
+      end else if (load[s]) begin
+        busy[s] <= 1'b1;
+        done[s] <= (setup_pending == '0);
+        slot_pending[s] <= setup_pending;
+        slot_requested[s] <= '0;
+        slot_counts_ok[s] <= 1'b1;
+        slot_normal[s] <= setup_normal;
         slot_reading[s] <= point_reading;
-        for (int b = 0; b < 2; b++) begin
-          slot_alt_read[s][b] <= setup_pending[b][3:0];
+      end else if (busy[s] && !done[s]) begin
+        slot_pending[s] <= pending_next;
+        slot_counts_ok[s] <= counts_ok_next;
+        done[s] <= (pending_next == '0);
+        if (served_here[0]) begin
+          slot_requested[s][0] <= slot_requested[s][0] | lane_mark[0];
         end
-        slot_tag[s] <= setup_tag;
-        slot_ring[s] <= setup_slot;
-        slot_word[s] <= setup_word;
-        slot_field[s] <= setup_field;
-        slot_group_low[s] <= group_low;
-        slot_group_high[s] <= group_high;
-        slot_position_low[s] <= position_low;
-        slot_position_high[s] <= position_high;
-      end else begin
-        for (int b = 0; b < 2; b++) begin
-          if (lookup[b] && (served[b] == s[0])) begin
-            for (int j = 0; j < 4; j++) begin
-              if (slot_pending[s][b][j] && lane_hit[b][j]) begin
-                slot_alt[s][b][j] <= lane_data[b][j];
-              end
-            end
-          end
+        if (served_here[1]) begin
+          slot_requested[s][1] <= slot_requested[s][1] | lane_mark[1];
         end
+      end else if (retire && (head == s[0])) begin
+        busy[s] <= 1'b0;
+        done[s] <= 1'b0;
+      end
+    end
+
+    logic load_clk;
+    slot_t loaded;
+
+    clock_gate u_load_gate (
+      .clk(clk),
+      .enable(load[s]),
+      .test_enable(scan_en),
+      .gated_clk(load_clk)
+    );
+
+    always_ff @(posedge load_clk) begin
+      loaded.o <= point_o;
+      loaded.y <= point_y;
+      loaded.first <= (point_y == 10'd0) && (point_o == 8'd0);
+      loaded.last <= ({1'b0, point_y} + 11'd1 == frame_rows) && (point_o == 8'd255);
+      loaded.depth <= point_reading ? point_depth : 15'd0;
+      loaded.r <= point_reading ? point_r : 2'd0;
+      loaded.low_bank <= setup_low_bank;
+      loaded.word <= setup_word;
+      loaded.field <= setup_field;
+      loaded.group_low <= group_low;
+      loaded.group_high <= group_high;
+      loaded.position_low <= position_low;
+      loaded.position_high <= position_high;
+      loaded.tag <= setup_tag;
+      loaded.ring <= setup_slot;
+      loaded.alt_read[0] <= setup_pending[0][3:0];
+      loaded.alt_read[1] <= setup_pending[1][3:0];
+    end
+
+    assign slot_o[s] = loaded.o;
+    assign slot_y[s] = loaded.y;
+    assign slot_first[s] = loaded.first;
+    assign slot_last[s] = loaded.last;
+    assign slot_depth[s] = loaded.depth;
+    assign slot_r[s] = loaded.r;
+    assign slot_low_bank[s] = loaded.low_bank;
+    assign slot_word[s] = loaded.word;
+    assign slot_field[s] = loaded.field;
+    assign slot_group_low[s] = loaded.group_low;
+    assign slot_group_high[s] = loaded.group_high;
+    assign slot_position_low[s] = loaded.position_low;
+    assign slot_position_high[s] = loaded.position_high;
+    assign slot_tag[s] = loaded.tag;
+    assign slot_ring[s] = loaded.ring;
+    assign slot_alt_read[s] = loaded.alt_read;
+
+    for (genvar b = 0; b < 2; b++) begin : g_alt
+      for (genvar j = 0; j < 4; j++) begin : g_lane
+        logic corner_take;
+        logic corner_clk;
+        logic [20:0] corner;
+
+        assign corner_take = served_here[b] && slot_pending[s][b][j] && lane_hit[b][j];
+
+        clock_gate u_corner_gate (
+          .clk(clk),
+          .enable(corner_take),
+          .test_enable(scan_en),
+          .gated_clk(corner_clk)
+        );
+
+        always_ff @(posedge corner_clk) begin
+          corner <= lane_data[b][j];
+        end
+
+        assign slot_alt[s][b][j] = corner;
       end
     end
   end
 
   // finished rows, and words of rows no point can still use
   logic [10:0] retire_row;
+  logic [9:0] head_y;
+
+  assign head_y = slot_y[head];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -453,10 +504,10 @@ module read_scheduler
         retire_row <= 11'd0;
       end else if (retire && (slot_o[head] == 8'd255)) begin
         retire_row <= retire_row + 11'd1;
-        if (slot_y[head] >= 10'd4) begin
+        if (head_y >= 10'd4) begin
           expire <= 1'b1;
-          expire_bank <= slot_y[head][0];
-          expire_tag <= slot_y[head][3:1] - 3'd2;
+          expire_bank <= head_y[0];
+          expire_tag <= head_y[3:1] - 3'd2;
         end
       end
     end
@@ -464,7 +515,25 @@ module read_scheduler
 
   assign read_row = retire_row;
 
-  // window out
+  // window out; corners that were not read are 0
+  logic [15:0][20:0] corners;
+  logic [1:0][3:0][20:0] head_alt;
+  logic [1:0][3:0] head_alt_read;
+  logic head_low_bank;
+
+  assign head_alt = slot_alt[head];
+  assign head_alt_read = slot_alt_read[head];
+  assign head_low_bank = slot_low_bank[head];
+
+  for (genvar j = 0; j < 4; j++) begin : g_corner
+    assign corners[j] = (head_low_bank ? head_alt_read[1][j] : head_alt_read[0][j])
+                        ? (head_low_bank ? head_alt[1][j] : head_alt[0][j]) : 21'd0;
+    assign corners[4 + j] = slot_reading[head] ? head_own[j] : 21'd0;
+    assign corners[8 + j] = slot_reading[head] ? head_own[4 + j] : 21'd0;
+    assign corners[12 + j] = (head_low_bank ? head_alt_read[0][j] : head_alt_read[1][j])
+                             ? (head_low_bank ? head_alt[0][j] : head_alt[1][j]) : 21'd0;
+  end
+
   always_comb begin
     win_point.frame = frame_number;
     win_point.first = slot_first[head];
@@ -474,13 +543,7 @@ module read_scheduler
     win_point.window = slot_normal[head] && slot_counts_ok[head];
     win_point.depth = slot_depth[head];
     win_point.r = slot_r[head];
-    // corners that were not read are 0
-    for (int j = 0; j < 4; j++) begin
-      win_point.corner[j] = slot_alt_read[head][slot_low_bank[head]][j] ? slot_alt[head][slot_low_bank[head]][j] : 21'd0;
-      win_point.corner[4 + j] = slot_reading[head] ? head_own[j] : 21'd0;
-      win_point.corner[8 + j] = slot_reading[head] ? head_own[4 + j] : 21'd0;
-      win_point.corner[12 + j] = slot_alt_read[head][!slot_low_bank[head]][j] ? slot_alt[head][!slot_low_bank[head]][j] : 21'd0;
-    end
+    win_point.corner = corners;
   end
 
 endmodule

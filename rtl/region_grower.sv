@@ -3,6 +3,7 @@ module region_grower
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
 
   input  logic [14:0] depth_step,
   input  logic pair_en,
@@ -273,13 +274,43 @@ module region_grower
   assign upper_joins_in = (fetched.y != 10'd0) && row_q.labeled && (row_q.cls == fetched.cls)
     && (fetched.cls != CLASS_INVALID) && depth_close(fetched.depth, row_q.depth, step);
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      entries[alloc_pointer] <= {cls_point.last, cls_point.y, cls_point.o, cls_point.cls, cls_point.depth,
-                                 cls_point.height, left_similar_in, cls_point.o == 8'd0, cls_point.o == 8'd255};
-      previous_cls <= cls_point.cls;
-      previous_depth <= cls_point.depth;
+  logic accept_clk;
+
+  clock_gate u_accept_gate (
+    .clk(clk),
+    .enable(accept),
+    .test_enable(scan_en),
+    .gated_clk(accept_clk)
+  );
+
+  always_ff @(posedge accept_clk) begin
+    previous_cls <= cls_point.cls;
+    previous_depth <= cls_point.depth;
+  end
+
+  for (genvar k = 0; k < QUEUE_DEPTH; k++) begin : g_entry
+    logic entry_take;
+    logic entry_clk;
+    entry_t entry;
+
+    assign entry_take = accept && (alloc_pointer == 2'(k));
+
+    clock_gate u_entry_gate (
+      .clk(clk),
+      .enable(entry_take),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= {cls_point.last, cls_point.y, cls_point.o, cls_point.cls, cls_point.depth,
+                cls_point.height, left_similar_in, cls_point.o == 8'd0, cls_point.o == 8'd255};
     end
+
+    assign entries[k] = entry;
+  end
+
+  always_ff @(posedge clk) begin
     if (capture_valid) begin
       upper_joins_queue[capture_slot] <= upper_joins_in;
       upper_label_queue[capture_slot] <= row_q.label;
@@ -545,20 +576,30 @@ module region_grower
   end
 
   // label map words
-  always_ff @(posedge clk) begin
+  logic map_step;
+  logic map_clk;
+
+  assign map_step = (state == S_LINK) || emit;
+
+  clock_gate u_map_gate (
+    .clk(clk),
+    .enable(map_step),
+    .test_enable(scan_en),
+    .gated_clk(map_clk)
+  );
+
+  always_ff @(posedge map_clk) begin
     if (state == S_LINK) begin
       map_position <= '0;
       map_word_number <= '0;
       map_roots <= '0;
-    end else if (emit) begin
-      if (word_complete) begin
-        map_position <= '0;
-        map_word_number <= map_word_number + 8'd1;
-        map_roots <= '0;
-      end else begin
-        map_position <= map_position + 2'd1;
-        map_roots <= map_roots_next;
-      end
+    end else if (word_complete) begin
+      map_position <= '0;
+      map_word_number <= map_word_number + 8'd1;
+      map_roots <= '0;
+    end else begin
+      map_position <= map_position + 2'd1;
+      map_roots <= map_roots_next;
     end
   end
 
@@ -600,35 +641,81 @@ module region_grower
   end
 
   // slot data loads whenever the slot is free, since only a decision raises the valid
-  always_ff @(posedge clk) begin
-    if (stat_free) begin
-      stat_update.create <= create;
-      stat_update.label <= label;
-      stat_update.cls <= head.cls;
-      stat_update.o <= head.o;
-      stat_update.y <= head.y;
-      stat_update.depth <= head.depth;
-      stat_update.height <= head.height;
-    end
-    if (first_free) begin
-      own_first_record <= record;
-      own_first_row <= head.y;
-    end
-    if (last_free) begin
-      own_last_record <= record;
-    end
-    if (emit) begin
-      merge_step.label <= resolve_label;
-      merge_step.root <= emit_root;
-      merge_final <= resolve_final;
-    end
-    if (emit && word_complete) begin
-      labelmap_word.last <= (map_word_number[3:0] == 4'd15) || resolve_final;
-      labelmap_word.frame <= frame_number;
-      labelmap_word.index <= {7'd0, map_word_number[7:4], 4'd0};
-      labelmap_word.data <= {4'd0, map_roots_next};
-      map_final <= resolve_final;
-    end
+  logic stat_clk;
+  logic first_clk;
+  logic last_clk;
+  logic emit_clk;
+  logic word_emit;
+  logic word_clk;
+
+  assign word_emit = emit && word_complete;
+
+  clock_gate u_stat_gate (
+    .clk(clk),
+    .enable(stat_free),
+    .test_enable(scan_en),
+    .gated_clk(stat_clk)
+  );
+
+  clock_gate u_first_gate (
+    .clk(clk),
+    .enable(first_free),
+    .test_enable(scan_en),
+    .gated_clk(first_clk)
+  );
+
+  clock_gate u_last_gate (
+    .clk(clk),
+    .enable(last_free),
+    .test_enable(scan_en),
+    .gated_clk(last_clk)
+  );
+
+  clock_gate u_emit_gate (
+    .clk(clk),
+    .enable(emit),
+    .test_enable(scan_en),
+    .gated_clk(emit_clk)
+  );
+
+  clock_gate u_word_gate (
+    .clk(clk),
+    .enable(word_emit),
+    .test_enable(scan_en),
+    .gated_clk(word_clk)
+  );
+
+  always_ff @(posedge stat_clk) begin
+    stat_update.create <= create;
+    stat_update.label <= label;
+    stat_update.cls <= head.cls;
+    stat_update.o <= head.o;
+    stat_update.y <= head.y;
+    stat_update.depth <= head.depth;
+    stat_update.height <= head.height;
+  end
+
+  always_ff @(posedge first_clk) begin
+    own_first_record <= record;
+    own_first_row <= head.y;
+  end
+
+  always_ff @(posedge last_clk) begin
+    own_last_record <= record;
+  end
+
+  always_ff @(posedge emit_clk) begin
+    merge_step.label <= resolve_label;
+    merge_step.root <= emit_root;
+    merge_final <= resolve_final;
+  end
+
+  always_ff @(posedge word_clk) begin
+    labelmap_word.last <= (map_word_number[3:0] == 4'd15) || resolve_final;
+    labelmap_word.frame <= frame_number;
+    labelmap_word.index <= {7'd0, map_word_number[7:4], 4'd0};
+    labelmap_word.data <= {4'd0, map_roots_next};
+    map_final <= resolve_final;
   end
 
   // memory ports

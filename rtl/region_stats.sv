@@ -3,6 +3,7 @@ module region_stats
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
 
   input  logic [5:0] frame_number,
 
@@ -165,14 +166,21 @@ module region_stats
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fire) begin
-      bypass <= fired[1] && (flight_update.label == fire_label);
-    end
+  logic fire_clk;
+
+  clock_gate u_fire_gate (
+    .clk(clk),
+    .enable(fire),
+    .test_enable(scan_en),
+    .gated_clk(fire_clk)
+  );
+
+  always_ff @(posedge fire_clk) begin
+    bypass <= fired[1] && (flight_update.label == fire_label);
     if (fire_point) begin
       flight_op <= OP_POINT;
       flight_update <= stat_update;
-    end else if (fire_merge) begin
+    end else begin
       flight_update <= '0;
       flight_update.label <= fire_label;
       if (merge_state == M_ADD) begin
@@ -231,11 +239,18 @@ module region_stats
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fired[1]) begin
-      result <= updated;
-      result_label <= flight_update.label;
-    end
+  logic result_clk;
+
+  clock_gate u_result_gate (
+    .clk(clk),
+    .enable(fired[1]),
+    .test_enable(scan_en),
+    .gated_clk(result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    result <= updated;
+    result_label <= flight_update.label;
   end
 
   // frame-end merges add the label's record into its root and then mark the label merged
@@ -274,11 +289,21 @@ module region_stats
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (merge_valid && merge_ready) begin
-      merge_label <= merge_step.label;
-      merge_root <= merge_step.root;
-    end
+  logic merge_take;
+  logic merge_clk;
+
+  assign merge_take = merge_valid && merge_ready;
+
+  clock_gate u_merge_gate (
+    .clk(clk),
+    .enable(merge_take),
+    .test_enable(scan_en),
+    .gated_clk(merge_clk)
+  );
+
+  always_ff @(posedge merge_clk) begin
+    merge_label <= merge_step.label;
+    merge_root <= merge_step.root;
   end
 
   // table readout, one record per root label
@@ -353,12 +378,39 @@ module region_stats
     end
   end
 
+  logic start_clk;
+  logic hold_load;
+  logic hold_clk;
+
+  assign hold_load = ((read_state == R_CHECK) && !captured.merged) || (merge_state == M_ADD);
+
+  clock_gate u_start_gate (
+    .clk(clk),
+    .enable(read_start),
+    .test_enable(scan_en),
+    .gated_clk(start_clk)
+  );
+
+  clock_gate u_hold_gate (
+    .clk(clk),
+    .enable(hold_load),
+    .test_enable(scan_en),
+    .gated_clk(hold_clk)
+  );
+
+  always_ff @(posedge start_clk) begin
+    final_label <= 9'(label_count - 10'd1);
+    final_record <= 9'(root_count - 10'd1);
+  end
+
+  always_ff @(posedge hold_clk) begin
+    hold <= captured;
+  end
+
   always_ff @(posedge clk) begin
     if (read_start) begin
       read_label <= '0;
       record_number <= '0;
-      final_label <= 9'(label_count - 10'd1);
-      final_record <= 9'(root_count - 10'd1);
     end else if (prefetch) begin
       read_label <= read_label + 9'd1;
     end
@@ -369,11 +421,8 @@ module region_stats
       end
     end
     if ((read_state == R_CHECK) && !captured.merged) begin
-      hold <= captured;
       emit_label <= read_label;
       word_number <= '0;
-    end else if (merge_state == M_ADD) begin
-      hold <= captured;
     end
   end
 
