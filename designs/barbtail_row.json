@@ -56,6 +56,11 @@
   "bench": {
     "top": "barbtail_row_tb",
     "files": [
+      "tb/bench_case.sv",
+      "tb/bench_source.sv",
+      "tb/bench_ahb_master.sv",
+      "tb/bench_result_monitor.sv",
+      "tb/bench_boundary_monitor.sv",
       "tb/barbtail_row_tb.sv"
     ],
     "inc": [],

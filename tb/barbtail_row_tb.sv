@@ -9,8 +9,6 @@ module barbtail_row_tb;
   localparam logic [11:0] ADDRESS_FRAME_COUNT = 12'h080;
   localparam logic [11:0] ADDRESS_LOST_LINKS = 12'h084;
   localparam logic [11:0] ADDRESS_DROPPED_POINTS = 12'h088;
-  localparam logic [31:0] RESTART_HEADER = 32'hB0000000;
-  localparam logic [23:0] RESTART_RECORD = 24'hC00000;
 
   // clocks and resets
   real period_ns = 8.51;
@@ -186,7 +184,8 @@ module barbtail_row_tb;
     if (powered && !rst_n[0] && (west_bnd_ready || west_res_ready)) begin
       report("west ready of strip 0 during its core reset");
     end
-    if ((depth_valid & depth_ready) != '0 || (east_res_valid && east_res_ready) || (east_bnd_valid && east_bnd_ready)) begin
+    if ((depth_valid & depth_ready) != '0 || (east_res_valid && east_res_ready)
+        || (east_bnd_valid && east_bnd_ready)) begin
       last_activity <= cycle;
     end
   end
@@ -227,7 +226,7 @@ module barbtail_row_tb;
     end
   end
 
-  // per-strip agents; a generate index must be constant, so each call picks its strip by a case
+  // per-strip agents, picked by a case because a generate index must be constant
   task automatic strip_write(input int strip, input logic [11:0] address, input logic [31:0] value);
     case (strip)
       0: g_strip[0].u_ahb.write(address, value);
@@ -255,15 +254,6 @@ module barbtail_row_tb;
     endcase
   endtask
 
-  task automatic strip_stop(input int strip);
-    case (strip)
-      0: g_strip[0].u_depth.stop();
-      1: g_strip[1].u_depth.stop();
-      2: g_strip[2].u_depth.stop();
-      default: g_strip[3].u_depth.stop();
-    endcase
-  endtask
-
   task automatic apply_setup(input int strip, input int frame);
     bit committed;
     logic [31:0] value;
@@ -288,7 +278,7 @@ module barbtail_row_tb;
     end
   endtask
 
-  // frames of the case; the writes of a frame are made after the previous frame was admitted
+  // frames of the case, with the writes of a frame made after the previous frame was admitted
   task automatic play(input int strip);
     frames_admitted[strip] = 0;
     frame_ready[strip] = -1;
@@ -312,13 +302,12 @@ module barbtail_row_tb;
             pixels_sent[strip]++;
           end
         end
-        strip_stop(strip);
       end
     join
   endtask
 
-  // expected ports; packets of frames below first_frame are left out, and the frames of the strip that was
-  // reset are numbered again from 0
+  // expected words without the packets of frames below first_frame, with the frames of the reset strip
+  // numbered again from 0
   task automatic load_expectations(input bit skip_restart, input int first_frame, input int renumbered);
     int frame;
     u_east_res.clear();
@@ -455,6 +444,8 @@ module barbtail_row_tb;
         default: g_strip[3].u_depth.gap_percent = 20;
       endcase
     end
+    g_strip[1].u_depth.pause_per_mille = 2;
+    g_strip[1].u_depth.pause_cycles = 300;
     u_east_res.ready_percent = 70;
     u_east_bnd.ready_percent = 60;
     run_frames();
@@ -464,6 +455,8 @@ module barbtail_row_tb;
     coupled = 1'b1;
     camera_percent = 85;
     u_east_res.ready_percent = 80;
+    void'($value$plusargs("ready=%d", u_east_res.ready_percent));
+    void'($value$plusargs("lead=%d", camera_lead));
     run_frames();
   endtask
 
@@ -515,7 +508,7 @@ module barbtail_row_tb;
       0: rst_n[0] <= 1'b0;
       default: rst_n[1] <= 1'b0;
     endcase
-    // frame 0 is lost in every strip; the packet open at the east port belongs to it
+    // frame 0 is lost in every strip, and the packet open at the east port belongs to it
     load_expectations(1'b1, 1, reset_strip);
     for (int s = 0; s < STRIPS; s++) begin
       u_east_res.skip_below[s] = s == reset_strip ? 0 : 1;

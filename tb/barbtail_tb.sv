@@ -8,7 +8,6 @@ module barbtail_tb;
   localparam logic [11:0] ADDRESS_FRAME_ROWS = 12'h010;
   localparam logic [11:0] ADDRESS_CHAIN_ID = 12'h014;
   localparam logic [11:0] ADDRESS_DEPTH_STEP = 12'h020;
-  localparam logic [11:0] ADDRESS_FRAME_COUNT = 12'h080;
   localparam logic [31:0] ID_VALUE = 32'hBA7B0001;
   localparam logic [31:0] RESTART_HEADER = 32'hB0000000;
   localparam logic [23:0] RESTART_RECORD = 24'hC00000;
@@ -262,7 +261,8 @@ module barbtail_tb;
     end
   endtask
 
-  // a commit is followed by a staged write and a second commit while the first is in flight
+  // a scratch DEPTH_STEP is committed, then the right value is committed while that transfer is in flight.
+  // A lost second commit leaves the scratch value in the core.
   task automatic commit_in_flight();
     u_ahb.claim();
     u_ahb.address_phase(ADDRESS_DEPTH_STEP, 1'b1);
@@ -289,7 +289,7 @@ module barbtail_tb;
     end
   endtask
 
-  // writes of one frame; in the config run the uncommitted tail is split across the frame start
+  // writes of one frame, whose uncommitted tail the config run splits across the frame start
   task automatic apply_setup(input int frame, input bit after_start);
     int selected[$];
     int last_commit;
@@ -322,12 +322,13 @@ module barbtail_tb;
     for (int k = first; k < last; k++) begin
       int i;
       i = selected[k];
-      register_write(u_case.setup_address(i), u_case.setup_data(i));
       if (u_case.setup_address(i) == ADDRESS_COMMIT) begin
         committed = 1'b1;
-        if (exercise_commits) begin
-          commit_in_flight();
-        end
+      end
+      if (u_case.setup_address(i) == ADDRESS_COMMIT && exercise_commits) begin
+        commit_in_flight();
+      end else begin
+        register_write(u_case.setup_address(i), u_case.setup_data(i));
       end
     end
     if (committed) begin
@@ -344,8 +345,8 @@ module barbtail_tb;
     return 1'b1;
   endfunction
 
-  // expected ports; the restart words of a power-up are left out when the bench checks a restart itself, and
-  // frame numbers move on by frame_offset when the instance has admitted frames since its last core reset
+  // expected ports. The restart words of the power-up are left out when the bench checks a restart itself,
+  // and frame numbers move on by frame_offset when frames were admitted since the last core reset.
   task automatic load_expectations(input bit skip_restart, input int frame_offset);
     bit skipped_header;
     skipped_header = 1'b0;
@@ -371,7 +372,7 @@ module barbtail_tb;
     end
   endtask
 
-  // frames of the case, from first on; stop_after > 0 ends the depth stream after that many pixels
+  // frames of the case from first on, with the depth stream ended after stop_after pixels if it is above 0
   task automatic play(input int first, input int count, input longint stop_after, input bit with_setup);
     frames_admitted = first;
     frame_ready = first - 1;
@@ -410,7 +411,6 @@ module barbtail_tb;
             end
           end
         end
-        u_depth.stop();
       end
     join
   endtask
@@ -438,7 +438,6 @@ module barbtail_tb;
     for (int i = 0; i < u_case.west_res_count; i++) begin
       u_west_res.send(u_case.west_res[i][31:0]);
     end
-    u_west_res.stop();
   endtask
 
   // west records start once this instance has admitted its first frame, as a neighbour fed by the same camera
@@ -453,7 +452,6 @@ module barbtail_tb;
         first_row_index.push_back(i);
       end
     end
-    u_west_bnd.stop();
   endtask
 
   task automatic drain();
@@ -547,6 +545,8 @@ module barbtail_tb;
 
   task automatic run_stalls();
     u_depth.gap_percent = 25;
+    u_depth.pause_per_mille = 3;
+    u_depth.pause_cycles = 300;
     u_west_bnd.gap_percent = 40;
     u_west_res.gap_percent = 30;
     u_east_res.ready_percent = 60;
@@ -578,7 +578,7 @@ module barbtail_tb;
     return {1'b1, 3'(kind), 2'(chain), 6'(frame), 15'(index), 5'(length)};
   endfunction
 
-  // core reset in mid-traffic; the expectations restart with the bench's own restart checks
+  // core reset in mid-traffic, after which the bench checks the restart words itself
   task automatic core_reset_assert();
     u_east_res.checking = 1'b0;
     u_east_bnd.checking = 1'b0;
@@ -606,17 +606,20 @@ module barbtail_tb;
       u_east_res.expect_word(3, 2, packet[k]);
     end
     rst_n <= 1'b1;
-    depth_now = 1'b1;
     fork
       u_west_res.send(32'h00000055, 1'b1, 1'b1);
       u_west_bnd.send({2'd1, 9'd5, 2'd1, 11'd100}, 1'b1, 1'b1);
       u_ahb.read(ADDRESS_ID, value);
+      begin
+        @(posedge clk);
+        if (!(depth_valid && depth_word[16] && west_res_valid && west_bnd_valid)) begin
+          report("depth_sof and the west words were not offered in the first cycle after the core reset");
+        end
+      end
     join
-    u_west_bnd.stop();
     foreach (packet[k]) begin
       u_west_res.send(packet[k], 1'b1);
     end
-    u_west_res.stop();
     if (value !== ID_VALUE) begin
       report($sformatf("ID reads %08h after a core reset", value));
     end
@@ -647,6 +650,7 @@ module barbtail_tb;
       end
       play(0, u_case.frames, stop_after, 1'b0);
       core_reset_assert();
+      depth_now = 1'b1;
       fork
         core_reset_release();
         play(0, u_case.frames, 0, 1'b0);
@@ -685,6 +689,14 @@ module barbtail_tb;
           @(negedge hclk);
         end
         hresetn <= 1'b1;
+        fork
+          begin
+            @(posedge hclk);
+            if (!(ahb_hsel && ahb_htrans == 2'b10 && ahb_hwrite)) begin
+              report("no write offered in the first hclk cycle after the fabric reset");
+            end
+          end
+        join_none
         u_ahb.write_read_now(ADDRESS_FRAME_ROWS, 32'h00000009, ADDRESS_FRAME_ROWS, value);
         if (value !== 32'h00000009) begin
           report($sformatf("FRAME_ROWS reads %08h in the first cycles after a fabric reset, expected 00000009", value));
@@ -748,7 +760,6 @@ module barbtail_tb;
           u_west_res.send(packet[k], 1'b1);
           west_cycle.push_back(cycle);
         end
-        u_west_res.stop();
       end
       begin
         repeat (40) begin

@@ -88,7 +88,7 @@ module bench_ahb_master (
     busy = 1'b0;
   endtask
 
-  // pipelined write then read, the write's address phase in the current cycle: the caller is at a falling edge
+  // pipelined write then read, started at once because the caller is at a falling edge
   task automatic write_read_now(input logic [11:0] write_address, input logic [31:0] value,
                                 input logic [11:0] read_address, output logic [31:0] read_value);
     busy = 1'b1;
@@ -100,16 +100,6 @@ module bench_ahb_master (
     idle_phase();
     end_of_phase();
     read_value = sampled;
-    busy = 1'b0;
-  endtask
-
-  task automatic read_now(input logic [11:0] address, output logic [31:0] value);
-    busy = 1'b1;
-    address_phase(address, 1'b0);
-    end_of_phase();
-    idle_phase();
-    end_of_phase();
-    value = sampled;
     busy = 1'b0;
   endtask
 

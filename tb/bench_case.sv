@@ -39,10 +39,10 @@ module bench_case;
   logic [BND_WIDTH-1:0] west_bnd[MAX_RECORDS];
   logic [WEST_RES_WIDTH-1:0] west_res[MAX_WORDS];
 
-  task automatic report(input string text);
+  function automatic void report(input string text);
     errors++;
     $display("ERROR case %s: %s", directory, text);
-  endtask
+  endfunction
 
   function automatic bit present(input string name);
     int fd;
@@ -54,13 +54,13 @@ module bench_case;
     return 1'b1;
   endfunction
 
-  task automatic require(input string name);
+  function automatic void require(input string name);
     if (!present(name)) begin
       report({"missing ", name});
     end
-  endtask
+  endfunction
 
-  task automatic load(input string path);
+  function automatic void load(input string path);
     directory = path;
 
     // frames and their sizes
@@ -163,10 +163,11 @@ module bench_case;
     while (west_res_count < MAX_WORDS && !west_res[west_res_count][32]) begin
       west_res_count++;
     end
-    $display("case %s: %0d strips, %0d frames, %0d pixels a strip, %0d writes, %0d words, %0d records, %0d registers, west %0d records %0d words",
-             path, strips, frames, pixels, setup_count, res_count, bnd_count, register_count,
-             west_bnd_count, west_res_count);
-  endtask
+    $display("case %s: %0d strips, %0d frames, %0d pixels a strip, %0d writes", path, strips, frames, pixels,
+             setup_count);
+    $display("expected: %0d words, %0d records, %0d registers; west: %0d records, %0d words", res_count, bnd_count,
+             register_count, west_bnd_count, west_res_count);
+  endfunction
 
   function automatic logic [15:0] pixel(input int strip, input int i);
     return depth[strip * MAX_PIXELS + i][15:0];
