@@ -538,6 +538,9 @@ first frame uses whichever set has arrived at its admission. The frame number re
 
 Both ends of the configuration handshake restart from zero, and nothing is sent to the core until the next
 ``COMMIT``. A set in transfer when the fabric reset arrives may be lost, and the core then keeps the set it held.
+``hresetn`` reaches the core end of the handshake through a two-stage synchronizer on ``clk``, so when
+``hresetn`` rises on a falling ``hclk`` edge, ``STATUS`` reads 0 in every data phase that ends on one of the
+next four rising ``hclk`` edges.
 
 An access in the first cycle after a reset is handled like any other. An AHB transfer whose address phase is the
 first ``hclk`` cycle after ``hresetn`` rises is taken. AHB transfers are unaffected by ``rst_n``. A pixel,

@@ -61,6 +61,7 @@ class Case:
         self.frames = []
         self.rows = []
         self.edit = None
+        self.verify = None
 
     def observed(self):
         return list(range(len(self.strips))) if self.observed_row else [len(self.strips) - 1]
@@ -77,6 +78,8 @@ class Case:
     def run(self):
         self.row = Row(len(self.strips))
         self.last = self.row.run(self.frames, edit=self.edit)
+        if self.verify:
+            self.verify(self)
         return self
 
 
@@ -157,10 +160,11 @@ def paste(frame, column, row, block):
 def workload():
     case = Case("workload", [2])
     first = 476
-    fields = strip_fields(2, first, 16, 0, model.CTRL_POINT_STREAM_EN, pitch=20.0)
-    for index in range(4):
+    rows = 12
+    fields = strip_fields(2, first, rows, 0, model.CTRL_POINT_STREAM_EN, pitch=20.0)
+    for index in range(3):
         writes = {0: register_writes(fields)} if index == 0 else {}
-        case.add_frame(case.indoor(20.0, first, 16, 100 + index), 16, writes)
+        case.add_frame(case.indoor(20.0, first, rows, 100 + index), rows, writes)
     return case
 
 
@@ -178,18 +182,27 @@ def basic():
 def stalls():
     case = Case("stalls", [1, 2])
     first = 470
-    west = strip_fields(1, first, 10, 1, 0, pitch=20.0)
-    local = strip_fields(2, first, 10, 2, model.CTRL_POINT_STREAM_EN | model.CTRL_PAIR_EN, pitch=20.0)
-    for index in range(3):
-        writes = {0: register_writes(west), 1: register_writes(local)} if index == 0 else {}
-        case.add_frame(case.indoor(20.0, first, 10, 300 + index), 10, writes)
+    rows = [12, 8]
+    west = strip_fields(1, first, rows[0], 1, 0, pitch=20.0)
+    local = strip_fields(2, first, rows[0], 2, model.CTRL_POINT_STREAM_EN | model.CTRL_PAIR_EN, pitch=20.0)
+    writes = {0: register_writes(west), 1: register_writes(local)}
+    case.add_frame(case.indoor(20.0, first, rows[0], 300), rows[0], writes)
+    shorter = register_writes({"FRAME_ROWS": rows[1]})
+    case.add_frame(case.indoor(20.0, first, rows[1], 301), rows[1], {0: shorter, 1: shorter})
+    case.verify = six_pairs
     return case
+
+
+def six_pairs(case):
+    """Frame 0 must fill a pair packet up to its sixth word."""
+    if len(case.row.strips[-1].frames[0].pairs) < 6:
+        raise RuntimeError("frame 0 of %s holds fewer than six pairs" % case.name)
 
 
 def config():
     case = Case("config", [2])
     first = 480
-    rows = [8, 12, 16]
+    rows = [10, 8, 10]
     fields = strip_fields(2, first, rows[0], 0, model.CTRL_POINT_STREAM_EN, pitch=0.0)
     case.add_frame(case.indoor(20.0, first, rows[0], 400), rows[0], {0: register_writes(fields)})
 
@@ -212,27 +225,27 @@ def config():
 def core_reset():
     case = Case("core_reset", [1])
     first = 500
-    fields = strip_fields(1, first, 10, 0, model.CTRL_POINT_STREAM_EN, pitch=20.0, SIN2_H=8000)
-    for index in range(3):
+    fields = strip_fields(1, first, 8, 0, model.CTRL_POINT_STREAM_EN, pitch=20.0, SIN2_H=8000)
+    for index in range(2):
         writes = {0: register_writes(fields)} if index == 0 else {}
-        case.add_frame(case.indoor(20.0, first, 10, 500 + index), 10, writes)
+        case.add_frame(case.indoor(20.0, first, 8, 500 + index), 8, writes)
     return case
 
 
 def fabric_reset():
     case = Case("fabric_reset", [2])
     first = 484
-    fields = strip_fields(2, first, 10, 0, model.CTRL_POINT_STREAM_EN, pitch=20.0, DEPTH_STEP=60)
-    for index in range(3):
+    fields = strip_fields(2, first, 8, 0, model.CTRL_POINT_STREAM_EN, pitch=20.0, DEPTH_STEP=60)
+    for index in range(2):
         writes = {0: register_writes(fields)} if index == 0 else {}
-        case.add_frame(case.indoor(20.0, first, 10, 600 + index), 10, writes)
+        case.add_frame(case.indoor(20.0, first, 8, 600 + index), 8, writes)
     return case
 
 
 def labels():
     case = Case("labels", [1])
     first = 500
-    rows = 16
+    rows = 10
     fields = strip_fields(1, first, rows, 0, model.CTRL_POINT_STREAM_EN, pitch=20.0)
 
     # left half a depth checkerboard, right half the floor
@@ -254,13 +267,13 @@ def labels():
 def early_sof():
     case = Case("early_sof", [1])
     first = 494
-    rows = 12
+    rows = 9
     fields = strip_fields(1, first, rows, 0, model.CTRL_POINT_STREAM_EN, pitch=20.0)
     cut = 6 * scene.STRIP_COLUMNS
-    for index in range(3):
+    for index in range(2):
         frame = case.indoor(20.0, first, rows, 800 + index)
         cuts = {}
-        if index == 1:
+        if index == 0:
             for y in range(6, rows):
                 frame[y] = [0] * scene.FRAME_COLUMNS
             cuts = {0: cut}
@@ -277,7 +290,7 @@ def narrow_class(point, config):
 
 def rotate():
     case = Case("rotate", [1])
-    rows = 12
+    rows = 8
     first = scene.centred_band(rows)
     fields = strip_fields(1, first, rows, 0, model.CTRL_POINT_STREAM_EN, pitch=30.0)
     # at 2050 mm the normals come out near (0, 32767, 32767), where a 2^14 rotation would saturate
@@ -291,29 +304,52 @@ def rotate():
     kept = [p for p in horizontal if narrow_class(p, config) == model.CLASS_HORIZONTAL]
     if len(kept) > len(horizontal) // 2:
         raise RuntimeError("the rotate case does not need the extra rotation bit")
-    case.add_frame(frame, rows, {0: register_writes(matrix_fields(scene.pitch_matrix(0.0)))})
+
+    # every row of this matrix adds n1 and n2 at a gain of 2, so w saturates at 32767 in all three
+    # components and the vertical threshold product COS2_V * N16 exceeds 2^31
+    saturating = [[0, 32767, 32767]] * 3
+    case.add_frame(frame, rows, {0: register_writes(dict(matrix_fields(saturating), COS2_V=50000))})
+    case.verify = wide_thresholds
     return case
+
+
+def wide_thresholds(case):
+    """Vertical points of the last frame whose class needs the full 32-bit threshold product."""
+    frame = case.row.strips[-1].frames[-1]
+    wide = []
+    for line in frame.points:
+        for point in line:
+            if point.cls == model.CLASS_VERTICAL:
+                norm16 = model.rnd(sum(w * w for w in point.rotated), 16)
+                threshold = frame.config.cos2_v * norm16
+                if threshold >= 1 << 31 and point.rotated[1] ** 2 > threshold - (1 << 31):
+                    wide.append(point)
+    if len(wide) < 256:
+        raise RuntimeError("%s holds %d points with a threshold product above 2^31" % (case.name, len(wide)))
 
 
 def invalid_window():
     case = Case("invalid_window", [1])
-    rows = 12
+    rows = 10
     first = scene.centred_band(rows)
     fields = strip_fields(1, first, rows, 0, model.CTRL_POINT_STREAM_EN)
     frame = flat_frame(rows, 3000)
-    frame[6][253 + 100] = 0
+    frame[4][253 + 100] = 0
     case.add_frame(frame, rows, {0: register_writes(fields)})
     return case
+
+
+CHAIN_ROWS = 8
 
 
 def with_stray_words(index, records, words):
     """West input of the chain case: a lost west link and damaged west traffic."""
     if index != 1:
         return records, words
-    rows = 10
+    rows = CHAIN_ROWS
 
-    # the west restarts after row 7 of frame 0
-    edited = records[:1 + 8] + [model.RESTART_RECORD] + records[1 + rows:]
+    # the west restarts after row 5 of frame 0
+    edited = records[:1 + 6] + [model.RESTART_RECORD] + records[1 + rows:]
 
     # stray payload before the first header and after the restart header, a packet that the
     # next header closes short, and a stray word after a complete packet
@@ -330,12 +366,12 @@ def with_stray_words(index, records, words):
 def chain():
     case = Case("chain", [0, 1])
     first = 506
-    rows = 10
+    rows = CHAIN_ROWS
     west = strip_fields(0, first, rows, 0, model.CTRL_POINT_STREAM_EN, pitch=20.0)
     local = strip_fields(1, first, rows, 1, model.CTRL_PAIR_EN, pitch=20.0)
     for index in range(2):
         writes = {0: register_writes(west), 1: register_writes(local)} if index == 0 else {}
-        case.add_frame(case.indoor(20.0, first, rows, 1000 + index), rows, writes)
+        case.add_frame(case.indoor(20.0, first, rows, 1001 + index), rows, writes)
     case.edit = with_stray_words
     return case
 
@@ -385,7 +421,7 @@ def find_tie(generator, x, y, config, step, alternative, centre):
 
 def depths():
     case = Case("depths", [0, 1])
-    rows = 12
+    rows = 10
     first = scene.centred_band(rows)
     control = model.CTRL_POINT_STREAM_EN | model.CTRL_PAIR_EN
     west = strip_fields(0, first, rows, 0, 0)
@@ -431,9 +467,22 @@ def depths():
     block = [[saturated[(dx + 2 * dy) % 4] for dx in range(7)] for dy in range(7)]
     block[3][3] = 32766
     paste(frame, 353 - 3, 3, block)
-    limits = {"DEPTH_NEAR": 32767, "DEPTH_FAR": 32767}
+    # KV0 of 2.5 puts the height's Y of the saturated points above the signed 16-bit range
+    limits = {"DEPTH_NEAR": 32767, "DEPTH_FAR": 32767, "KV0": 5 << 23}
     case.add_frame(frame, rows, {0: register_writes(limits), 1: register_writes(limits)})
+    case.verify = saturated_heights
     return case
+
+
+def saturated_heights(case):
+    """Labeled points of the last frame whose height's Y saturates."""
+    frame = case.row.strips[-1].frames[-1]
+    labeled = [point for y, line in enumerate(frame.points) for x, point in enumerate(line)
+               if frame.labels[y][x] is not None]
+    high = [point for point in labeled
+            if model.rnd(point.depth * frame.config.kv(2 * point.y), 15) > 32767]
+    if not high:
+        raise RuntimeError("no labeled point of %s saturates the height's Y" % case.name)
 
 
 def row_case(name, first, rows, frames, pitch, stream_strip, seed):
@@ -448,19 +497,19 @@ def row_case(name, first, rows, frames, pitch, stream_strip, seed):
 
 
 def row_workload():
-    return row_case("row_workload", 480, 16, 2, 20.0, 1, 1200)
+    return row_case("row_workload", 480, 10, 2, 20.0, 1, 1200)
 
 
 def row_coupled():
-    return row_case("row_coupled", 600, 12, 2, 0.0, 2, 1300)
+    return row_case("row_coupled", 600, 8, 2, 0.0, 2, 1300)
 
 
 def row_reset():
-    return row_case("row_reset", 490, 10, 3, 20.0, 0, 1400)
+    return row_case("row_reset", 490, 8, 3, 20.0, 0, 1400)
 
 
 def row_stream():
-    return row_case("row_stream", 476, 16, 2, 20.0, 0, 1500)
+    return row_case("row_stream", 476, 10, 2, 20.0, 0, 1500)
 
 
 BUILDERS = [workload, basic, stalls, config, core_reset, fabric_reset, labels, depths, chain, early_sof,

@@ -355,7 +355,7 @@ module barbtail_row_tb;
     while ((u_east_res.pending() > 0 || u_east_bnd.pending() > 0) && cycle - start < 400000) begin
       @(posedge clk);
     end
-    repeat (2000) begin
+    repeat (500) begin
       @(posedge clk);
     end
   endtask

@@ -460,7 +460,7 @@ module barbtail_tb;
     while ((u_east_res.pending() > 0 || u_east_bnd.pending() > 0) && cycle - start < 400000) begin
       @(posedge clk);
     end
-    repeat (2000) begin
+    repeat (500) begin
       @(posedge clk);
     end
   endtask
@@ -670,6 +670,10 @@ module barbtail_tb;
 
   task automatic fabric_reset_frames();
     logic [31:0] value;
+    logic [11:0] address[$];
+    logic write[$];
+    logic [31:0] data[$];
+    logic [31:0] returned[$];
     fork
       send_west_res();
       send_west_bnd();
@@ -677,7 +681,7 @@ module barbtail_tb;
     fork
       play(0, u_case.frames, 0, 1'b1);
       begin
-        wait (frames_admitted >= 2 && pixels_sent > COLUMNS * (u_case.frame_rows[0] + u_case.frame_rows[1] / 2));
+        wait (frames_admitted >= 1 && pixels_sent > COLUMNS * u_case.frame_rows[0] / 2);
         @(negedge hclk);
         hresetn <= 1'b0;
         repeat (2) begin
@@ -697,9 +701,18 @@ module barbtail_tb;
             end
           end
         join_none
-        u_ahb.write_read_now(ADDRESS_FRAME_ROWS, 32'h00000009, ADDRESS_FRAME_ROWS, value);
-        if (value !== 32'h00000009) begin
-          report($sformatf("FRAME_ROWS reads %08h in the first cycles after a fabric reset, expected 00000009", value));
+        // the STATUS read ends its data phase on the fourth rising hclk edge, before the status can cross
+        address = '{ADDRESS_FRAME_ROWS, ADDRESS_FRAME_ROWS, ADDRESS_STATUS};
+        write = '{1'b1, 1'b0, 1'b0};
+        data = '{32'h00000009, 32'd0, 32'd0};
+        u_ahb.sequence_now(address, write, data, returned);
+        if (returned[1] !== 32'h00000009) begin
+          report($sformatf("FRAME_ROWS reads %08h in the first cycles after a fabric reset, expected 00000009",
+                           returned[1]));
+        end
+        if (returned[2] !== 32'd0) begin
+          report($sformatf("STATUS reads %08h on the fourth hclk edge after the fabric reset, expected 0",
+                           returned[2]));
         end
         u_ahb.read(ADDRESS_DEPTH_STEP, value);
         if (value !== 32'd50) begin

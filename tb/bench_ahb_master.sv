@@ -88,18 +88,24 @@ module bench_ahb_master (
     busy = 1'b0;
   endtask
 
-  // pipelined write then read, started at once because the caller is at a falling edge
-  task automatic write_read_now(input logic [11:0] write_address, input logic [31:0] value,
-                                input logic [11:0] read_address, output logic [31:0] read_value);
+  // back-to-back transfers, one address phase per hclk cycle, started at once because the caller is at a
+  // falling edge. read_value gets one entry per transfer: the read data, or the value of a write.
+  task automatic sequence_now(input logic [11:0] address[$], input logic write[$], input logic [31:0] value[$],
+                              output logic [31:0] read_value[$]);
     busy = 1'b1;
-    address_phase(write_address, 1'b1);
-    end_of_phase();
-    hwdata <= value;
-    address_phase(read_address, 1'b0);
-    end_of_phase();
-    idle_phase();
-    end_of_phase();
-    read_value = sampled;
+    read_value.delete();
+    for (int k = 0; k <= address.size(); k++) begin
+      if (k < address.size()) begin
+        address_phase(address[k], write[k]);
+      end else begin
+        idle_phase();
+      end
+      end_of_phase();
+      if (k > 0) begin
+        read_value.push_back(write[k - 1] ? value[k - 1] : sampled);
+      end
+      hwdata <= (k < address.size() && write[k]) ? value[k] : 32'd0;
+    end
     busy = 1'b0;
   endtask
 
