@@ -91,8 +91,7 @@
   "flow": {
     "config": "flow/barbtail/config.mk",
     "sdc": [
-      "constraints/barbtail_func.sdc",
-      "constraints/barbtail_shift.sdc"
+      "constraints/barbtail_func.sdc"
     ]
   },
   "goal": {

@@ -86,8 +86,7 @@
   "flow": {
     "config": "flow/barbtail_row/config.mk",
     "sdc": [
-      "constraints/barbtail_row_func.sdc",
-      "constraints/barbtail_row_shift.sdc"
+      "constraints/barbtail_row_func.sdc"
     ]
   },
   "goal": {

@@ -62,3 +62,33 @@ load_ff = 20
 name = "*"
 modes = ["func"]
 driver = "sg13g2_buf_2"
+
+# clock domain crossings and asynchronous inputs
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_cdc.send_toggle", "u_config_cdc.ack_toggle", "u_config_cdc.copy_wanted", "u_config_cdc.status_toggle", "u_config_cdc.status_seen"]
+reason = "the toggles and the copy request of the configuration and status transfers, each through its own sync_2ff"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_cdc.holding*", "u_config_cdc.status_hold*"]
+reason = "held words, taken only once their toggle has passed its synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["hresetn"]
+to = ["u_ahb_regs.*", "u_config_cdc.holding*", "u_config_cdc.send_toggle", "u_config_cdc.was_busy", "u_config_cdc.commit_*", "u_config_cdc.status_seen", "u_config_cdc.status_fabric*"]
+modes = ["func"]
+reason = "the fabric releases hresetn on an hclk edge, and the slave times it as recovery and removal against hclk"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "hresetn"]
+modes = ["func"]
+reason = "both resets reach the core registers through reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "hresetn"]
+modes = ["shift"]
+reason = "test_mode passes the reset pins straight to the registers, and the tester holds them during a shift"

@@ -1,0 +1,131 @@
+PROJECT_DIR := $(CURDIR)
+BUILD := build
+NUM_CORES := 8
+SIGNOFF := signoff
+
+export PROJECT_DIR NUM_CORES
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+export QT_QPA_PLATFORM := offscreen
+
+BARBTAIL_RTL = rtl/barbtail_pkg.sv $(filter-out rtl/barbtail_pkg.sv rtl/barbtail_row.sv,$(sort $(wildcard rtl/*.sv)))
+ROW_RTL = $(BARBTAIL_RTL) rtl/barbtail_row.sv
+
+.PHONY: all synth synth-row floorplan global-place place bench early check-floorplan check-floorplan-bad ci test clean FORCE
+.DELETE_ON_ERROR:
+all: place
+
+# content stamps
+# A stamp holds the digests of a stage's inputs and is rewritten only when they change, so a stage reruns when the
+# content of its inputs changes and never because of a file date.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1) | sed 's| $(PROJECT_DIR)/| |'; echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# synthesis
+ORFS_WORK := $(PROJECT_DIR)/$(BUILD)/barbtail/orfs
+ORFS_RESULTS := $(ORFS_WORK)/results/ihp-sg13g2/barbtail/base
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(PROJECT_DIR)/flow/barbtail/config.mk \
+	WORK_HOME=$(ORFS_WORK) BARBTAIL_RTL="$(BARBTAIL_RTL)"
+
+synth: $(BUILD)/barbtail/1_synth.v
+
+$(BUILD)/barbtail/synth.stamp: FORCE
+	$(call stamp,$(BARBTAIL_RTL) flow/barbtail/config.mk flow/srams.mk constraints/barbtail_func.sdc,$(BARBTAIL_RTL))
+
+$(BUILD)/barbtail/1_synth.v: $(BUILD)/barbtail/synth.stamp
+	@mkdir -p $(BUILD)/barbtail/reports
+	$(ORFS) clean_synth
+	/usr/bin/time -f '1_synth took %e s' -o $(BUILD)/barbtail/reports/1_synth.time $(ORFS) synth
+	cp $(ORFS_RESULTS)/1_2_yosys.v $@
+	cp $(ORFS_WORK)/reports/ihp-sg13g2/barbtail/base/synth_stat.txt $(BUILD)/barbtail/reports/1_synth_stat.txt
+
+# row synthesis, with barbtail as a black box
+ROW_ORFS_WORK := $(PROJECT_DIR)/$(BUILD)/barbtail_row/orfs
+ROW_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(PROJECT_DIR)/flow/barbtail_row/config.mk \
+	WORK_HOME=$(ROW_ORFS_WORK) ROW_RTL="$(ROW_RTL)"
+
+synth-row: $(BUILD)/barbtail_row/1_synth.v
+
+$(BUILD)/barbtail_row/synth.stamp: FORCE
+	$(call stamp,$(ROW_RTL) flow/barbtail_row/config.mk flow/srams.mk constraints/barbtail_row_func.sdc,$(ROW_RTL))
+
+# The netlist is taken before ORFS links it, since the black boxes have no view yet. Their parameter lists go,
+# because the netlist readers of OpenROAD take none and the instances keep their defaults.
+ROW_NETLIST := $(ROW_ORFS_WORK)/results/ihp-sg13g2/barbtail_row/base/1_2_yosys.v
+
+$(BUILD)/barbtail_row/1_synth.v: $(BUILD)/barbtail_row/synth.stamp
+	$(ROW_ORFS) clean_synth
+	$(ROW_ORFS) $(ROW_NETLIST)
+	perl -0pe 's/\bbarbtail #\(.*?\n\s*\) (\w+) \(/barbtail $$1 (/gs' $(ROW_NETLIST) > $@
+
+# physical stages
+# Each stage reads the database of the one before and writes its own, so any stage can restart from its input.
+STAGE_COMMON := flow/load.tcl flow/routing.tcl flow/checks.tcl flow/report.tcl constraints/barbtail_func.sdc
+OPENROAD = openroad -no_init -no_splash -exit -threads $(NUM_CORES)
+
+define physical_stage
+$(BUILD)/barbtail/$(1).stamp: $(2) FORCE
+	$$(call stamp,$(2) flow/barbtail/$(3).tcl $(STAGE_COMMON),$(NUM_CORES))
+
+$(BUILD)/barbtail/$(1).odb: $(BUILD)/barbtail/$(1).stamp
+	@mkdir -p $(BUILD)/barbtail/logs $(BUILD)/barbtail/reports
+	STAGE=$(1) STAGE_INPUT=$(2) BUILD_DIR=$(BUILD)/barbtail \
+		/usr/bin/time -f '$(1) took %e s' -o $(BUILD)/barbtail/reports/$(1).time \
+		$(OPENROAD) -log $(BUILD)/barbtail/logs/$(1).log flow/barbtail/$(3).tcl
+	@cat $(BUILD)/barbtail/reports/$(1).time
+endef
+
+$(eval $(call physical_stage,2_1_floorplan,$(BUILD)/barbtail/1_synth.v,floorplan))
+$(eval $(call physical_stage,2_2_pins,$(BUILD)/barbtail/2_1_floorplan.odb,pins))
+$(eval $(call physical_stage,2_3_scan,$(BUILD)/barbtail/2_2_pins.odb,scan))
+$(eval $(call physical_stage,2_4_grid,$(BUILD)/barbtail/2_3_scan.odb,grid))
+$(eval $(call physical_stage,3_1_global_place,$(BUILD)/barbtail/2_4_grid.odb,global_place))
+$(eval $(call physical_stage,3_2_place,$(BUILD)/barbtail/3_1_global_place.odb,place))
+
+floorplan: $(BUILD)/barbtail/2_4_grid.odb
+global-place: $(BUILD)/barbtail/3_1_global_place.odb
+place: $(BUILD)/barbtail/3_2_place.odb
+
+# picture of the placed macro for the README
+doc/images/barbtail_placed.png: $(BUILD)/barbtail/3_2_place.odb
+	mkdir -p $(@D)
+	cp $(BUILD)/barbtail/reports/3_2_place.png $@
+
+# floorplan and scan targets
+PLACED_DATABASE := $(BUILD)/barbtail/3_2_place.odb
+
+check-floorplan: $(PLACED_DATABASE)
+	FLOORPLAN_DATABASE=$(BUILD)/barbtail/2_1_floorplan.odb PLACED_DATABASE=$(PLACED_DATABASE) \
+		$(OPENROAD) flow/check_floorplan.tcl
+
+# A damaged copy moves one chain pin off its twin, turns a memory to face the edge and cuts a chain, and the check
+# must refuse it.
+check-floorplan-bad: $(PLACED_DATABASE)
+	PLACED_DATABASE=$(PLACED_DATABASE) DAMAGED_DATABASE=$(BUILD)/barbtail/damaged.odb \
+		$(OPENROAD) flow/damage_floorplan.tcl
+	! FLOORPLAN_DATABASE=$(BUILD)/barbtail/2_1_floorplan.odb PLACED_DATABASE=$(BUILD)/barbtail/damaged.odb \
+		$(OPENROAD) flow/check_floorplan.tcl
+
+# sign-off
+SIGNOFF_RUN = $(SIGNOFF) run -j $(NUM_CORES)
+EARLY_DATABASE := $(BUILD)/barbtail/3_2_place.odb
+
+bench:
+	$(SIGNOFF_RUN) signoff/barbtail.toml --only lock,design,bench --out $(BUILD)/signoff/barbtail.bench
+	$(SIGNOFF_RUN) signoff/barbtail_row.toml --only lock,design,bench --out $(BUILD)/signoff/barbtail_row.bench
+
+early: $(EARLY_DATABASE) $(BUILD)/barbtail_row/1_synth.v
+	$(SIGNOFF_RUN) signoff/barbtail.toml --early $(EARLY_DATABASE) --out $(BUILD)/signoff/barbtail.early
+	$(SIGNOFF_RUN) signoff/barbtail_row.toml --early $(BUILD)/barbtail_row/1_synth.v --out $(BUILD)/signoff/barbtail_row.early
+
+ci:
+	bash .ci/run
+
+test: ci
+
+clean:
+	rm -rf $(BUILD)/barbtail $(BUILD)/barbtail_row

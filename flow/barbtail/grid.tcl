@@ -1,0 +1,43 @@
+source $::env(PROJECT_DIR)/flow/load.tcl
+
+# supply nets
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# core grid
+# Metal1 rails join the TopMetal1 straps through via stacks. The TopMetal1 straps are the supply pins, which the chip
+# meets from TopMetal2. pdngen takes a horizontal Metal5 strap over rails for a gap in the rails' connections and
+# refuses the grid, so the Metal5 straps stay over the memories, where no rail runs.
+define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 75.6 -offset 20.0
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+
+# upright memories
+# Turned by 90 degrees, the Metal4 supply pins of a 512x64 run east to west. Metal5 straps lie along them and the
+# TopMetal1 straps cross both.
+define_pdn_grid -name upright_memories -macro -cells RM_IHPSG13_1P_512x64_c2_bm_bist -orient {R90 R270} \
+  -voltage_domains CORE
+add_pdn_stripe -grid upright_memories -layer Metal5 -width 2.0 -pitch 11.24 -offset 1.0
+add_pdn_connect -grid upright_memories -layers {Metal4 Metal5}
+add_pdn_connect -grid upright_memories -layers {Metal5 TopMetal1}
+
+# north memories
+# Unturned, the Metal4 supply pins run north to south, so Metal5 straps cross them and join them to the TopMetal1
+# straps.
+define_pdn_grid -name north_memories -macro -cells {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist} \
+  -orient R0 -voltage_domains CORE
+add_pdn_stripe -grid north_memories -layer Metal5 -width 2.0 -pitch 20.0 -offset 10.0
+add_pdn_connect -grid north_memories -layers {Metal4 Metal5}
+add_pdn_connect -grid north_memories -layers {Metal5 TopMetal1}
+
+pdngen
+
+check_supplies 1
+report_stage 2_4_grid
+write_db $::env(BUILD_DIR)/2_4_grid.odb
