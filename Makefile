@@ -12,7 +12,7 @@ export QT_QPA_PLATFORM := offscreen
 BARBTAIL_RTL = rtl/barbtail_pkg.sv $(filter-out rtl/barbtail_pkg.sv rtl/barbtail_row.sv,$(sort $(wildcard rtl/*.sv)))
 ROW_RTL = $(BARBTAIL_RTL) rtl/barbtail_row.sv
 
-.PHONY: all synth synth-row floorplan global-place place bench early check-floorplan check-floorplan-bad ci test clean FORCE
+.PHONY: all synth synth-row floorplan global-place place picture mutants four-state throughput bench early check-floorplan check-floorplan-bad ci test clean FORCE
 .DELETE_ON_ERROR:
 all: place
 
@@ -91,9 +91,15 @@ global-place: $(BUILD)/barbtail/3_1_global_place.odb
 place: $(BUILD)/barbtail/3_2_place.odb
 
 # picture of the placed macro for the README
-doc/images/barbtail_placed.png: $(BUILD)/barbtail/3_2_place.odb
+# The picture is drawn at 3 um a pixel, where the cells still show, and then scaled to 560 pixels in 16 colours
+# with ImageMagick (Debian package imagemagick) to stay small.
+picture: doc/images/barbtail_placed.png
+
+doc/images/barbtail_placed.png: $(BUILD)/barbtail/3_2_place.odb flow/picture.tcl
 	mkdir -p $(@D)
-	cp $(BUILD)/barbtail/reports/3_2_place.png $@
+	PICTURE_DATABASE=$< PICTURE_FILE=$(BUILD)/barbtail/reports/picture.png QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) flow/picture.tcl
+	convert $(BUILD)/barbtail/reports/picture.png -resize 560x -colors 16 $@
 
 # floorplan and scan targets
 PLACED_DATABASE := $(BUILD)/barbtail/3_2_place.odb
@@ -117,6 +123,15 @@ EARLY_DATABASE := $(BUILD)/barbtail/3_2_place.odb
 bench:
 	$(SIGNOFF_RUN) signoff/barbtail.toml --only lock,design,bench --out $(BUILD)/signoff/barbtail.bench
 	$(SIGNOFF_RUN) signoff/barbtail_row.toml --only lock,design,bench --out $(BUILD)/signoff/barbtail_row.bench
+
+mutants:
+	$(SIGNOFF_RUN) signoff/barbtail.toml --only coverage,mutants --out $(BUILD)/signoff/barbtail.mutants
+
+four-state:
+	checks/four_state.sh
+
+throughput:
+	checks/throughput.sh
 
 early: $(EARLY_DATABASE) $(BUILD)/barbtail_row/1_synth.v
 	$(SIGNOFF_RUN) signoff/barbtail.toml --early $(EARLY_DATABASE) --out $(BUILD)/signoff/barbtail.early

@@ -22,14 +22,14 @@ that covers it. R1 to R12 come from the first review and S1 to S6 from the secon
      - high
      - Frames never overlap. A ``depth_sof`` waits until the previous frame's last point has left the
        classifier, and the ring restarts at slot 0.
-     - ``macro +test=stalls`` (no idle cycle between frames), not run yet
+     - ``macro +test=stalls`` (no idle cycle between frames), passes
    * - R2
      - The shadow registers loaded at the input ``depth_sof`` while about 770 points of the previous frame were
        in flight, so the tail of each frame used the next frame's matrix. A matrix written in five or more
        AHB writes could also be split by a frame start.
      - high
      - Staged registers and ``COMMIT``. The committed set loads at frame admission after the drain of R1.
-     - ``macro +test=config``, not run yet
+     - ``macro +test=config``, passes
    * - R3
      - Neighbouring strips drift (6.3 against 6.0 cycles a point puts the east 51 rows ahead by row 1020).
        The east FIFO dropped its oldest record, so all later pairs were lost, or joined rows two apart when
@@ -38,7 +38,7 @@ that covers it. R1 to R12 come from the first review and S1 to S6 from the secon
      - Pairing by row number counted from the first-row record. A full FIFO of 8 (at least 6 needed) stalls
        the east grower while the link is live. A restart record ends pairing. The deadlock argument is in the
        specification.
-     - ``row +test=workload`` and ``row +test=coupled``, not run yet
+     - ``row +test=workload`` and ``row +test=coupled``, passes
    * - R4
      - A core reset of one instance in mid-packet left the instances downstream counting lengths through
        payload, so they did not find a packet boundary again. An upstream reset during insertion could stall
@@ -46,13 +46,13 @@ that covers it. R1 to R12 come from the first review and S1 to S6 from the secon
      - high
      - Bit 31 marks a header, and a header where payload is due closes the packet short. An instance leaving
        reset drops west payload up to the next header and sends a restart header.
-     - ``row +test=reset``, not run yet
+     - ``row +test=reset``, passes
    * - R5
      - ``hresetn`` went through a two-flop synchronizer, but AHB-Lite may start a transfer in the cycle after
        release. The slave ignored it and still answered OKAY.
      - high
      - The AHB slave takes ``hresetn`` directly, timed as recovery and removal.
-     - ``macro +test=fabric_reset``, not run yet
+     - ``macro +test=fabric_reset``, passes
    * - R6
      - After a reset of one domain alone, whether the core reloaded its configuration depended on whether the
        number of earlier transfers was odd or even. A ``depth_sof`` in the first cycle after a core reset ran a
@@ -62,49 +62,50 @@ that covers it. R1 to R12 come from the first review and S1 to S6 from the secon
        fabric reset both ends of the handshake restart from zero and the core keeps its set. The holding
        register stays unchanged until the core acknowledges it.
      - ``macro +test=core_reset`` (after an odd and an even number of commits) and
-       ``macro +test=fabric_reset``, not run yet
+       ``macro +test=fabric_reset``, passes
    * - R7
      - The point stream in all four instances needs 97.7% of the last link before headers and tables, so the
        row cannot reach 8 cycles a point.
      - high
      - At most one instance of a row enables the point stream. The chain is part of the throughput budget
        (27% busy at 8 cycles a point).
-     - ``row +test=stream``, not run yet
+     - ``row +test=stream``, passes
    * - R8
      - Half-window sums of up to 688,107 do not fit 17-bit operands, so six products take two passes. That is
        37 to 41 products, 6.2 to 6.8 cycles a point with 6 multipliers.
      - medium
      - One common shift brings the four sums to 16 bits before back-projection. The squared norm and the
        position for the height are rounded to 16 bits before further products. 31 single-pass products remain.
-     - ``macro +test=depths`` (depth 32,767 with ``r`` = 3), not run yet. A workload at 6 multipliers is
-       not a bench run (the bench builds the default of 8) and has not run.
+     - ``macro +test=depths`` (depth 32,767 with ``r`` = 3) passes. The workload at 6 multipliers, now the
+       default, gives 5.99 cycles a point (``checks/throughput.sh``).
    * - R9
      - The mid-height chain channel is the core height less 1,569 um of stacked SRAMs. It shrinks to 40 um if
        the cell area comes in 16% under the estimate.
      - medium
      - The core height is held at 1.68 mm, which leaves 111 um, and the width follows the utilization.
-     - CI floorplan check of the channel height and the matched pins, not run yet
+     - CI floorplan check of the channel height and the matched pins passes (113 um a side) and refuses a
+       damaged copy with one chain pin moved
    * - R10
      - Rounding 32,764 mm or more to 8 mm units gives 4,096, which wraps to 0 in a 12-bit field.
      - medium
      - Rescaled fields saturate. The boundary depth is 11 bits in 16 mm units and saturates at 2,047.
-     - ``macro +test=depths`` (saturated depths on the first and last owned columns), not run yet
+     - ``macro +test=depths`` (saturated depths on the first and last owned columns), passes
    * - R11
      - SRAM input hold is up to 1.4 ns at the slow corner. With the SRAM clocks arriving with the flip-flops'
        clocks, about 500 SRAM inputs would need delay cells.
      - medium
      - The SRAM clock pins are fed about 1 ns ahead of the flip-flop leaves by design, and the bit masks are
        tied.
-     - clock tree stage report of SRAM clock arrival against the flip-flops, and hold at both corners, not
-       built yet
+     - clock tree stage report of SRAM clock arrival against the flip-flops, and hold at both corners. Not
+       built yet: the flow ends at detailed placement
    * - R12
      - With only two points between the address FIFOs and retirement, the rate is two points per point
        latency (13 to 15 cycles), 6.3 to 7.3 cycles a point whatever the multiplier count.
      - high
      - Only the read stage is limited to two points. From the box sums on, the pipeline is in order and holds
        a point in every stage.
-     - ``macro +test=workload`` (``FIGURE cycles_per_point`` at 8 multipliers), not run yet. Runs at 6 and
-       12 multipliers have not run.
+     - ``macro +test=workload`` and ``checks/throughput.sh``: 5.99, 4.18 and 3.94 cycles a point at 6, 8 and
+       12 multipliers
    * - S1
      - A depth-0 pixel inside a window counts as 0 mm in its half-window sum. On a wall at 3,000 mm
        (``r`` = 1, three pixels a half-window) one such pixel lowers a sum by a third and tilts the normal of
@@ -112,21 +113,21 @@ that covers it. R1 to R12 come from the first review and S1 to S6 from the secon
      - high
      - Run counts of valid pixels are stored with the integral rows, and a point is class 0 unless all pixels
        of its window are valid.
-     - ``macro +test=invalid_window``, not run yet
+     - ``macro +test=invalid_window``, passes
    * - S2
      - A rotation can lengthen a component past 16 bits. The normal (0, 32767, 32767) under a pitch of 30
        degrees has a component of 44,760, which saturated at 32,767 and moved the normal from 15 to 20 degrees
        off the vertical. A floor point was classified intermediate against the 18 degree threshold.
      - high
      - The rotation rounds with one more bit of shift (``rnd(., 15)``), so the rotated normal cannot saturate.
-     - ``macro +test=rotate``, not run yet
+     - ``macro +test=rotate``, passes
    * - S3
      - A frame cut short by a new ``depth_sof`` never delivers its last point, so the drain of R1 waits
        forever and the depth port hangs. A core reset in mid-frame left the same question open.
      - high
      - The builder completes the cut frame with depth-0 pixels and counts it in ``EARLY_SOFS``, then admits
        the new frame. After a core reset the port accepts and discards pixels until a ``depth_sof``.
-     - ``macro +test=early_sof`` and ``macro +test=core_reset``, not run yet
+     - ``macro +test=early_sof`` and ``macro +test=core_reset``, passes
    * - S4
      - ``u_strip0`` is reset while its region table passes ``u_strip1``. The restart header waited for the
        next west header, and the west end of the row carries no traffic, so ``u_strip1`` kept the cut packet
@@ -136,7 +137,7 @@ that covers it. R1 to R12 come from the first review and S1 to S6 from the secon
      - The restart header leaves as soon as the configuration copy has arrived, without waiting for west
        traffic, and closes the cut packet downstream. West payload words are dropped until the first west
        header.
-     - ``macro +test=core_reset`` (restart header), ``row +test=reset``, not run yet
+     - ``macro +test=core_reset`` (restart header), ``row +test=reset``, passes
    * - S5
      - A frame ends with 400 labels while the result receiver holds ``east_res_ready`` low for 1 ms. The next
        frame is admitted once the last point has left the classifier, and its first classified point
@@ -144,7 +145,7 @@ that covers it. R1 to R12 come from the first review and S1 to S6 from the secon
      - high
      - The grower takes the first point of a frame only after the previous frame's label map and region table
        have been read out of the memories.
-     - ``macro +test=stalls`` (back-to-back frames under back-pressure), not run yet
+     - ``macro +test=stalls`` (back-to-back frames under back-pressure), passes
    * - S6
      - Strips fed independently: ``u_strip1`` starts a frame ten rows before ``u_strip2``, which is still
        between frames. The first-row record was dropped as arriving outside a frame, so no later record of
@@ -152,4 +153,4 @@ that covers it. R1 to R12 come from the first review and S1 to S6 from the secon
      - high
      - A first-row record is accepted only in ``WAIT_FIRST``. Otherwise ``west_bnd_ready`` holds 0 until the
        east grower begins its next frame. Records are dropped only in a frame that has lost its link.
-     - ``macro +test=chain``, not run yet
+     - ``macro +test=chain``, passes

@@ -109,7 +109,7 @@ module chain_result
   assign odd_data = point_take ? {6'd0, point_bits[24:0]} : single_word.data;
 
   logic [1:0][30:0] buffer_data;
-  logic [3:0] send_index;
+  logic [4:0] send_index;
 
   for (genvar b = 0; b < 2; b++) begin : g_buffer
     packet_store #(
@@ -120,7 +120,7 @@ module chain_result
       .write(fill_buffer == 1'(b) ? fill_write : 16'd0),
       .even_data(even_data),
       .odd_data(odd_data),
-      .read_index(send_index),
+      .read_index(send_index[3:0]),
       .read_data(buffer_data[b])
     );
   end
@@ -145,7 +145,7 @@ module chain_result
     .write(pair_take ? 16'd1 << pair_count[3:0] : 16'd0),
     .even_data(pair_word.data[27:0]),
     .odd_data(pair_word.data[27:0]),
-    .read_index(send_index),
+    .read_index(send_index[3:0]),
     .read_data(pair_data)
   );
 
@@ -223,7 +223,8 @@ module chain_result
   logic grant_west;
   header_t local_header;
   logic [4:0] local_length;
-  logic [30:0] local_payload;
+  logic fetch_pair;
+  logic [30:0] payload;
 
   assign west_header = head_valid && head[31];
   assign west_payload = head_valid && !head[31] && west_remaining != 5'd0;
@@ -237,8 +238,17 @@ module chain_result
 
   assign local_header = pair_full ? pair_header : header[send_buffer];
   assign local_length = pair_full ? pair_length : length[send_buffer];
-  assign local_payload = send_pair ? {3'd0, pair_data} : buffer_data[send_buffer];
-  assign send_end = send_active && arbiter_free && ({1'b0, send_index} == send_length - 5'd1);
+  assign send_end = send_active && arbiter_free && (send_index == send_length);
+
+  // the next payload word waits in a register, which keeps the store read off the arbiter
+  // path. send_index is the word to fetch, and word 0 is fetched while idle.
+  assign fetch_pair = send_active ? send_pair : pair_full;
+
+  always_ff @(posedge clk) begin
+    if (!send_active || arbiter_free) begin
+      payload <= fetch_pair ? {3'd0, pair_data} : buffer_data[send_buffer];
+    end
+  end
 
   logic next_valid;
   logic [31:0] next_data;
@@ -250,7 +260,7 @@ module chain_result
     take_west = 1'b0;
     if (send_active) begin
       next_valid = 1'b1;
-      next_data = {1'b0, local_payload};
+      next_data = {1'b0, payload};
     end else if (restart_pending) begin
       next_valid = cfg_valid;
       next_data = {1'b1, PKT_RESTART, chain_id_committed, 6'd0, 15'd0, 5'd0};
@@ -319,14 +329,15 @@ module chain_result
         last_local <= 1'b1;
         send_active <= 1'b1;
         send_pair <= pair_full;
-        send_index <= '0;
+        send_index <= 5'd1;
         send_length <= local_length;
       end else if (arbiter_free && grant_west) begin
         last_local <= 1'b0;
       end else if (send_end) begin
         send_active <= 1'b0;
+        send_index <= '0;
       end else if (send_active && arbiter_free) begin
-        send_index <= send_index + 4'd1;
+        send_index <= send_index + 5'd1;
       end
     end
   end

@@ -163,32 +163,54 @@ module corner_cache
     end
   end
 
-  // one miss per cycle goes to the fifo, unless its word is already on the way
+  // one miss per cycle goes to the fifo, the lowest missing lane, unless its word is
+  // already on the way. Each lane is compared with the queued and flying reads and with
+  // the other lanes alongside the hit test, so only the choice of lane waits for the hit.
   logic [5:0] missing;
+  logic [5:0] first_missing;
+  logic [5:0] lane_on_way;
+  logic [5:0] same_word;
   logic candidate_found;
   logic [6:0] candidate_word;
   logic outstanding;
 
   always_comb begin
+    for (int l = 0; l < 6; l++) begin
+      lane_on_way[l] = 1'b0;
+      for (int q = 0; q < QUEUE_DEPTH; q++) begin
+        if (queue_valid[q] && queue[q].fill && (queue[q].tag == lookup_tag) && (queue[q].word == lane_word[l])
+            && ((lane_word[l] < 7'(WORDS_PER_ROW)) || (queue[q].radius == lookup_radius))) begin
+          lane_on_way[l] = 1'b1;
+        end
+      end
+      for (int f = 0; f < 2; f++) begin
+        if (flight_valid[f] && flight[f].fill && (flight[f].tag == lookup_tag) && (flight[f].word == lane_word[l])
+            && ((lane_word[l] < 7'(WORDS_PER_ROW)) || (flight[f].radius == lookup_radius))) begin
+          lane_on_way[l] = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    logic earlier;
     missing = lookup ? (lane_pending & ~lane_hit & ~lane_requested) : 6'd0;
     candidate_found = |missing;
-    candidate_word = lane_word[5];
-    for (int l = 5; l >= 0; l--) begin
-      if (missing[l]) begin
-        candidate_word = lane_word[l];
-      end
+    earlier = 1'b0;
+    for (int l = 0; l < 6; l++) begin
+      first_missing[l] = missing[l] && !earlier;
+      earlier = earlier || missing[l];
     end
+    candidate_word = 7'd0;
     outstanding = 1'b0;
-    for (int q = 0; q < QUEUE_DEPTH; q++) begin
-      if (queue_valid[q] && queue[q].fill && (queue[q].tag == lookup_tag) && (queue[q].word == candidate_word)
-          && ((candidate_word < 7'(WORDS_PER_ROW)) || (queue[q].radius == lookup_radius))) begin
-        outstanding = 1'b1;
-      end
+    for (int l = 0; l < 6; l++) begin
+      candidate_word = candidate_word | ({7{first_missing[l]}} & lane_word[l]);
+      outstanding = outstanding || (first_missing[l] && lane_on_way[l]);
     end
-    for (int f = 0; f < 2; f++) begin
-      if (flight_valid[f] && flight[f].fill && (flight[f].tag == lookup_tag) && (flight[f].word == candidate_word)
-          && ((candidate_word < 7'(WORDS_PER_ROW)) || (flight[f].radius == lookup_radius))) begin
-        outstanding = 1'b1;
+    for (int l = 0; l < 6; l++) begin
+      same_word[l] = 1'b0;
+      for (int m = 0; m < 6; m++) begin
+        same_word[l] = same_word[l] || (first_missing[m] && (lane_word[l] == lane_word[m]));
       end
     end
   end
@@ -197,7 +219,7 @@ module corner_cache
     push = candidate_found && !outstanding && !queue_full;
     for (int l = 0; l < 6; l++) begin
       lane_mark[l] = candidate_found && (outstanding || push) && lookup && lane_pending[l] && !lane_hit[l]
-                     && (lane_word[l] == candidate_word);
+                     && same_word[l];
     end
     stream_taken = stream_req && !push && !queue_full;
     push_entry.fill = push;

@@ -107,9 +107,10 @@ module multiplier_pool #(
 
   // a product lands two cycles after its operands were taken
   for (genvar p = 0; p < PRODUCTS; p++) begin : g_product
+    localparam int LANDING = landing_phase(p);
     logic [33:0] held;
 
-    always_ff @(posedge phase_clk[landing_phase(p)]) begin
+    always_ff @(posedge phase_clk[LANDING]) begin
       held <= multiplier_out[multiplier_of(p)];
     end
 

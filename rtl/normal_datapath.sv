@@ -178,6 +178,12 @@ module normal_datapath
 
   localparam int SIDE_HOPS = side_tap(EDGE_OUT) + 1;
   localparam int PHASE_BOXES = phase_of(EDGE_BOXES);
+  localparam int PHASE_TANGENT_SUM = phase_of(EDGE_TANGENT_SUM);
+  localparam int PHASE_TANGENT_SHIFT = phase_of(EDGE_TANGENT_SHIFT);
+  localparam int PHASE_LEVEL2 = phase_of(EDGE_LEVEL2);
+  localparam int PHASE_CROSS_SUM = phase_of(EDGE_CROSS_SUM);
+  localparam int PHASE_CROSS_SHIFT = phase_of(EDGE_CROSS_SHIFT);
+  localparam int PHASE_LEVEL3 = phase_of(EDGE_LEVEL3);
   localparam int PHASE_SHIFT = phase_of(EDGE_SHIFT);
   localparam int PHASE_LEVEL1 = phase_of(EDGE_LEVEL1);
   localparam int PHASE_OUT = phase_of(EDGE_OUT);
@@ -549,7 +555,7 @@ module normal_datapath
     .q({tangent_right_left, tangent_down_up})
   );
 
-  always_ff @(posedge phase_clk[phase_of(EDGE_TANGENT_SUM)]) begin
+  always_ff @(posedge phase_clk[PHASE_TANGENT_SUM]) begin
     tangent_sum_h[0] <= products[PRODUCT_THX_RIGHT] - products[PRODUCT_THX_LEFT];
     tangent_sum_h[1] <= products[PRODUCT_THY];
     tangent_sum_h[2] <= 34'(signed'(tangent_right_left)) << 14;
@@ -558,13 +564,13 @@ module normal_datapath
     tangent_sum_v[2] <= 34'(signed'(tangent_down_up)) << 14;
   end
 
-  always_ff @(posedge phase_clk[phase_of(EDGE_TANGENT_SHIFT)]) begin
+  always_ff @(posedge phase_clk[PHASE_TANGENT_SHIFT]) begin
     tangent_shift_h <= block_shift(tangent_sum_h);
     tangent_shift_v <= block_shift(tangent_sum_v);
   end
 
   // the sums hold for a whole window, so the rounding reads them two edges later
-  always_ff @(posedge phase_clk[phase_of(EDGE_LEVEL2)]) begin
+  always_ff @(posedge phase_clk[PHASE_LEVEL2]) begin
     for (int i = 0; i < 3; i++) begin
       level2_tangent_h[i] <= round16(tangent_sum_h[i], tangent_shift_h);
       level2_tangent_v[i] <= round16(tangent_sum_v[i], tangent_shift_v);
@@ -577,17 +583,17 @@ module normal_datapath
   logic normal_zero;
   logic normal_zero_delayed;
 
-  always_ff @(posedge phase_clk[phase_of(EDGE_CROSS_SUM)]) begin
+  always_ff @(posedge phase_clk[PHASE_CROSS_SUM]) begin
     cross_sum[0] <= widen(products[PRODUCT_NX_PLUS][31:0]) - widen(products[PRODUCT_NX_MINUS][31:0]);
     cross_sum[1] <= widen(products[PRODUCT_NY_PLUS][31:0]) - widen(products[PRODUCT_NY_MINUS][31:0]);
     cross_sum[2] <= widen(products[PRODUCT_NZ_PLUS][31:0]) - widen(products[PRODUCT_NZ_MINUS][31:0]);
   end
 
-  always_ff @(posedge phase_clk[phase_of(EDGE_CROSS_SHIFT)]) begin
+  always_ff @(posedge phase_clk[PHASE_CROSS_SHIFT]) begin
     cross_shift <= block_shift(cross_sum);
   end
 
-  always_ff @(posedge phase_clk[phase_of(EDGE_LEVEL3)]) begin
+  always_ff @(posedge phase_clk[PHASE_LEVEL3]) begin
     for (int i = 0; i < 3; i++) begin
       level3_normal[i] <= round16(cross_sum[i], cross_shift);
     end

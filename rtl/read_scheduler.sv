@@ -227,8 +227,6 @@ module read_scheduler
   logic [1:0] slot_low_bank;
   logic [1:0][3:0][6:0] slot_word;
   logic [1:0][3:0][1:0] slot_field;
-  logic [1:0][3:0] slot_group_low;
-  logic [1:0][3:0] slot_group_high;
   logic [1:0][4:0] slot_position_low;
   logic [1:0][4:0] slot_position_high;
   logic [1:0][1:0][2:0] slot_tag;
@@ -244,7 +242,6 @@ module read_scheduler
   assign win_valid = busy[head] && done[head] && (!slot_reading[head] || window_aligned);
   assign retire = win_valid && win_ready;
   assign advance = retire && slot_reading[head];
-  assign head_r = slot_r[head];
   assign load[0] = point_valid && point_ready && !allocate;
   assign load[1] = point_valid && point_ready && allocate;
 
@@ -264,9 +261,15 @@ module read_scheduler
 
   // per bank, one slot a cycle looks up the word store; the slots take turns when both wait
   logic [1:0][1:0] wants;
+  logic [1:0][1:0] wants_next;
   logic [1:0] lookup;
   logic [1:0] served;
+  logic [1:0] served_next;
+  logic [1:0] served_decoded;
   logic [1:0] turn;
+  logic [1:0] turn_next;
+  logic [1:0][6:0] slot_count_low;
+  logic [1:0][6:0] slot_count_high;
   logic [1:0][5:0][6:0] lane_word;
   logic [1:0][3:0][1:0] lane_field;
   logic [1:0][5:0] lane_pending;
@@ -289,26 +292,35 @@ module read_scheduler
     logic [4:0] first;
     logic [4:0] last;
 
-    assign wants[0][b] = busy[0] && !done[0] && (slot_pending[0][b] != 6'd0);
-    assign wants[1][b] = busy[1] && !done[1] && (slot_pending[1][b] != 6'd0);
+    // wants and served are registered from their next state, because served selects every
+    // lane of the hit test. The other selects decode it again from wants and turn, so the
+    // register drives the hit lanes alone.
     assign lookup[b] = wants[0][b] || wants[1][b];
-    assign served[b] = (wants[0][b] && wants[1][b]) ? turn[b] : wants[1][b];
+    assign served_decoded[b] = (wants[0][b] && wants[1][b]) ? turn[b] : wants[1][b];
+    assign turn_next[b] = lookup[b] ? !served_decoded[b] : turn[b];
+    assign served_next[b] = (wants_next[0][b] && wants_next[1][b]) ? turn_next[b] : wants_next[1][b];
 
     assign lookup_tag[b] = served[b] ? slot_tag[1][b] : slot_tag[0][b];
-    assign lookup_slot[b] = served[b] ? slot_ring[1][b] : slot_ring[0][b];
     assign lookup_radius[b] = served[b] ? slot_r[1] : slot_r[0];
     assign lane_word[b][3:0] = served[b] ? slot_word[1] : slot_word[0];
-    assign lane_field[b] = served[b] ? slot_field[1] : slot_field[0];
-    assign lane_word[b][4] = 7'(WORDS_PER_ROW) + {3'b000, served[b] ? slot_group_low[1] : slot_group_low[0]};
-    assign lane_word[b][5] = 7'(WORDS_PER_ROW) + {3'b000, served[b] ? slot_group_high[1] : slot_group_high[0]};
-    assign lane_pending[b] = !lookup[b] ? 6'd0 : served[b] ? slot_pending[1][b] : slot_pending[0][b];
-    assign lane_requested[b] = served[b] ? slot_requested[1][b] : slot_requested[0][b];
+    assign lane_word[b][4] = served[b] ? slot_count_low[1] : slot_count_low[0];
+    assign lane_word[b][5] = served[b] ? slot_count_high[1] : slot_count_high[0];
+    assign lookup_slot[b] = served_decoded[b] ? slot_ring[1][b] : slot_ring[0][b];
+    assign lane_field[b] = served_decoded[b] ? slot_field[1] : slot_field[0];
+    assign lane_pending[b] = !lookup[b] ? 6'd0 : served_decoded[b] ? slot_pending[1][b] : slot_pending[0][b];
+    assign lane_requested[b] = served_decoded[b] ? slot_requested[1][b] : slot_requested[0][b];
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         turn[b] <= 1'b0;
-      end else if (lookup[b]) begin
-        turn[b] <= !served[b];
+        served[b] <= 1'b0;
+        wants[0][b] <= 1'b0;
+        wants[1][b] <= 1'b0;
+      end else begin
+        turn[b] <= turn_next[b];
+        served[b] <= served_next[b];
+        wants[0][b] <= wants_next[0][b];
+        wants[1][b] <= wants_next[1][b];
       end
     end
 
@@ -345,9 +357,9 @@ module read_scheduler
     // run counts of the word found for the served slot
     assign low_word = lane_pending[b][4] && lane_hit[b][4];
     assign count_found[b] = low_word || (lane_pending[b][5] && lane_hit[b][5]);
-    assign first = !low_word ? 5'd0 : served[b] ? slot_position_low[1] : slot_position_low[0];
+    assign first = !low_word ? 5'd0 : served_decoded[b] ? slot_position_low[1] : slot_position_low[0];
     assign last = (low_word && (lane_word[b][4] != lane_word[b][5])) ? 5'd20
-                  : served[b] ? slot_position_high[1] : slot_position_high[0];
+                  : served_decoded[b] ? slot_position_high[1] : slot_position_high[0];
     assign count_reach[b] = all_reach(lane_reach[b], first, last);
   end
 
@@ -356,8 +368,8 @@ module read_scheduler
     logic [1:0][5:0] pending_next;
     logic counts_ok_next;
 
-    assign served_here[0] = lookup[0] && (served[0] == s[0]);
-    assign served_here[1] = lookup[1] && (served[1] == s[0]);
+    assign served_here[0] = lookup[0] && (served_decoded[0] == s[0]);
+    assign served_here[1] = lookup[1] && (served_decoded[1] == s[0]);
 
     always_comb begin
       counts_ok_next = slot_counts_ok[s];
@@ -381,6 +393,9 @@ module read_scheduler
         end
       end
     end
+
+    assign wants_next[s][0] = load[s] ? (setup_pending[0] != 6'd0) : busy[s] && !done[s] && (pending_next[0] != 6'd0);
+    assign wants_next[s][1] = load[s] ? (setup_pending[1] != 6'd0) : busy[s] && !done[s] && (pending_next[1] != 6'd0);
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -454,8 +469,8 @@ module read_scheduler
     assign slot_low_bank[s] = loaded.low_bank;
     assign slot_word[s] = loaded.word;
     assign slot_field[s] = loaded.field;
-    assign slot_group_low[s] = loaded.group_low;
-    assign slot_group_high[s] = loaded.group_high;
+    assign slot_count_low[s] = 7'(WORDS_PER_ROW) + {3'b000, loaded.group_low};
+    assign slot_count_high[s] = 7'(WORDS_PER_ROW) + {3'b000, loaded.group_high};
     assign slot_position_low[s] = loaded.position_low;
     assign slot_position_high[s] = loaded.position_high;
     assign slot_tag[s] = loaded.tag;
@@ -515,23 +530,69 @@ module read_scheduler
 
   assign read_row = retire_row;
 
+  // corner selects of the head slot, registered from the next head and slot contents
+  // because they reach every corner of the window
+  logic head_next;
+  logic [1:0] low_bank_next;
+  logic [1:0][1:0] radius_next;
+  logic [1:0] reading_next;
+  logic [1:0][1:0] pick_low;
+  logic [1:0][1:0] pick_high;
+  logic [1:0] head_radius;
+  logic head_reading;
+
+  assign head_next = retire ? !head : head;
+
+  for (genvar s = 0; s < 2; s++) begin : g_next
+    assign low_bank_next[s] = load[s] ? setup_low_bank : slot_low_bank[s];
+    assign radius_next[s] = !load[s] ? slot_r[s] : point_reading ? point_r : 2'd0;
+    assign reading_next[s] = load[s] ? point_reading : slot_reading[s];
+  end
+
+  for (genvar s = 0; s < 2; s++) begin : g_pick
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        pick_low[s] <= 2'b00;
+        pick_high[s] <= 2'b00;
+      end else begin
+        pick_low[s][0] <= (head_next == s[0]) && !low_bank_next[s];
+        pick_low[s][1] <= (head_next == s[0]) && low_bank_next[s];
+        pick_high[s][0] <= (head_next == s[0]) && low_bank_next[s];
+        pick_high[s][1] <= (head_next == s[0]) && !low_bank_next[s];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_radius <= 2'd0;
+      head_reading <= 1'b0;
+    end else begin
+      head_radius <= radius_next[head_next];
+      head_reading <= reading_next[head_next];
+    end
+  end
+
+  assign head_r = head_radius;
+
   // window out; corners that were not read are 0
   logic [15:0][20:0] corners;
-  logic [1:0][3:0][20:0] head_alt;
-  logic [1:0][3:0] head_alt_read;
-  logic head_low_bank;
-
-  assign head_alt = slot_alt[head];
-  assign head_alt_read = slot_alt_read[head];
-  assign head_low_bank = slot_low_bank[head];
 
   for (genvar j = 0; j < 4; j++) begin : g_corner
-    assign corners[j] = (head_low_bank ? head_alt_read[1][j] : head_alt_read[0][j])
-                        ? (head_low_bank ? head_alt[1][j] : head_alt[0][j]) : 21'd0;
-    assign corners[4 + j] = slot_reading[head] ? head_own[j] : 21'd0;
-    assign corners[8 + j] = slot_reading[head] ? head_own[4 + j] : 21'd0;
-    assign corners[12 + j] = (head_low_bank ? head_alt_read[0][j] : head_alt_read[1][j])
-                             ? (head_low_bank ? head_alt[0][j] : head_alt[1][j]) : 21'd0;
+    logic [1:0][1:0][20:0] low_term;
+    logic [1:0][1:0][20:0] high_term;
+
+    for (genvar s = 0; s < 2; s++) begin : g_slot_term
+      for (genvar b = 0; b < 2; b++) begin : g_bank_term
+        assign low_term[s][b] = (pick_low[s][b] && slot_alt_read[s][b][j]) ? slot_alt[s][b][j] : 21'd0;
+        assign high_term[s][b] = (pick_high[s][b] && slot_alt_read[s][b][j]) ? slot_alt[s][b][j] : 21'd0;
+      end
+    end
+
+    assign corners[j] = low_term[0][0] | low_term[0][1] | low_term[1][0] | low_term[1][1];
+    assign corners[4 + j] = head_reading ? head_own[j] : 21'd0;
+    assign corners[8 + j] = head_reading ? head_own[4 + j] : 21'd0;
+    assign corners[12 + j] = high_term[0][0] | high_term[0][1] | high_term[1][0] | high_term[1][1];
   end
 
   always_comb begin

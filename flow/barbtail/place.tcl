@@ -8,6 +8,11 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
 read_constraints $::env(PROJECT_DIR)/constraints/barbtail_func.sdc
 
+# setup repair at the slow corner
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+repair_timing -setup -repair_tns 100 -max_passes 200
+
 # legal placement
 detailed_placement
 optimize_mirroring
