@@ -726,7 +726,32 @@ to one 17 x 17 multiply or about 25 gate levels, and not a multiply and a wide a
 Size
 ----
 
-The planned size is 32,000 placed cells (estimate), about half of them in the normal datapath. The count is taken
-at the first synthesis, and ``NUM_MULTIPLIERS`` is then set within 6 to 12 to come nearest to it. A count that
-is still far off is corrected here, and nothing is padded or cut. The cell area of 0.50 mm2 and the outline of
-1.27 x 1.68 mm are estimates until the synthesis and floorplan runs measure them.
+The plan's size was 32,000 placed cells, about half of them in the normal datapath. The count is taken at
+synthesis, and ``NUM_MULTIPLIERS`` is set within 6 to 12 to come nearest to it. Nothing is padded or cut.
+
+The first synthesis of the whole RTL at eight multipliers gave 76,663 cells after the synthesis buffers were
+removed. Six multipliers come nearest to the plan, so six is the default. The run ``trial_placement`` (commit
+b065e72) measures the design at six multipliers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - logic cells at synthesis (buffers and ties aside)
+     - 57,347
+   * - flip-flops
+     - 11,312
+   * - standard-cell area at floorplan, with a tie cell for each tied pin
+     - 1.049 mm2
+   * - core at 56% utilization, with the core height held at 1.68 mm
+     - 1851.84 x 1682.10 um
+   * - placed cells, after scan replacement and repair
+     - 74,654
+   * - utilization after placement
+     - 63.2%
+
+The planned size is therefore corrected to about 75,000 placed cells and 1.05 mm2 of standard cells. The normal
+datapath is about a third of the logic at six multipliers (about 22,000 cells), the read scheduler with its word
+stores about 11,000, and the configuration copies, packet buffers and other flip-flop arrays most of the rest.
+With that area the core is 0.91 tall to 1 wide, against the plan's 1.32, and the outline is settled at RTL freeze.
