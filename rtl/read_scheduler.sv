@@ -537,8 +537,6 @@ module read_scheduler
   logic [1:0][1:0] radius_next;
   logic [1:0] reading_next;
   logic [1:0][1:0] pick_low;
-  logic [1:0][1:0] pick_high;
-  logic [1:0] head_radius;
   logic head_reading;
 
   assign head_next = retire ? !head : head;
@@ -553,27 +551,22 @@ module read_scheduler
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         pick_low[s] <= 2'b00;
-        pick_high[s] <= 2'b00;
       end else begin
         pick_low[s][0] <= (head_next == s[0]) && !low_bank_next[s];
         pick_low[s][1] <= (head_next == s[0]) && low_bank_next[s];
-        pick_high[s][0] <= (head_next == s[0]) && low_bank_next[s];
-        pick_high[s][1] <= (head_next == s[0]) && !low_bank_next[s];
       end
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      head_radius <= 2'd0;
+      head_r <= 2'd0;
       head_reading <= 1'b0;
     end else begin
-      head_radius <= radius_next[head_next];
+      head_r <= radius_next[head_next];
       head_reading <= reading_next[head_next];
     end
   end
-
-  assign head_r = head_radius;
 
   // window out; corners that were not read are 0
   logic [15:0][20:0] corners;
@@ -585,7 +578,7 @@ module read_scheduler
     for (genvar s = 0; s < 2; s++) begin : g_slot_term
       for (genvar b = 0; b < 2; b++) begin : g_bank_term
         assign low_term[s][b] = (pick_low[s][b] && slot_alt_read[s][b][j]) ? slot_alt[s][b][j] : 21'd0;
-        assign high_term[s][b] = (pick_high[s][b] && slot_alt_read[s][b][j]) ? slot_alt[s][b][j] : 21'd0;
+        assign high_term[s][b] = (pick_low[s][1 - b] && slot_alt_read[s][b][j]) ? slot_alt[s][b][j] : 21'd0;
       end
     end
 
