@@ -71,6 +71,7 @@
       "+test=workload",
       "+test=coupled",
       "+test=reset",
+      "+test=reset +strip=0",
       "+test=stream"
     ]
   },
