@@ -16,12 +16,12 @@ along the north edge, and the logic in the central column.
 
 ## Targets and results
 
-Figures come from commit `b065e72` (runs in `runs/`, CI of that commit) unless a row says otherwise. Timing is at the slow corner
-(1.08 V, 125 C) with 5% derates and 3% setup uncertainty.
+Figures come from commit `b065e72` (runs in `runs/` and CI of that commit), and the row bench's fifth run from
+`074689a`. Timing is at the slow corner (1.08 V, 125 C) with 5% derates and 3% setup uncertainty.
 
 | target | required | measured | run | state |
 |---|---|---|---|---|
-| function | bit-exact against the reference model | both benches pass (11 macro runs, 4 row runs) | `signoff --only lock,design,bench` | met |
+| function | bit-exact against the reference model | both benches pass (11 macro runs, 5 row runs) | `signoff --only lock,design,bench` | met |
 | throughput | at most 8 cycles a point, 6 to 12 multipliers | 5.99 (6, the default), 4.18 (8), 3.94 (12) | `checks/throughput.sh` | met |
 | chain pass-through | at most 3 cycles | exactly 3 cycles | macro `+test=chain` | met |
 | core clock `clk` | 8.51 ns, slow corner, OCV | worst slack +0.303 ns, no failing endpoint (placed, ideal clocks) | `trial_placement` | met at placement |
