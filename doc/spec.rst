@@ -666,7 +666,9 @@ Power grid
 The grid uses Metal1 rails, Metal5 horizontal straps and TopMetal1 vertical straps. Its supply pins are the
 TopMetal1 straps, which the chip joins from TopMetal2. The Metal4 supply pins of an upright SRAM run horizontally
 and are joined from the straps above them. The unrotated SRAMs are joined by Metal5 straps across their Metal4
-pins. The SRAM array supply pin joins ``VDD``. Signals use Metal1 to Metal5 only, and not TopMetal1 or TopMetal2.
+pins. As built so far, the Metal5 straps lie only over the memories: pdngen refuses horizontal Metal5 straps
+across the core rows, so the core rails join the TopMetal1 straps directly by via stacks. The core Metal5 straps
+and the static drop are still open. The SRAM array supply pin joins ``VDD``. Signals use Metal1 to Metal5 only, and not TopMetal1 or TopMetal2.
 
 The static drop limit of 2% per rail is shared out between the levels, because their drops add. The macro takes
 1.5% (18 mV of the nominal 1.20 V) and the row or chip above it 0.5% (6 mV).
