@@ -23,6 +23,7 @@ Figures come from commit `b065e72` (runs in `runs/` and CI of that commit), and 
 |---|---|---|---|---|
 | function | bit-exact against the reference model | both benches pass (11 macro runs, 5 row runs) | `signoff --only lock,design,bench` | met |
 | throughput | at most 8 cycles a point, 6 to 12 multipliers | 5.99 (6, the default), 4.18 (8), 3.94 (12) | `checks/throughput.sh` | met |
+| gate-level simulation | every bench run on the synthesized and the final netlist | all 11 macro runs pass on the synthesized netlist from three random starts and all ones; no final netlist yet | `signoff --only gatesim` | half met |
 | chain pass-through | at most 3 cycles | exactly 3 cycles | macro `+test=chain` | met |
 | core clock `clk` | 8.51 ns, slow corner, OCV | worst slack +0.303 ns, no failing endpoint (placed, ideal clocks) | `trial_placement` | met at placement |
 | fabric clock `hclk` | 20 ns | worst slack +8.9 ns (placed, ideal clocks) | `trial_placement` | met at placement |
