@@ -3,7 +3,7 @@ Barbtail-DPU design review
 
 The plan was worked through concrete cases before design work began, and the refined plan was worked through
 again before the reference model and the RTL. Each row is a case that failed, with the change made and the run
-that covers it. R1 to R12 come from the first review and S1 to S6 from the second. Macro bench runs are named
+that covers it. R1 to R12 come from the first review, S1 to S6 from the second, and D1 from the design work since. Macro bench runs are named
 ``macro +test=...`` and row bench runs ``row +test=...``.
 
 .. list-table::
@@ -154,3 +154,13 @@ that covers it. R1 to R12 come from the first review and S1 to S6 from the secon
      - A first-row record is accepted only in ``WAIT_FIRST``. Otherwise ``west_bnd_ready`` holds 0 until the
        east grower begins its next frame. Records are dropped only in a frame that has lost its link.
      - ``macro +test=chain``, passes
+   * - D1
+     - Found while the link states were specified: a west instance reset before its neighbour has taken its
+       first-row record leaves the east in ``WAIT_FIRST``, because the reset instance discards the rest of
+       that frame. The east stalls after eight rows, and under a shared readout the record it waits for
+       cannot come.
+     - high
+     - A restart record that reaches a frame in ``WAIT_FIRST``, or arrives between frames after the first,
+       ends pairing for that frame and counts the loss. The link still carries no frame identity, which the
+       specification lists as a weakness.
+     - no bench run covers this order of events yet (open)
