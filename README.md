@@ -56,6 +56,8 @@ Open, in the order of the flow:
 - Clock tree with its designed trunk and the SRAM clock offset, hold, routing, antenna repair, fill and GDS.
 - The Liberty, LEF, netlist, SPEF and SDC views, the test row `barbtail_row` on them, and its flat timing.
 - A whole sign-off run at both levels, and `make signoff`.
+- A bench run for a west reset that reaches its neighbour before the first-row record (design review D1), and the
+  weakness that the boundary link carries no frame identity.
 
 ## Building and testing
 
