@@ -163,4 +163,4 @@ that covers it. R1 to R12 come from the first review, S1 to S6 from the second, 
      - A restart record that reaches a frame in ``WAIT_FIRST``, or arrives between frames after the first,
        ends pairing for that frame and counts the loss. The link still carries no frame identity, which the
        specification lists as a weakness.
-     - no bench run covers this order of events yet (open)
+     - ``macro +test=chain`` (a restart held until frame 1 has begun), passes

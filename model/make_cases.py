@@ -62,6 +62,7 @@ class Case:
         self.rows = []
         self.edit = None
         self.verify = None
+        self.observed_strip = None
 
     def observed(self):
         return list(range(len(self.strips))) if self.observed_row else [len(self.strips) - 1]
@@ -77,6 +78,8 @@ class Case:
 
     def run(self):
         self.row = Row(len(self.strips))
+        if self.observed_strip:
+            self.row.strips[-1] = self.observed_strip()
         self.last = self.row.run(self.frames, edit=self.edit)
         if self.verify:
             self.verify(self)
@@ -348,8 +351,9 @@ def with_stray_words(index, records, words):
         return records, words
     rows = CHAIN_ROWS
 
-    # the west restarts after row 5 of frame 0
-    edited = records[:1 + 6] + [model.RESTART_RECORD] + records[1 + rows:]
+    # the west restarts after row 5 of frame 0, then again before its first row of frame 1
+    restart = model.RESTART_RECORD
+    edited = records[:1 + 6] + [restart, restart] + records[1 + 2 * rows:]
 
     # stray payload before the first header and after the restart header, a packet that the
     # next header closes short, and a stray word after a complete packet
@@ -363,17 +367,52 @@ def with_stray_words(index, records, words):
     return edited, stream
 
 
+class HeldRestartStrip(model.Barbtail):
+    """Takes a restart record that follows another only once it has begun a frame the west has not started.
+
+    The bench offers that record after this instance's own first-row record of such a frame has left, so it
+    reaches a frame waiting for its first row.
+    """
+
+    def offer_west_records(self, records):
+        records = list(records)
+        self.held = []
+        for position in range(1, len(records)):
+            if records[position] == model.RESTART_RECORD and records[position - 1] == model.RESTART_RECORD:
+                self.held = records[position:]
+                records = records[:position]
+                break
+        self.held_after = sum(1 for record in records if record >> 22 == model.RECORD_FIRST_ROW)
+        super().offer_west_records(records)
+
+    def run_frame(self, pixels, cut=None):
+        if self.held and len(self.frames) >= self.held_after:
+            super().offer_west_records(self.held)
+            self.held = []
+        return super().run_frame(pixels, cut)
+
+
 def chain():
     case = Case("chain", [0, 1])
     first = 506
     rows = CHAIN_ROWS
     west = strip_fields(0, first, rows, 0, model.CTRL_POINT_STREAM_EN, pitch=20.0)
     local = strip_fields(1, first, rows, 1, model.CTRL_PAIR_EN, pitch=20.0)
-    for index in range(2):
+    for index in range(3):
         writes = {0: register_writes(west), 1: register_writes(local)} if index == 0 else {}
         case.add_frame(case.indoor(20.0, first, rows, 1001 + index), rows, writes)
     case.edit = with_stray_words
+    case.observed_strip = HeldRestartStrip
+    case.verify = lost_twice
     return case
+
+
+def lost_twice(case):
+    """Frame 0 is cut while live, frame 1 while waiting for its first row, and frame 2 pairs again."""
+    strip = case.row.strips[-1]
+    pairs = [len(frame.pairs) for frame in strip.frames]
+    if strip.lost_links != 2 or pairs[0] == 0 or pairs[1] != 0 or pairs[2] == 0:
+        raise RuntimeError("%s loses %d links with pairs %s" % (case.name, strip.lost_links, pairs))
 
 
 # rounding ties for the depths case

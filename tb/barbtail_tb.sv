@@ -167,7 +167,9 @@ module barbtail_tb;
   longint last_activity = 0;
   longint sof_cycles[$];
   int first_row_index[$];
+  int first_row_frame[$];
   longint west_bnd_cycles[$];
+  int east_first_rows = 0;
   int frames_admitted = 0;
   int frame_ready = -1;
   longint pixels_sent = 0;
@@ -207,6 +209,9 @@ module barbtail_tb;
     end
     if (rst_n && depth_valid && depth_ready && depth_word[16]) begin
       sof_cycles.push_back(cycle);
+    end
+    if (rst_n && east_bnd_valid && east_bnd_ready && east_bnd_data[23:22] == 2'd2) begin
+      east_first_rows <= east_first_rows + 1;
     end
   end
 
@@ -440,16 +445,27 @@ module barbtail_tb;
     end
   endtask
 
-  // west records start once this instance has admitted its first frame, as a neighbour fed by the same camera
+  // west records start once this instance has admitted its first frame, as a neighbour fed by the same camera.
+  // A restart record right after another stands for a west reset before its next first row, so it is held
+  // until this instance has begun a frame that the west has not started, which its own first-row record on
+  // east_bnd shows. It then reaches a frame waiting for its first row.
   task automatic send_west_bnd();
+    int skipped;
+    skipped = 0;
     wait (sof_cycles.size() > 0);
     for (int i = 0; i < u_case.west_bnd_count; i++) begin
       logic [23:0] record;
       record = u_case.west_bnd[i][23:0];
+      if (i > 0 && record == RESTART_RECORD && u_case.west_bnd[i - 1][23:0] == RESTART_RECORD) begin
+        wait (east_first_rows > first_row_index.size() + skipped);
+        $display("restart record %0d held until cycle %0d", i, cycle);
+        skipped++;
+      end
       u_west_bnd.send(record);
       west_bnd_cycles.push_back(cycle);
       if (record[23:22] == 2'd2) begin
         first_row_index.push_back(i);
+        first_row_frame.push_back(first_row_index.size() - 1 + skipped);
       end
     end
   endtask
@@ -800,12 +816,14 @@ module barbtail_tb;
 
     // a first-row record of a later frame waits in the port register for that frame, so the next record
     // cannot be taken before the frame is admitted
-    for (int k = 1; k < first_row_index.size() && k < sof_cycles.size(); k++) begin
+    for (int k = 1; k < first_row_index.size(); k++) begin
       int next;
+      int frame;
       next = first_row_index[k] + 1;
-      if (next < west_bnd_cycles.size() && west_bnd_cycles[next] <= sof_cycles[k]) begin
+      frame = first_row_frame[k];
+      if (frame < sof_cycles.size() && next < west_bnd_cycles.size() && west_bnd_cycles[next] <= sof_cycles[frame]) begin
         report($sformatf("west record %0d taken at cycle %0d behind the first-row record of frame %0d, admitted at %0d",
-                         next, west_bnd_cycles[next], k, sof_cycles[k]));
+                         next, west_bnd_cycles[next], frame, sof_cycles[frame]));
       end
     end
   endtask

@@ -56,8 +56,9 @@ Open, in the order of the flow:
 - Clock tree with its designed trunk and the SRAM clock offset, hold, routing, antenna repair, fill and GDS.
 - The Liberty, LEF, netlist, SPEF and SDC views, the test row `barbtail_row` on them, and its flat timing.
 - A whole sign-off run at both levels, and `make signoff`.
-- A bench run for a west reset that reaches its neighbour before the first-row record (design review D1), and the
-  weakness that the boundary link carries no frame identity.
+- The weakness that the boundary link carries no frame identity (doc/spec.rst), and a restart record that
+  reaches the first frame after reset while it waits for its first row, which the RTL counts as a lost link
+  and the functional model cannot place in time.
 
 ## Building and testing
 
