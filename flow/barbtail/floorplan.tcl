@@ -62,8 +62,8 @@ set upright_width [[$even_bank getBBox] getDX]
 set upright_height [[$even_bank getBBox] getDY]
 
 # outline
-# The core is just tall enough for two upright memories on each side and a chain channel of 110 um between them,
-# and the width follows from 56% utilization.
+# The core is 1.3 tall to 1 wide at 56% utilization, and never shorter than two upright memories on each side with
+# a chain channel of 110 um between them.
 foreach lib [[ord::get_db] getLibs] {
   if {[$lib findSite CoreSite] ne "NULL"} {
     set site [$lib findSite CoreSite]
@@ -73,8 +73,11 @@ set row_height [expr {double([$site getHeight]) / $dbu}]
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set channel_min 110.0
 set utilization 0.56
-set core_height [expr {ceil((2.0 * $upright_height / $dbu + $channel_min) / $row_height) * $row_height}]
-set core_width [expr {ceil(($cell_area + $macro_area) / $utilization / $core_height / $site_width) * $site_width}]
+set aspect 1.3
+set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set core_height [expr {max(sqrt($core_area * $aspect), 2.0 * $upright_height / $dbu + $channel_min)}]
+set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
 set margin_x [expr {16 * $site_width}]
 set margin_y [expr {2 * $row_height}]
 initialize_floorplan -site CoreSite \
