@@ -12,7 +12,7 @@ export QT_QPA_PLATFORM := offscreen
 BARBTAIL_RTL = rtl/barbtail_pkg.sv $(filter-out rtl/barbtail_pkg.sv rtl/barbtail_row.sv,$(sort $(wildcard rtl/*.sv)))
 ROW_RTL = $(BARBTAIL_RTL) rtl/barbtail_row.sv
 
-.PHONY: all synth synth-row floorplan global-place place picture mutants four-state throughput bench early check-floorplan check-floorplan-bad ci test clean FORCE
+.PHONY: all synth synth-row floorplan global-place place clock-tree picture mutants four-state throughput bench early check-floorplan check-floorplan-bad ci test clean FORCE
 .DELETE_ON_ERROR:
 all: place
 
@@ -68,8 +68,8 @@ STAGE_COMMON := flow/load.tcl flow/routing.tcl flow/checks.tcl flow/report.tcl c
 OPENROAD = openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 
 define physical_stage
-$(BUILD)/barbtail/$(1).stamp: $(2) FORCE
-	$$(call stamp,$(2) flow/barbtail/$(3).tcl $(STAGE_COMMON),$(NUM_CORES))
+$(BUILD)/barbtail/$(1).stamp: $(2) $(4) FORCE
+	$$(call stamp,$(2) flow/barbtail/$(3).tcl $(4) $(STAGE_COMMON),$(NUM_CORES))
 
 $(BUILD)/barbtail/$(1).odb: $(BUILD)/barbtail/$(1).stamp
 	@mkdir -p $(BUILD)/barbtail/logs $(BUILD)/barbtail/reports
@@ -85,10 +85,18 @@ $(eval $(call physical_stage,2_3_scan,$(BUILD)/barbtail/2_2_pins.odb,scan))
 $(eval $(call physical_stage,2_4_grid,$(BUILD)/barbtail/2_3_scan.odb,grid))
 $(eval $(call physical_stage,3_1_global_place,$(BUILD)/barbtail/2_4_grid.odb,global_place))
 $(eval $(call physical_stage,3_2_place,$(BUILD)/barbtail/3_1_global_place.odb,place))
+CLOCK_PROCS := flow/clock_arrivals.tcl flow/clock_edit.tcl
+$(eval $(call physical_stage,4_1_clock_tree,$(BUILD)/barbtail/3_2_place.odb,clock_tree,$(CLOCK_PROCS)))
+$(eval $(call physical_stage,4_2_clock_balance,$(BUILD)/barbtail/4_1_clock_tree.odb,clock_balance,$(CLOCK_PROCS)))
+$(eval $(call physical_stage,4_3_repair,$(BUILD)/barbtail/4_2_clock_balance.odb,repair,$(CLOCK_PROCS)))
 
 floorplan: $(BUILD)/barbtail/2_4_grid.odb
 global-place: $(BUILD)/barbtail/3_1_global_place.odb
 place: $(BUILD)/barbtail/3_2_place.odb
+clock-tree: $(BUILD)/barbtail/4_3_repair.odb
+
+# routing, views and the row
+include $(sort $(wildcard flow/make/*.mk))
 
 # picture of the placed macro for the README
 # The picture is drawn at 3 um a pixel, where the cells still show, and then scaled to 560 pixels in 16 colours
