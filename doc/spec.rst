@@ -617,23 +617,23 @@ The six SRAM macros take 0.695 mm2.
      - 0.045
      - equivalence table
 
-With about 0.50 mm2 of standard cells at synthesis (estimate), a utilization of 56% (standard cells and macros
-over the core area, at floorplan, before scan and the clock tree) gives a core of about 2.13 mm2. The core height
-is held at 1.68 mm, and the width follows from the utilization, 1.27 mm at 0.50 mm2 (estimate), which is 1.32
-tall to 1 wide. The outline is fixed from the measured cell area at RTL freeze.
+The outline is fixed at RTL freeze from the measured cell area. The synthesized netlist has 1.049 mm2 of standard
+cells at floorplan (57,347 logic cells, synthesis buffers removed), and with the 0.695 mm2 of macros a utilization
+of 56% (standard cells and macros over the core area, at floorplan, before scan and the clock tree) gives a core of
+3.115 mm2. At 1.3 tall to 1 wide this is a core of 1546.08 x 2014.74 um, on a die of 1561.44 x 2029.86 um with
+its margins of 7.68 um and 7.56 um. The area is about twice the plan's estimate of 0.50 mm2 of cells.
 
 The four 512 x 64 macros stand upright (rotated by 90 degrees, 191 um wide and 784 um tall) flush with the west
 and east core edges, with their pins facing the core centre. The integral banks take the lower half, even rows
 on the west and odd rows on the east, and the statistics banks take the upper half. Two stacked macros are
-1,569 um tall, so the core height of 1.68 mm leaves a channel of 111 um at mid-height on each side. The height is
-held rather than derived from the cell area, so that the channel stays at least 110 um whatever the area turns
-out to be. The chain pins, their port registers and their hold cells sit in this channel. The 60 chain pins of a
-side need 86 um at three Metal3 tracks (1.44 um) a pin. Between the upright macros a central column of about
-0.89 mm (1.27 mm less two widths of 191 um, before keep-outs) holds the logic.
+1,569 um tall, so the core height leaves a channel of 446 um at mid-height on each side (at least 110 um is
+needed). The chain pins, their port registers and their hold cells sit in this channel. The 60 chain pins of a
+side need 76 um at three Metal3 tracks (1.26 um) a pin. Between the upright macros a central column of 1.16 mm
+holds the logic.
 
 The row buffer and the equivalence table sit unrotated, pins facing south, along the north edge in the central
-column, one on each side of the north pin group. This leaves about 230 um before keep-outs for the 108 north
-pins, which need 136 um at three Metal2 tracks (1.26 um) a pin.
+column, one on each side of the north pin group. This leaves 430 um before keep-outs for the 108 north
+pins, which need 104 um at two Metal2 tracks (0.96 um) a pin.
 
 Data flows from south to north. The depth pins and the integral builder sit at the south centre, the read
 scheduler and the normal datapath between the integral banks, the classifier above them, the region grower and
