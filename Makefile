@@ -12,7 +12,7 @@ export QT_QPA_PLATFORM := offscreen
 BARBTAIL_RTL = rtl/barbtail_pkg.sv $(filter-out rtl/barbtail_pkg.sv rtl/barbtail_row.sv,$(sort $(wildcard rtl/*.sv)))
 ROW_RTL = $(BARBTAIL_RTL) rtl/barbtail_row.sv
 
-.PHONY: all synth synth-row floorplan global-place place clock-tree picture mutants four-state throughput bench early check-floorplan check-floorplan-bad ci test clean FORCE
+.PHONY: all synth synth-row floorplan global-place place clock-tree clock-check clock-check-bad signoff picture mutants four-state throughput bench early check-floorplan check-floorplan-bad ci test clean FORCE
 .DELETE_ON_ERROR:
 all: place
 
@@ -123,6 +123,20 @@ check-floorplan-bad: $(PLACED_DATABASE)
 		$(OPENROAD) flow/damage_floorplan.tcl
 	! FLOORPLAN_DATABASE=$(BUILD)/barbtail/2_1_floorplan.odb PLACED_DATABASE=$(BUILD)/barbtail/damaged.odb \
 		$(OPENROAD) flow/check_floorplan.tcl
+
+# clock tree figures
+# Insertion, skew and memory lead are measured on the routed database at each corner, in a session of its own.
+# The placed database, which has no tree, must fail the check.
+CLOCK_CHECK = CLOCK_DATABASE=$(1) CLOCK_SPEF=$(BUILD)/barbtail/views/barbtail_$(2).spef CLOCK_CORNER=$(2) \
+	$(OPENROAD) -log $(BUILD)/barbtail/logs/clock_check_$(2).log checks/clock_tree.tcl
+
+clock-check: $(BUILD)/barbtail/6_final.odb $(foreach corner,slow typ fast,$(BUILD)/barbtail/views/barbtail_$(corner).spef)
+	$(call CLOCK_CHECK,$(BUILD)/barbtail/6_final.odb,slow)
+	$(call CLOCK_CHECK,$(BUILD)/barbtail/6_final.odb,typ)
+	$(call CLOCK_CHECK,$(BUILD)/barbtail/6_final.odb,fast)
+
+clock-check-bad: $(PLACED_DATABASE) $(BUILD)/barbtail/views/barbtail_slow.spef
+	! $(call CLOCK_CHECK,$(PLACED_DATABASE),slow)
 
 # sign-off
 SIGNOFF_RUN = $(SIGNOFF) run -j $(NUM_CORES)
