@@ -1,0 +1,63 @@
+# test row of four abutted instances
+# The stages read the macro through its abstract and Liberty views. The defaults are the final views; provisional
+# ones may be given on the command line (make row-place BARBTAIL_LEF=... BARBTAIL_SLOW_LIB=... BARBTAIL_FAST_LIB=...).
+ROW_BUILD := $(BUILD)/barbtail_row
+BARBTAIL_LEF ?= $(BUILD)/barbtail/views/barbtail.lef
+BARBTAIL_SLOW_LIB ?= $(BUILD)/barbtail/views/barbtail_slow.lib
+BARBTAIL_FAST_LIB ?= $(BUILD)/barbtail/views/barbtail_fast.lib
+BARBTAIL_GDS ?= $(BUILD)/barbtail/6_final.gds
+export BARBTAIL_LEF BARBTAIL_SLOW_LIB BARBTAIL_FAST_LIB
+
+.PHONY: row-floorplan row-place row-route row-gds check-row check-row-bad
+
+ROW_VIEWS = $(BARBTAIL_LEF) $(BARBTAIL_SLOW_LIB) $(BARBTAIL_FAST_LIB)
+ROW_COMMON := flow/barbtail_row/load.tcl flow/barbtail_row/checks.tcl flow/routing.tcl flow/checks.tcl flow/report.tcl \
+	constraints/barbtail_row_func.sdc
+ROW_OPENROAD = openroad -no_init -no_splash -exit -threads 3
+
+define row_stage
+$(ROW_BUILD)/$(1).stamp: $(2) FORCE
+	$$(call stamp,$(2) flow/barbtail_row/$(3).tcl $(ROW_COMMON) $(ROW_VIEWS),3)
+
+$(ROW_BUILD)/$(1).odb: $(ROW_BUILD)/$(1).stamp
+	@mkdir -p $(ROW_BUILD)/logs $(ROW_BUILD)/reports
+	STAGE=$(1) STAGE_INPUT=$(2) BUILD_DIR=$(ROW_BUILD) \
+		/usr/bin/time -f '$(1) took %e s' -o $(ROW_BUILD)/reports/$(1).time \
+		$(ROW_OPENROAD) -log $(ROW_BUILD)/logs/$(1).log flow/barbtail_row/$(3).tcl
+	@cat $(ROW_BUILD)/reports/$(1).time
+endef
+
+$(eval $(call row_stage,2_1_floorplan,$(ROW_BUILD)/1_synth.v,floorplan))
+$(eval $(call row_stage,2_2_pins,$(ROW_BUILD)/2_1_floorplan.odb,pins))
+$(eval $(call row_stage,2_3_grid,$(ROW_BUILD)/2_2_pins.odb,grid))
+$(eval $(call row_stage,3_1_place,$(ROW_BUILD)/2_3_grid.odb,place))
+$(eval $(call row_stage,4_1_clock_tree,$(ROW_BUILD)/3_1_place.odb,clock_tree))
+$(eval $(call row_stage,5_1_global_route,$(ROW_BUILD)/4_1_clock_tree.odb,global_route))
+$(eval $(call row_stage,5_2_detail_route,$(ROW_BUILD)/5_1_global_route.odb,detail_route))
+$(eval $(call row_stage,6_final,$(ROW_BUILD)/5_2_detail_route.odb,final))
+
+row-floorplan: $(ROW_BUILD)/2_3_grid.odb
+row-place: $(ROW_BUILD)/3_1_place.odb
+row-route: $(ROW_BUILD)/5_2_detail_route.odb
+row-gds: $(ROW_BUILD)/6_final.gds
+
+# stream
+# The GDS needs the macro's own GDS, so it is a step of its own after 6_final.odb.
+ROW_STREAM_INPUTS := $(PLATFORM_DIR)/sg13g2.lyt $(PLATFORM_DIR)/sg13g2.map $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
+	$(FLOW_HOME)/util/generate_klayout_tech.py $(FLOW_HOME)/util/def2stream.py
+
+$(ROW_BUILD)/6_final_gds.stamp: $(ROW_BUILD)/6_final.odb $(BARBTAIL_GDS) FORCE
+	$(call stamp,$(ROW_BUILD)/6_final.odb $(BARBTAIL_GDS) $(BARBTAIL_LEF) flow/barbtail_row/stream.tcl $(ROW_STREAM_INPUTS),gds)
+
+$(ROW_BUILD)/6_final.gds: $(ROW_BUILD)/6_final_gds.stamp
+	BUILD_DIR=$(ROW_BUILD) BARBTAIL_GDS=$(BARBTAIL_GDS) $(ROW_OPENROAD) flow/barbtail_row/stream.tcl
+
+# row floorplan check
+# The damaged copy moves u_strip2 one site east, drops the pin of one port and lifts a chain end one track, and the
+# check must refuse it.
+check-row: $(ROW_BUILD)/3_1_place.odb
+	ROW_DATABASE=$< $(ROW_OPENROAD) flow/check_row.tcl
+
+check-row-bad: $(ROW_BUILD)/3_1_place.odb
+	ROW_DATABASE=$< DAMAGED_DATABASE=$(ROW_BUILD)/damaged.odb $(ROW_OPENROAD) flow/barbtail_row/damage.tcl
+	! ROW_DATABASE=$(ROW_BUILD)/damaged.odb $(ROW_OPENROAD) flow/check_row.tcl
