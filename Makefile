@@ -65,11 +65,14 @@ $(BUILD)/barbtail_row/1_synth.v: $(BUILD)/barbtail_row/synth.stamp
 # physical stages
 # Each stage reads the database of the one before and writes its own, so any stage can restart from its input.
 STAGE_COMMON := flow/load.tcl flow/routing.tcl flow/checks.tcl flow/report.tcl constraints/barbtail_func.sdc
-OPENROAD = openroad -no_init -no_splash -exit -threads $(NUM_CORES)
+# The stages run on a fixed number of threads, because placement and routing repeat exactly only at a fixed count.
+# NUM_CORES sets the parallel jobs of the sign-off command and the simulations only.
+FLOW_THREADS := 8
+OPENROAD = openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
 
 define physical_stage
 $(BUILD)/barbtail/$(1).stamp: $(2) $(4) FORCE
-	$$(call stamp,$(2) flow/barbtail/$(3).tcl $(4) $(STAGE_COMMON),$(NUM_CORES))
+	$$(call stamp,$(2) flow/barbtail/$(3).tcl $(4) $(STAGE_COMMON),$(FLOW_THREADS))
 
 $(BUILD)/barbtail/$(1).odb: $(BUILD)/barbtail/$(1).stamp
 	@mkdir -p $(BUILD)/barbtail/logs $(BUILD)/barbtail/reports
@@ -98,12 +101,13 @@ clock-tree: $(BUILD)/barbtail/4_3_repair.odb
 # routing, views and the row
 include $(sort $(wildcard flow/make/*.mk))
 
-# picture of the placed macro for the README
-# The picture is drawn at 3 um a pixel, where the cells still show, and then scaled to 560 pixels in 16 colours
-# with ImageMagick (Debian package imagemagick) to stay small.
-picture: doc/images/barbtail_placed.png
+# picture of the routed macro for the README
+# The picture is drawn at 3 um a pixel, where the cells still show, with the clock nets and without the supply and
+# signal nets that would cover them, and then scaled to 560 pixels in 16 colours with ImageMagick (Debian package
+# imagemagick) to stay small.
+picture: doc/images/barbtail_routed.png
 
-doc/images/barbtail_placed.png: $(BUILD)/barbtail/3_2_place.odb flow/picture.tcl
+doc/images/barbtail_routed.png: $(BUILD)/barbtail/6_final.odb flow/picture.tcl
 	mkdir -p $(@D)
 	PICTURE_DATABASE=$< PICTURE_FILE=$(BUILD)/barbtail/reports/picture.png QT_QPA_PLATFORM=offscreen \
 		$(OPENROAD) flow/picture.tcl
@@ -123,6 +127,11 @@ check-floorplan-bad: $(PLACED_DATABASE)
 		$(OPENROAD) flow/damage_floorplan.tcl
 	! FLOORPLAN_DATABASE=$(BUILD)/barbtail/2_1_floorplan.odb PLACED_DATABASE=$(BUILD)/barbtail/damaged.odb \
 		$(OPENROAD) flow/check_floorplan.tcl
+
+# netlist of a stage's database, for the scan shift
+$(BUILD)/barbtail/%.v: $(BUILD)/barbtail/%.odb
+	echo 'read_db $<; write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $@' | \
+		$(OPENROAD) -log $(BUILD)/barbtail/logs/$*_netlist.log
 
 # clock tree figures
 # Insertion, skew and memory lead are measured on the routed database at each corner, in a session of its own.
@@ -158,6 +167,19 @@ throughput:
 early: $(EARLY_DATABASE) $(BUILD)/barbtail_row/1_synth.v
 	$(SIGNOFF_RUN) signoff/barbtail.toml --early $(EARLY_DATABASE) --out $(BUILD)/signoff/barbtail.early
 	$(SIGNOFF_RUN) signoff/barbtail_row.toml --early $(BUILD)/barbtail_row/1_synth.v --out $(BUILD)/signoff/barbtail_row.early
+
+# whole sign-off
+# Every level is rebuilt from the RTL through its GDS and views, each configuration is run whole, and then the
+# project's own checks run on the final databases. The row's run reads the macro's verdict under build/signoff.
+signoff: $(BUILD)/barbtail/6_final.gds views $(BUILD)/barbtail_row/6_final.gds
+	-$(SIGNOFF_RUN) signoff/barbtail.toml
+	-$(SIGNOFF_RUN) signoff/barbtail_row.toml
+	$(MAKE) --no-print-directory scan-shift clock-check row-timing four-state throughput
+	$(MAKE) --no-print-directory scan-shift-bad clock-check-bad row-timing-bad
+	for level in barbtail barbtail_row; do \
+		python3 -c 'import json, sys; print(sys.argv[1], json.load(open(sys.argv[2]))["verdict"])' \
+			$$level $(BUILD)/signoff/$$level/report.json; \
+	done
 
 ci:
 	bash .ci/run

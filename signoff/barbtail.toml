@@ -1,5 +1,6 @@
 include = "signoff/barbtail.limits.toml"
 design = "designs/barbtail.json"
+patience = 3
 
 [files]
 synth = "build/barbtail/1_synth.v"

@@ -1,5 +1,6 @@
 include = "signoff/barbtail_row.limits.toml"
 design = "designs/barbtail_row.json"
+patience = 3
 
 [files]
 synth = "build/barbtail_row/1_synth.v"
