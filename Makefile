@@ -140,9 +140,11 @@ CLOCK_CHECK = CLOCK_DATABASE=$(1) CLOCK_SPEF=$(BUILD)/barbtail/views/barbtail_$(
 	$(OPENROAD) -log $(BUILD)/barbtail/logs/clock_check_$(2).log checks/clock_tree.tcl
 
 clock-check: $(BUILD)/barbtail/6_final.odb $(foreach corner,slow typ fast,$(BUILD)/barbtail/views/barbtail_$(corner).spef)
-	$(call CLOCK_CHECK,$(BUILD)/barbtail/6_final.odb,slow)
-	$(call CLOCK_CHECK,$(BUILD)/barbtail/6_final.odb,typ)
-	$(call CLOCK_CHECK,$(BUILD)/barbtail/6_final.odb,fast)
+	status=0; \
+	for corner in slow typ fast; do \
+		$(call CLOCK_CHECK,$(BUILD)/barbtail/6_final.odb,$$corner) || status=1; \
+	done; \
+	exit $$status
 
 clock-check-bad: $(PLACED_DATABASE) $(BUILD)/barbtail/views/barbtail_slow.spef
 	! $(call CLOCK_CHECK,$(PLACED_DATABASE),slow)

@@ -61,3 +61,64 @@ proc insert_inverter_pair {net pins cell location name} {
   $middle setSigType CLOCK
   $output setSigType CLOCK
 }
+
+proc driver_cell {pin} {
+  get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+}
+
+proc input_pin {cell} {
+  if {[is_gate $cell]} {
+    return [get_pins -of_objects $cell -filter "name == CLK"]
+  }
+  return [get_pins -of_objects $cell -filter "direction == input"]
+}
+
+# groups of flip-flops, by the clock gate above them or by their leaf driver
+proc flop_groups {clock level} {
+  set groups {}
+  foreach cell [lindex [clock_sinks $clock] 0] {
+    set pin [clock_pin $cell]
+    set driver [driver_cell $pin]
+    if {$level eq "gate"} {
+      while {[llength $driver] && ![is_gate $driver] && ![string match clk_trunk* [get_full_name $driver]]} {
+        set driver [driver_cell [input_pin $driver]]
+      }
+      if {![llength $driver] || ![is_gate $driver]} {
+        continue
+      }
+    }
+    dict lappend groups [get_full_name $driver] [pin_arrival $pin]
+  }
+  return $groups
+}
+
+# delay buffers
+# A delay buffer adds about 0.15 ns at the slow corner once legalized, and each pass rounds down, so that no group
+# overshoots the target and later passes close the remainder.
+set clock_delay_cell sg13g2_buf_2
+set clock_stage_delay 0.15
+set clock_tolerance 0.1
+set clock_delays 0
+
+# Puts delay buffers ahead of the driver of each group that arrives more than the tolerance before the target, and
+# returns the number of groups delayed.
+proc delay_groups {clock level target} {
+  global clock_delay_cell clock_stage_delay clock_tolerance clock_delays
+  set groups [flop_groups $clock $level]
+  set count 0
+  dict for {driver arrivals} $groups {
+    set latest [expr {$level eq "gate" ? [tcl::mathfunc::max {*}$arrivals] : [mean $arrivals]}]
+    set stages [expr {max(1, int(floor(($target - $latest) / $clock_stage_delay)))}]
+    if {$target - $latest < $clock_tolerance} {
+      continue
+    }
+    set pin [input_pin [get_cells $driver]]
+    lassign [pin_location $pin] x y
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      insert_stage [get_full_name [get_nets -of_objects $pin]] $pin $clock_delay_cell $x $y clk_delay_$clock_delays
+      incr clock_delays
+    }
+    incr count
+  }
+  return $count
+}

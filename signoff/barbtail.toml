@@ -93,3 +93,14 @@ scheme = "other"
 from = ["rst_n", "hresetn"]
 modes = ["shift"]
 reason = "test_mode passes the reset pins straight to the registers, and the tester holds them during a shift"
+
+# outputs and inputs that the register file does not need
+[[allow]]
+what = "constant_output"
+names = ["ahb_hreadyout", "ahb_hresp"]
+reason = "the register file completes every transfer in one cycle with an OKAY response, so it never inserts a wait state or an error"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize", "ahb_htrans[0]"]
+reason = "every register is a 32-bit word taken whole, so the byte address and the transfer size are not used, and htrans[1] alone tells a NONSEQ or SEQ transfer from IDLE and BUSY"

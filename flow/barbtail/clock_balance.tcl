@@ -10,9 +10,7 @@ set centre_y [expr {([$core yMin] + [$core yMax]) / 2.0 / $dbu}]
 
 set target_insertion 2.35
 set memory_lead 1.0
-set balance_tolerance 0.1
 set trunk_cell sg13g2_buf_16
-set delay_cell sg13g2_buf_2
 estimate_parasitics -placement
 print_clock_figures [clock_figures clk]
 print_clock_figures [clock_figures hclk]
@@ -23,67 +21,17 @@ print_clock_figures [clock_figures hclk]
 # single leaves, until it lies within the tolerance of the target. The target is the planned insertion plus the
 # tolerance, and groups that arrive later stay as they are. Legalizing after each pass keeps the next measurement
 # honest, since the new buffers start on top of their driver.
-proc driver_cell {pin} {
-  get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-}
-
-proc input_pin {cell} {
-  if {[is_gate $cell]} {
-    return [get_pins -of_objects $cell -filter "name == CLK"]
-  }
-  return [get_pins -of_objects $cell -filter "direction == input"]
-}
-
-# groups of flip-flops, by the clock gate above them or by their leaf driver
-proc flop_groups {clock level} {
-  set groups {}
-  foreach cell [lindex [clock_sinks $clock] 0] {
-    set pin [clock_pin $cell]
-    set driver [driver_cell $pin]
-    if {$level eq "gate"} {
-      while {[llength $driver] && ![is_gate $driver] && ![string match clk_trunk* [get_full_name $driver]]} {
-        set driver [driver_cell [input_pin $driver]]
-      }
-      if {![llength $driver] || ![is_gate $driver]} {
-        continue
-      }
-    }
-    dict lappend groups [get_full_name $driver] [pin_arrival $pin]
-  }
-  return $groups
-}
-
-# A delay buffer adds about 0.15 ns at the slow corner once legalized, and each pass rounds down, so that no group
-# overshoots the target and later passes close the remainder.
-set stage_delay 0.15
-set inserted 0
 proc balance {clock level target} {
-  global delay_cell stage_delay balance_tolerance inserted
-  set groups [flop_groups $clock $level]
-  set count 0
-  dict for {driver arrivals} $groups {
-    set latest [expr {$level eq "gate" ? [tcl::mathfunc::max {*}$arrivals] : [mean $arrivals]}]
-    set stages [expr {max(1, int(floor(($target - $latest) / $stage_delay)))}]
-    if {$target - $latest < $balance_tolerance} {
-      continue
-    }
-    set pin [input_pin [get_cells $driver]]
-    lassign [pin_location $pin] x y
-    for {set stage 0} {$stage < $stages} {incr stage} {
-      insert_stage [get_full_name [get_nets -of_objects $pin]] $pin $delay_cell $x $y clk_delay_$inserted
-      incr inserted
-    }
-    incr count
-  }
+  set count [delay_groups $clock $level $target]
   detailed_placement
   estimate_parasitics -placement
-  puts "clock tree: $clock $level level, $count groups delayed, $inserted delay buffers so far"
+  puts "clock tree: $clock $level level, $count groups delayed, $::clock_delays delay buffers so far"
 }
 
 foreach clock {clk hclk} {
   set groups [flop_groups $clock leaf]
   set latest [tcl::mathfunc::max {*}[lmap {driver arrivals} $groups {mean $arrivals}]]
-  set target [expr {$clock eq "clk" ? min($latest, $target_insertion + $balance_tolerance) : $latest}]
+  set target [expr {$clock eq "clk" ? min($latest, $target_insertion + $clock_tolerance) : $latest}]
   puts [format "clock tree: %s leaves balanced to %.3f ns, the latest leaf at %.3f ns" $clock $target $latest]
   balance $clock gate $target
   balance $clock leaf $target
@@ -97,7 +45,7 @@ foreach clock {clk hclk} {
 set trunk_net [get_full_name [get_nets -of_objects [get_pins clk_regs_inverter_0/A]]]
 set figures [clock_figures clk]
 set missing [expr {$target_insertion - [dict get $figures port_mean]}]
-set extra_stages [expr {int(round($missing / $stage_delay))}]
+set extra_stages [expr {int(round($missing / $clock_stage_delay))}]
 for {set stage 0} {$stage < $extra_stages} {incr stage} {
   set trunk_net [insert_stage $trunk_net {} $trunk_cell $centre_x $centre_y clk_trunk_delay_$stage]
 }
@@ -110,14 +58,14 @@ set figures [clock_figures clk]
 set memory_target [expr {[dict get $figures flop_mean] - $memory_lead}]
 foreach cell [lindex [clock_sinks clk] 1] {
   set pin [clock_pin $cell]
-  set stages [expr {int(round(($memory_target - [pin_arrival $pin]) / $stage_delay))}]
+  set stages [expr {int(round(($memory_target - [pin_arrival $pin]) / $clock_stage_delay))}]
   lassign [pin_location $pin] x y
   for {set stage 0} {$stage < $stages} {incr stage} {
-    insert_stage [get_full_name [get_nets -of_objects $pin]] $pin $delay_cell $x $y clk_delay_$inserted
-    incr inserted
+    insert_stage [get_full_name [get_nets -of_objects $pin]] $pin $clock_delay_cell $x $y clk_delay_$clock_delays
+    incr clock_delays
   }
 }
-puts "clock tree: $inserted delay buffers in all"
+puts "clock tree: $clock_delays delay buffers in all"
 
 # legal placement
 detailed_placement

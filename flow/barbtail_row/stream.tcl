@@ -16,8 +16,10 @@ exec python3 $flow_home/util/generate_klayout_tech.py --template $platform_dir/s
   --output $build/6_final.lyt --lef-files {*}$lefs --reference-dir $build --map-files $platform_dir/sg13g2.map
 
 # stream
-# The strips come whole from the macro's GDS, memories included.
+# The strips come whole from the macro's GDS, memories included. The kit's memory layouts hold empty BITKIT cells of
+# their own, which def2stream.py is told to accept.
 set cell_gds [list $platform_dir/gds/sg13g2_stdcell.gds $macro_gds]
+set ::env(GDS_ALLOW_EMPTY) {RM_IHPSG13_1P_BITKIT_16x2_.*}
 set stream_log $build/logs/6_final_stream.log
 if {[catch {exec klayout -zz -rd design_name=barbtail_row -rd in_def=$build/6_final.def -rd in_files=[join $cell_gds] \
     -rd seal_file= -rd out_file=$build/6_final.gds -rd tech_file=$build/6_final.lyt -rd layer_map= \
@@ -26,8 +28,8 @@ if {[catch {exec klayout -zz -rd design_name=barbtail_row -rd in_def=$build/6_fi
 }
 
 # stream check
-# The layout must have barbtail_row as its only top cell, no empty cell, the four strips with their own geometry,
-# and vias from the technology LEF in the top cell.
+# The layout must have barbtail_row as its only top cell, no empty cell but the memories' own, the four strips with
+# their own geometry, and vias from the technology LEF in the top cell.
 set check {
 import sys
 import klayout.db as db
@@ -39,7 +41,8 @@ errors = []
 tops = [cell.name for cell in layout.top_cells()]
 if tops != ["barbtail_row"]:
     errors.append(f"top cells are {tops}, not barbtail_row")
-empty = [cell.name for cell in layout.each_cell() if cell.is_empty()]
+empty = [cell.name for cell in layout.each_cell()
+         if cell.is_empty() and not cell.name.startswith("RM_IHPSG13_1P_BITKIT_16x2_")]
 if empty:
     errors.append(f"{len(empty)} empty cells, first {empty[:10]}")
 top = layout.cell("barbtail_row")

@@ -1,0 +1,176 @@
+set ::clock_tree_built 1
+source $::env(PROJECT_DIR)/flow/load.tcl
+source $::env(PROJECT_DIR)/flow/clock_arrivals.tcl
+source $::env(PROJECT_DIR)/flow/clock_edit.tcl
+set sdc $::env(PROJECT_DIR)/constraints/barbtail_func.sdc
+set reports $::env(BUILD_DIR)/reports
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# parasitics of the routed input
+# Extraction runs in a session of its own, because extract_parasitics drops the router's patches from the database
+# that it reads.
+set spef_dir $::env(BUILD_DIR)/eco_parasitics
+file mkdir $spef_dir
+foreach corner {slow fast} {
+  exec env VIEWS_DATABASE=$::env(STAGE_INPUT) VIEWS_DIR=$spef_dir VIEWS_CORNER=$corner \
+    openroad -no_init -no_splash -exit -threads [ord::thread_count] -log $spef_dir/$corner.log \
+    $::env(PROJECT_DIR)/flow/views_parasitics.tcl
+  read_spef -corner $corner $spef_dir/barbtail_$corner.spef
+}
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# nets before the edits
+# Each net is known by its pins and the places of their instances, so that a net whose pins changed or moved can be
+# rerouted afterwards.
+proc net_signatures {} {
+  set signatures {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]"
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+set before [net_signatures]
+
+remove_fillers
+global_route -start_incremental
+
+# clock skew on the routed parasitics
+# The leaves that the routes made latest set the target, and every leaf of clk more than 0.45 ns ahead of them gets
+# delay buffers ahead of its driver, so that the skew over the flip-flops stays within the 0.5 ns limit.
+set groups [flop_groups clk leaf]
+set latest [tcl::mathfunc::max {*}[lmap {driver arrivals} $groups {mean $arrivals}]]
+set target [expr {$latest - 0.35}]
+set delayed [delay_groups clk leaf $target]
+puts [format "eco: %d clk leaves delayed towards %.3f ns, the latest at %.3f ns" $delayed $target $latest]
+
+# clock fanout
+# The tree builder leaves a few small gated nets of more than eight sinks on one buffer. Their loads are split into
+# groups of eight, in order of position, each behind a buffer of its own.
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
+set split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] <= 8} {
+    continue
+  }
+  set keyed [lmap iterm $loads {list [lindex [$iterm getAvgXY] 1] $iterm}]
+  set ordered [lmap entry [lsort -integer -index 0 $keyed] {lindex $entry 1}]
+  for {set first 0} {$first < [llength $ordered]} {incr first 8} {
+    set group [lrange $ordered $first [expr {$first + 7}]]
+    set x 0
+    set y 0
+    foreach iterm $group {
+      lassign [$iterm getAvgXY] ok pin_x pin_y
+      incr x $pin_x
+      incr y $pin_y
+    }
+    set buffer [odb::dbInst_create $block $buffer_master clk_split_$split]
+    set output [odb::dbNet_create $block clk_split_$split]
+    $output setSigType CLOCK
+    $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    incr split
+  }
+}
+puts "eco: $split clock buffers added for fanout"
+
+# electrical repair
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design
+read_constraints $sdc
+
+# setup and hold
+repair_timing -setup -repair_tns 100 -max_passes 100
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_timing -hold -hold_margin 0.03 -max_buffer_percent 2
+read_constraints $sdc
+
+# legal placement of the new and resized cells
+detailed_placement
+check_placement -verbose
+
+# nets to reroute
+# Besides the nets that changed, the nets with a marker of the first route are rerouted.
+set after [net_signatures]
+set rerouted {}
+dict for {name pins} $after {
+  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+    lappend rerouted $name
+  }
+}
+set markers [open $reports/5_2_detail_route_drc.rpt]
+foreach {match name} [regexp -all -inline {net:(\S+)} [read $markers]] {
+  lappend rerouted $name
+}
+close $markers
+set rerouted [lsort -unique $rerouted]
+foreach name $rerouted {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+  }
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: [llength $rerouted] nets to reroute"
+global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion.rpt
+
+# fill and detailed route
+filler_placement {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+check_placement -verbose
+global_connect
+set route_options [list -output_drc $reports/5_3_eco_drc.rpt -droute_end_iter 30 -verbose 1]
+detailed_route {*}$route_options
+
+set antenna_nets [check_antennas]
+if {$antenna_nets} {
+  remove_fillers
+  repair_antennas sg13g2_antennanp -iterations 1
+  filler_placement {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+  check_placement -verbose
+  global_connect
+  detailed_route {*}$route_options
+  set antenna_nets [check_antennas]
+}
+set violations [drt::detailed_route_num_drvs]
+puts "eco: $violations violations left by the router, $antenna_nets nets break the antenna rules"
+
+check_constrained
+check_memories
+check_supplies
+
+# figures of the stage
+# The picture of report_stage is left out here, since the viewer stopped this stage once with a Tcl error after the
+# second detailed route.
+set file [open $reports/5_3_eco.txt w]
+puts $file [format "router_violations %d" $violations]
+puts $file [format "antenna_nets     %d" $antenna_nets]
+puts $file [format "rerouted_nets    %d" [llength $rerouted]]
+puts $file [format "clock_splits     %d" $split]
+puts $file [format "clock_delays     %d" $clock_delays]
+close $file
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+
+write_db $::env(BUILD_DIR)/5_3_eco.odb
