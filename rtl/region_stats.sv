@@ -81,7 +81,9 @@ module region_stats
   logic pipeline_idle;
   logic merge_active;
   logic read_active;
-  op_t flight_op;
+  // The binary code is kept, because synthesis would otherwise recode this unreset register to one-hot, drop the
+  // unread bit and give the other two bits new meanings under their old names.
+  (* fsm_encoding = "none" *) op_t flight_op;
   stat_update_t flight_update;
   record_t point_record;
   // verilator lint_off UNUSEDSIGNAL
