@@ -4,3 +4,7 @@ first_placement,3_2_place,-0.687,-38.996,,0,,3084299
 scan_enable_repair,3_2_place,-0.682,-38.870,,0,,3084299
 current_rtl_placement,3_2_place,-0.296,-0.912,,0,,3101254
 trial_placement,3_2_place,0.303,0.000,,0,,3110943
+outline_placement,3_2_place,-0.006,-0.006,,0,,3114949
+clock_tree,4_3_repair,-0.004,-0.008,0.038,0,,3114949
+global_route,5_1_global_route,-0.042,-0.169,0.035,0,,3114949
+first_signoff,6_final,-0.015,-0.024,-0.013,0,2,3114949
