@@ -96,8 +96,9 @@ that covers it. R1 to R12 come from the first review, S1 to S6 from the second, 
      - medium
      - The SRAM clock pins are fed about 1 ns ahead of the flip-flop leaves by design, and the bit masks are
        tied.
-     - clock tree stage report of SRAM clock arrival against the flip-flops, and hold at both corners. Not
-       built yet: the flow ends at detailed placement
+     - checks/clock_tree.tcl on the routed macro (run ``first_signoff``): the memory clocks arrive 1.13 ns
+       ahead of the flip-flop mean at the slow corner, 0.72 ns at the typical and 0.50 ns at the fast one, and
+       the whole sign-off run finds no hold miss at a memory input at either corner
    * - R12
      - With only two points between the address FIFOs and retirement, the rate is two points per point
        latency (13 to 15 cycles), 6.3 to 7.3 cycles a point whatever the multiplier count.

@@ -55,7 +55,8 @@ puts [format "eco: %d clk leaves delayed towards %.3f ns, the latest at %.3f ns"
 
 # clock fanout
 # The tree builder leaves a few small gated nets of more than eight sinks on one buffer. Their loads are split into
-# groups of eight, in order of position, each behind a buffer of its own.
+# groups of eight, in order of position, each behind a buffer of its own. Nets and cells need names of their own,
+# because a Verilog netlist cannot give both one name.
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
 set split 0
 foreach net [$block getNets] {
@@ -78,7 +79,7 @@ foreach net [$block getNets] {
       incr y $pin_y
     }
     set buffer [odb::dbInst_create $block $buffer_master clk_split_$split]
-    set output [odb::dbNet_create $block clk_split_$split]
+    set output [odb::dbNet_create $block clk_split_net_$split]
     $output setSigType CLOCK
     $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
     $buffer setPlacementStatus PLACED
