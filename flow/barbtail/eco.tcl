@@ -94,6 +94,44 @@ foreach net [$block getNets] {
 }
 puts "eco: $split clock buffers added for fanout"
 
+# port buffers
+# Every data port gets a buffer beside its pin, so that no port meets logic directly. The clock ports already drive
+# their trunks, and the tool leaves out the ports held by case analysis.
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
+
+# memory pins
+# A memory pin over its slew or capacitance limit on the routed parasitics gets a buffer beside the pin, because
+# repair_design leaves the long wire on the memory's side. The read data outputs may drive only 64 fF, and the
+# inputs take at most 0.6 ns of slew at the slow corner.
+utl::teeStringBegin
+report_check_types -max_slew -max_capacitance -violators
+set violators [utl::teeStringEnd]
+set memory_pins {}
+foreach line [split $violators \n] {
+  if {[regexp {^\s*(\S+/A_\S+)\s} $line -> name]} {
+    dict set memory_pins $name 1
+  }
+}
+set memory_buffers 0
+foreach name [dict keys $memory_pins] {
+  set pin [sta::find_pin $name]
+  set iterm [sta::sta_to_db_pin $pin]
+  if {![[[$iterm getInst] getMaster] isBlock]} {
+    continue
+  }
+  lassign [pin_location $pin] x y
+  set net_name [get_full_name [get_nets -of_objects $pin]]
+  if {[$iterm isOutputSignal]} {
+    insert_buffer -net $net_name -buffer_cell sg13g2_buf_4 -location [list $x $y] -buffer_name memory_out \
+      -net_name memory_out
+  } else {
+    insert_buffer -net $net_name -load_pins $pin -buffer_cell sg13g2_buf_4 -location [list $x $y] \
+      -buffer_name memory_in -net_name memory_in
+  }
+  incr memory_buffers
+}
+puts "eco: $memory_buffers memory pins buffered"
+
 # electrical repair
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
@@ -169,6 +207,7 @@ puts $file [format "antenna_nets     %d" $antenna_nets]
 puts $file [format "rerouted_nets    %d" [llength $rerouted]]
 puts $file [format "clock_splits     %d" $split]
 puts $file [format "clock_delays     %d" $clock_delays]
+puts $file [format "memory_buffers   %d" $memory_buffers]
 close $file
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
