@@ -45,11 +45,12 @@ remove_fillers
 global_route -start_incremental
 
 # clock skew on the routed parasitics
-# The leaves that the routes made latest set the target, and every leaf of clk more than 0.45 ns ahead of them gets
-# delay buffers ahead of its driver, so that the skew over the flip-flops stays within the 0.5 ns limit.
+# The leaves that the routes made latest set the target, and every leaf of clk more than 0.4 ns ahead of them gets
+# delay buffers ahead of its driver, so that the skew over the flip-flops stays within the 0.5 ns limit. The
+# latest leaves themselves arrived 0.055 ns later after such a round, from the added load and the new routes.
 set groups [flop_groups clk leaf]
 set latest [tcl::mathfunc::max {*}[lmap {driver arrivals} $groups {mean $arrivals}]]
-set target [expr {$latest - 0.35}]
+set target [expr {$latest - 0.30}]
 set delayed [delay_groups clk leaf $target]
 puts [format "eco: %d clk leaves delayed towards %.3f ns, the latest at %.3f ns" $delayed $target $latest]
 
