@@ -32,8 +32,8 @@ $(VIEWS)/barbtail_$(1).spef: $(VIEWS)/parasitics_$(1).stamp
 	$(VIEWS_ENV) VIEWS_CORNER=$(1) $$(OPENROAD) -log $(VIEWS_LOGS)/views_parasitics_$(1).log flow/views_parasitics.tcl
 
 $(VIEWS)/liberty_$(1).stamp: $(VIEWS)/barbtail_$(1).spef FORCE
-	$$(call stamp,$(VIEWS_DATABASE) $(VIEWS)/barbtail_$(1).spef flow/views_liberty.tcl flow/checks.tcl \
-		constraints/barbtail_views.sdc,$(1))
+	$$(call stamp,$(VIEWS_DATABASE) $(VIEWS)/barbtail_$(1).spef flow/views_liberty.tcl flow/views_derate.tcl \
+		flow/checks.tcl constraints/barbtail_views.sdc,$(1))
 
 $(VIEWS)/barbtail_$(1).lib: $(VIEWS)/liberty_$(1).stamp
 	@mkdir -p $(VIEWS_LOGS)
