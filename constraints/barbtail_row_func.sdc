@@ -56,8 +56,9 @@ set_input_delay {*}$fabric_outside -min 0.0 $ahb_inputs
 set_output_delay {*}$fabric_outside -max 9.0 $ahb_outputs
 set_output_delay {*}$fabric_outside -min 0.0 $ahb_outputs
 
-# scan ports, idle in this mode, at 40% of the period as in shift
-# bit 7 of each instance's byte carries its hclk chain
+# scan ports
+# The chains shift only in the shift mode, which times both ends at the tester's period. Here scan_in keeps the shift
+# budget of 40% of the period and meets it with room. Bit 7 of each instance's byte carries its hclk chain.
 set core_scan_in {}
 set core_scan_out {}
 foreach strip {0 1 2 3} {
@@ -67,17 +68,27 @@ foreach strip {0 1 2 3} {
   }
 }
 set core_scan_in [get_ports $core_scan_in]
-set core_scan_out [get_ports $core_scan_out]
 set fabric_scan_in [get_ports {scan_in[7] scan_in[15] scan_in[23] scan_in[31]}]
-set fabric_scan_out [get_ports {scan_out[7] scan_out[15] scan_out[23] scan_out[31]}]
 set_input_delay {*}$core_outside -max 3.404 $core_scan_in
 set_input_delay {*}$core_outside -min 0.0 $core_scan_in
-set_output_delay {*}$core_outside -max 3.404 $core_scan_out
-set_output_delay {*}$core_outside -min 0.0 $core_scan_out
 set_input_delay {*}$fabric_outside -max 8.0 $fabric_scan_in
 set_input_delay {*}$fabric_outside -min 0.0 $fabric_scan_in
-set_output_delay {*}$fabric_outside -max 8.0 $fabric_scan_out
-set_output_delay {*}$fabric_outside -min 0.0 $fabric_scan_out
+set_output_delay {*}$core_outside -max 3.404 [get_ports $core_scan_out]
+set_output_delay {*}$core_outside -min 0.0 [get_ports $core_scan_out]
+set_output_delay {*}$fabric_outside -max 8.0 [get_ports {scan_out[7] scan_out[15] scan_out[23] scan_out[31]}]
+set_output_delay {*}$fabric_outside -min 0.0 [get_ports {scan_out[7] scan_out[15] scan_out[23] scan_out[31]}]
+# while scan_en is low, scan_out shows the functional state of a chain's last register and nothing outside samples
+# it, so scan_out is timed in the shift mode only
+set_false_path -to [get_ports {scan_out[*]}]
+
+# constant ahb responses
+# The register file of each instance ties ahb_hreadyout high and ahb_hresp low, and the instance's Liberty gives these
+# pins no arc. The constants are set on the strip pins, where the ports behind them would otherwise be unconstrained
+# endpoints.
+# the slave never inserts a wait state
+set_case_analysis 1 [get_pins {u_strip*/ahb_hreadyout}]
+# every response is OKAY
+set_case_analysis 0 [get_pins {u_strip*/ahb_hresp}]
 
 # resets
 set asynchronous_inputs [get_ports {rst_n[*]}]

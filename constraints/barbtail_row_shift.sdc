@@ -16,6 +16,14 @@ set_case_analysis 1 [get_ports scan_en]
 # test_mode routes the reset pins straight to the registers, so the tester owns every reset
 set_case_analysis 1 [get_ports test_mode]
 
+# constant ahb responses
+# The register file of each instance ties ahb_hreadyout high and ahb_hresp low in every mode, and the instance's
+# Liberty gives these pins no arc, so the constants are set on the strip pins as in the functional mode.
+# the slave never inserts a wait state
+set_case_analysis 1 [get_pins {u_strip*/ahb_hreadyout}]
+# every response is OKAY
+set_case_analysis 0 [get_pins {u_strip*/ahb_hresp}]
+
 # derates
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05

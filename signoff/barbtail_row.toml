@@ -66,11 +66,17 @@ modes = ["func"]
 input_ns = [0.0, 9.0]
 driver = "sg13g2_buf_2"
 
+# scan_in keeps the shift budget in both modes, while scan_out is timed in the shift mode only, because nothing samples
+# it while scan_en is low
 [[timing.port]]
-name = "scan_*"
+name = "scan_in*"
 input_pct = [0.0, 40.0]
-output_pct = [0.0, 40.0]
 driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_pct = [0.0, 40.0]
 load_ff = 20
 
 [[timing.port]]

@@ -33,39 +33,48 @@ proc check_row_constrained {} {
   }
 }
 
-# Prints and appends to the stage's report the row's own cells by kind, and the worst setup and hold slack at each
-# corner over every path group, with the total of the negative ones.
+# Prints and appends to the stage's report the row's own cells by kind, and for each path group and corner the worst
+# setup and hold slack with the total of the negative ones. Hold repair names its cells hold*, and the balance may have
+# made some of them plain buffers, which still count as delay cells.
 proc report_row_figures {stage} {
   set kinds {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] isBlock]} {
       continue
     }
-    switch -glob [[$inst getMaster] getName] {
-      sg13g2_fill_* {dict incr kinds fill_cells}
-      sg13g2_antennanp {dict incr kinds antenna_diodes}
-      sg13g2_dlygate* {dict incr kinds delay_cells}
-      default {dict incr kinds other_cells}
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_fill_* $master]} {
+      dict incr kinds fill_cells
+    } elseif {$master eq "sg13g2_antennanp"} {
+      dict incr kinds antenna_diodes
+    } elseif {[string match sg13g2_dlygate* $master] || [string match hold* [$inst getName]]} {
+      dict incr kinds delay_cells
+    } else {
+      dict incr kinds other_cells
     }
   }
   set lines {}
   foreach kind {other_cells delay_cells antenna_diodes fill_cells} {
     lappend lines [format "%-18s %d" $kind [expr {[dict exists $kinds $kind] ? [dict get $kinds $kind] : 0}]]
   }
-  foreach corner {slow fast} {
-    foreach {delay check} {max setup min hold} {
-      set worst [find_timing_paths -corner $corner -path_delay $delay -sort_by_slack -group_path_count 1]
-      set wns n/a
-      if {[llength $worst]} {
-        set wns [format %.3f [get_property [lindex $worst 0] slack]]
+
+  # slack by path group
+  lappend lines [format "%-12s %-6s %-6s %8s %8s" group check corner wns_ns tns_ns]
+  foreach group {clk hclk {path delay}} {
+    foreach corner {slow fast} {
+      foreach {delay check} {max setup min hold} {
+        set worst [find_timing_paths -path_group [list $group] -corner $corner -path_delay $delay -group_path_count 1]
+        set wns n/a
+        if {[llength $worst]} {
+          set wns [format %.3f [get_property [lindex $worst 0] slack]]
+        }
+        set tns 0.0
+        foreach path [find_timing_paths -path_group [list $group] -corner $corner -path_delay $delay -slack_max 0 \
+            -group_path_count 100000 -endpoint_path_count 1] {
+          set tns [expr {$tns + [get_property $path slack]}]
+        }
+        lappend lines [format "%-12s %-6s %-6s %8s %8.3f" [string map {{ } _} $group] $check $corner $wns $tns]
       }
-      set tns 0.0
-      foreach path [find_timing_paths -corner $corner -path_delay $delay -slack_max 0 -group_path_count 100000 \
-          -endpoint_path_count 1] {
-        set tns [expr {$tns + [get_property $path slack]}]
-      }
-      lappend lines [format "%-18s %s" ${check}_wns_${corner}_ns $wns]
-      lappend lines [format "%-18s %.3f" ${check}_tns_${corner}_ns $tns]
     }
   }
   set file [open $::env(BUILD_DIR)/reports/$stage.txt a]

@@ -85,31 +85,26 @@ foreach clock {clk hclk} {
 
 # timing repair
 # The input budgets count from the row's clock pins, while the strips' registers are clocked some 3 ns later, so
-# every input takes delay cells for hold. A round of hold repair adds at most as many buffers as the row has cells,
-# so rounds follow while they reduce the total. The chain nets between strips have no wire and no room for a cell,
-# and the strips' own port margins must cover the difference of their clock arrivals.
+# every input takes delay cells for hold. The chain nets between strips have no wire and no room for a cell, and the
+# strips' own port margins must cover the difference of their clock arrivals.
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 repair_timing -setup -repair_tns 100
-set previous [expr {[total_negative_slack -min] - 1.0}]
-while {[total_negative_slack -min] < 0.0 && [total_negative_slack -min] > $previous} {
-  set previous [total_negative_slack -min]
-  if {[catch {repair_timing -hold -hold_margin 0.1 -max_buffer_percent 100} message]} {
-    puts "clock tree: $message"
-  }
-}
+repair_hold $hold_margin
 
 # spreading
 # Hold repair puts its delay cells on the strip pins they feed, and legalizing them there overflows the channel at
 # each pin group. A global placement of the row's cells, with the clock buffers held where they are, spreads them
-# along their nets, and a last round of hold repair follows.
+# along their nets, and a last round of hold repair follows, with the balance of the inputs that it leaves short of a
+# margin.
 foreach inst $clock_buffers {
   $inst setPlacementStatus FIRM
 }
 global_placement -density 0.6 -routability_driven -skip_io
 detailed_placement
 estimate_parasitics -placement
-repair_timing -hold -hold_margin 0.1 -max_buffer_percent 100
+repair_hold $hold_margin
+balance_input_delay $setup_margin $hold_margin
 foreach inst $clock_buffers {
   $inst setPlacementStatus PLACED
 }

@@ -72,11 +72,14 @@ if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)
   error "global route: no congestion total in the log"
 }
 
-# hold on the routed estimate
-# Hold is repaired again with the wires of the global route, and the new delay cells are routed incrementally.
-estimate_parasitics -global_routing
+# hold with the antenna diodes
+# Hold and the balance are checked again with the diodes in place, and any new delay cells are routed incrementally.
+# The estimate is the placement's, since the global route's estimate puts the clock 0.26 ns later at the fast corner
+# than extraction does, which hold repair on it turned into extra delay on every input.
+estimate_parasitics -placement
 global_route -start_incremental
-repair_timing -hold -hold_margin 0.1 -max_buffer_percent 100
+repair_hold $hold_margin
+balance_input_delay $setup_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $report
 
@@ -89,6 +92,5 @@ check_row_constrained
 check_memories
 check_supplies
 report_stage 5_1_global_route $overflow
-estimate_parasitics -global_routing
 report_row_figures 5_1_global_route
 write_db $::env(BUILD_DIR)/5_1_global_route.odb

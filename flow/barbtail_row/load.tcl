@@ -31,6 +31,7 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 source $::env(PROJECT_DIR)/flow/checks.tcl
 source $::env(PROJECT_DIR)/flow/report.tcl
 source $::env(PROJECT_DIR)/flow/barbtail_row/checks.tcl
+source $::env(PROJECT_DIR)/flow/barbtail_row/repair.tcl
 
 # The clocks are propagated once the strips' clock pins hang on the row's own clock buffers.
 set ::clock_tree_built 1
@@ -43,7 +44,10 @@ foreach port {clk hclk} {
 }
 read_constraints $::env(PROJECT_DIR)/constraints/barbtail_row_func.sdc
 source $platform_dir/setRC.tcl
-set_wire_rc -clock -layer Metal4
+# Clock wires are estimated as Metal5. The trunks run mostly on Metal3, but their extracted latency lies within 40 ps of
+# this estimate at both corners, while a Metal4 estimate put the clock 130 ps late at the fast corner, which hold
+# repair then spent as extra delay on every input.
+set_wire_rc -clock -layer Metal5
 
 # routing, once the tracks exist
 if {[file extension $::env(STAGE_INPUT)] ne ".v"} {

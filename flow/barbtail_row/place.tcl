@@ -15,10 +15,11 @@ foreach net [$block getNets] {
 puts "place: $abutted chain nets between strips kept as they are"
 
 # port buffers
-# The functional constraints hold scan_en and test_mode constant, and buffer_ports and repair_design pass over
-# constant nets, so both are freed while the ports are buffered and the nets repaired. The constraints are read
-# again afterwards. The clock ports get their buffers with the clock distribution.
+# The functional constraints hold scan_en, test_mode and the strips' ahb responses constant, and buffer_ports and
+# repair_design pass over constant nets, so all of them are freed while the ports are buffered and the nets repaired.
+# The constraints are read again afterwards. The clock ports get their buffers with the clock distribution.
 unset_case_analysis [get_ports {scan_en test_mode}]
+unset_case_analysis [get_pins {u_strip*/ahb_hreadyout u_strip*/ahb_hresp}]
 buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
 detailed_placement
 

@@ -11,8 +11,8 @@ export BARBTAIL_LEF BARBTAIL_SLOW_LIB BARBTAIL_FAST_LIB
 .PHONY: row-floorplan row-place row-route row-gds check-row check-row-bad
 
 ROW_VIEWS = $(BARBTAIL_LEF) $(BARBTAIL_SLOW_LIB) $(BARBTAIL_FAST_LIB)
-ROW_COMMON := flow/barbtail_row/load.tcl flow/barbtail_row/checks.tcl flow/routing.tcl flow/checks.tcl flow/report.tcl \
-	constraints/barbtail_row_func.sdc
+ROW_COMMON := flow/barbtail_row/load.tcl flow/barbtail_row/checks.tcl flow/barbtail_row/repair.tcl flow/routing.tcl \
+	flow/checks.tcl flow/report.tcl constraints/barbtail_row_func.sdc
 ROW_OPENROAD = openroad -no_init -no_splash -exit -threads 3
 
 define row_stage
