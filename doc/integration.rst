@@ -110,6 +110,16 @@ Delivered views
    * - SDC
      - constraints of the functional and shift modes, with the port budgets of the specification
 
-The Liberty models are checked in the test row, where the slack of each chain path must lie within 50 ps of flat
-timing of the routed netlists with their parasitics. The Makefile of the repository builds all views from its
-checkout.
+``make views`` writes them under ``build/barbtail/views/`` from the routed database. The SPEF comes from the
+flow's extraction rules, which are nominal only, with the capacitance taken 12% higher for the slow view and 12%
+lower for the fast view. Each Liberty model is written in a session that has loaded its own corner alone, from
+constraints without a driving cell on the clock pins, so that no clock-to-output arc carries a driver's delay
+or another corner's delays. The models leave out the functional constraints' 5% derates, because the model
+writer ignores them. The setup and hold arcs of every input are therefore raised by the difference that the
+derates make to that input's check inside the macro (0.07 to 0.36 ns at the slow corner, 0.03 to 0.14 ns at the
+fast one). The clock-to-output arcs are left alone, because the chip derates them as cell arcs. The views cover
+the functional mode, and ``scan_en`` and ``test_mode`` have no arcs.
+
+The Liberty models are checked in the test row by ``make row-timing``, which compares the slack of each chain
+path with flat timing of the routed netlists and their parasitics. The specification asks for agreement within
+50 ps.

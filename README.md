@@ -8,54 +8,72 @@ one raster pass and sends the region table east on a result chain. The core runs
 AHB-Lite register file at 50 MHz. The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst).
 
-![placed macro](doc/images/barbtail_placed.png)
+![routed macro](doc/images/barbtail_routed.png)
 
-The picture shows the macro after detailed placement (run `trial_placement`): the four 512 x 64 memories upright
+The picture shows the routed macro with its clock nets (run `second_signoff`): the four 512 x 64 memories upright
 against the west and east edges with the chain channel between them, the row buffer and the equivalence table
-along the north edge, and the logic in the central column.
+along the north edge, and the clock trunk from the north pin to the core centre with the tree below it.
+
+## RTL freeze
+
+The RTL is frozen at commit `f1f201a`. Its last change keeps the binary code of one register in synthesis,
+because the whole sign-off run found the synthesized register's bits renamed (`runs/first_signoff.rst`). Later
+RTL changes need a reason from a report, a review or a failing test.
+
+At the freeze the synthesized netlist has 1.049 mm2 of standard cells at floorplan (57,347 logic cells after the
+synthesis buffers are removed) and the six memories 0.695 mm2. At 56% utilization and 1.3 tall to 1 wide this
+gives a core of 1546.08 x 2014.74 um (3.115 mm2) and a die of 1561.44 x 2029.86 um (3.170 mm2). After scan,
+the clock tree, repair and port buffers the placed standard cells cover 1.476 mm2, 69.7% of the core with the
+memories (run `second_signoff`).
 
 ## Targets and results
 
-Figures come from commit `b065e72` (runs in `runs/` and CI of that commit), and the row bench's fifth run from
-`074689a`. Timing is at the slow corner (1.08 V, 125 C) with 5% derates and 3% setup uncertainty.
+The layout figures come from the routed macro of run `second_signoff`, built from the RTL before its last
+change (the register code above, which is functionally the same) with the flow of commit `8a578c4`. The whole
+sign-off run of that database and the records are in `runs/`. Timing is extracted, at the slow (1.08 V, 125 C)
+and fast (1.32 V, -40 C) corners with 5% derates and the specification's uncertainties.
 
 | target | required | measured | run | state |
 |---|---|---|---|---|
-| function | bit-exact against the reference model | both benches pass (11 macro runs, 5 row runs) | `signoff --only lock,design,bench` | met |
+| function | bit-exact against the reference model | both benches pass (11 macro runs, 5 row runs), gate-level simulation of the final netlist passes all 11 | `second_signoff` | met |
 | throughput | at most 8 cycles a point, 6 to 12 multipliers | 5.99 (6, the default), 4.18 (8), 3.94 (12) | `checks/throughput.sh` | met |
-| gate-level simulation | every bench run on the synthesized and the final netlist | all 11 macro runs pass on the synthesized netlist from three random starts and all ones; no final netlist yet | `signoff --only gatesim` | half met |
-| chain pass-through | at most 3 cycles | exactly 3 cycles | macro `+test=chain` | met |
-| core clock `clk` | 8.51 ns, slow corner, OCV | worst slack +0.303 ns, no failing endpoint (placed, ideal clocks) | `trial_placement` | met at placement |
-| fabric clock `hclk` | 20 ns | worst slack +8.9 ns (placed, ideal clocks) | `trial_placement` | met at placement |
-| hold | 50 ps uncertainty, fast corner | not measured, no clock tree yet | | open |
-| insertion delay and skew | 2.0 to 2.7 ns at port registers, skew 0.5 ns | no clock tree yet | | open |
-| port budgets and modes | chain 2.98 ns, depth 4.26 ns, AHB 9 ns, `func` and `shift` | `sdc`, `constrained` and `exceptions` pass on the placed macro | `signoff --early` | met before routing |
-| outline | about 1.3 tall to 1 wide at 56% | core 1851.84 x 1682.10 um (0.91 to 1) at 56.0% | `trial_placement` | open |
-| size | about 32,000 placed cells | 74,654 placed cells, 57,347 logic cells and 11,312 flip-flops at synthesis | `trial_placement` | planned size corrected |
-| pins | chain west and east matched, depth south, the rest north | every pin on its side, each west chain pin at its east twin's height on Metal3 | floorplan check | met |
-| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals up to Metal5; grid of Metal1 rails and TopMetal1 straps, Metal5 straps only over the memories | floorplan check, `grid_metal5_over_rails` | open |
-| static IR drop | 1.5% of the 2% in the macro | not measured | | open |
-| mutants | 26 of 30 and 14 of 20 | 27 of 30 and 18 of 20 | `signoff --only mutants` | met |
-| coverage | 90% of lines and branches | 98.5% of lines, 98.2% of branches | `signoff --only coverage` | met |
-| Liberty views and flat row timing | three corners, chain slack within 50 ps | not built | | open |
-| routed test row | no opens or shorts at the chain pins | not built | | open |
+| core clock `clk` | 8.51 ns at every corner, both modes | worst setup slack +0.107 ns (slow), worst hold slack +0.025 ns (fast), `func` and `shift` | `second_signoff` | met |
+| fabric clock `hclk` | 20 ns | included above | `second_signoff` | met |
+| insertion delay | 2.0 to 2.7 ns at the port registers, slow corner | mean 2.534 ns (2.445 to 2.865) | `checks/clock_tree.tcl` | met |
+| skew | at most 0.5 ns over the flip-flops | 0.514 ns at slow, 0.313 typical, 0.222 fast | `checks/clock_tree.tcl` | missed by 14 ps |
+| memory clock lead | about 1 ns ahead of the flip-flops | 1.166 ns at slow, 0.745 typical, 0.509 fast | `checks/clock_tree.tcl` | met |
+| outline | about 1.3 tall to 1 wide at 56% | 1546.08 x 2014.74 um core at 56.0% | `outline_placement` | met |
+| size | about 32,000 placed cells | 57,347 logic cells and 11,312 flip-flops at synthesis | `second_signoff` | planned size corrected |
+| routing | no violation, signals on Metal1 to Metal5 | no router violation, no open or short, 4.53 m of signal wire on Metal2 to Metal5 | `second_signoff` | met |
+| DRC and LVS | clean, no waiver | no DRC violation, LVS clean with the memories as the kit's black boxes | `second_signoff` | met |
+| static IR drop | 1.5% of the 2% in the macro | 0.08% on VDD and 0.06% on VSS, fed over the TopMetal1 pin straps | `second_signoff` | met |
+| power | reported | 69.0 mW with the bench's workload at the typical corner, 35.9 mW of it in the clock network | `second_signoff` | reported |
+| electrical | Liberty slew, capacitance, fanout; a buffer at every port | 7 memory input pins over slew, 20 memory outputs over capacitance, 64 ports without a buffer | `second_signoff` | open, fixed in the ECO stage since |
+| RTL and netlist compared | every register | 109 registers differ, the register code that the freeze changed | `second_signoff` | open until the frozen RTL is laid out |
+| scan | every chain flushes | 8 chains of 1499 (six), 1494 and 824 flip-flops flush | `checks/scan_shift.sh` | met |
+| four-state | no unknown control output after reset | passes at both levels | `checks/four_state.sh` | met |
+| mutants | 26 of 30 and 14 of 20 | 27 of 30 and 18 of 20 | `second_signoff` | met |
+| coverage | 90% of lines and branches | 98.5% of lines, 98.2% of branches | `second_signoff` | met |
+| Liberty views | slow, typical, fast; chain slack within 50 ps of flat timing | 352 of 360 chain paths within 50 ps at slow, all 360 at fast; worst +0.077 ns | `checks/row_timing.sh` | missed on 8 paths |
+| test row | abutted, routed, no opens or shorts at the chain pins | ROW | ROW_RUN | ROW_STATE |
 
 ## Status
 
-The macro is not signed off. The trial netlist is closed: the specification, the reference model, the whole
-RTL at full size, the benches of both levels, the constraints of both modes and the flow from synthesis through
-detailed placement, with the placed timing above and CI. `NUM_MULTIPLIERS` is 6, which comes nearest to the
-planned size; the measured size is more than twice the plan's estimate, and the specification records both.
+The macro has a routed database, a GDS, its views and a whole sign-off run at both levels, so the first full pass
+is closed. It is not signed off: every miss stands in `signoff/pending` with its figure and cause.
 
 Open, in the order of the flow:
 
-- The outline. The measured cell area (1.05 mm2 at floorplan) gives a core 0.91 tall to 1 wide at the held core
-  height of 1.68 mm, against the requirement of about 1.3 to 1. The outline is fixed at RTL freeze.
-- The Metal5 core straps of the grid, which pdngen refused over the Metal1 rails (`runs/grid_metal5_over_rails.rst`),
-  and the static IR drop.
-- Clock tree with its designed trunk and the SRAM clock offset, hold, routing, antenna repair, fill and GDS.
-- The Liberty, LEF, netlist, SPEF and SDC views, the test row `barbtail_row` on them, and its flat timing.
-- A whole sign-off run at both levels, and `make signoff`.
+- The frozen RTL through the whole flow. A layout of commit `f1f201a` with the later ECO steps (port buffers,
+  buffers at memory pins, the stronger skew pull) is built by the same Makefile and was not finished at the time
+  of these figures.
+- Skew of 0.514 ns at the slow corner after one ECO round, against 0.5 ns. The ECO now pulls the early leaves
+  closer to the latest.
+- Eight chain paths of the row whose Liberty slack differs from flat timing by 52 to 77 ps at the slow corner.
+  The check arcs of the views are taken at the driving cell of the constraints, not at the neighbour's real
+  output slew.
+- The Metal5 core straps of the grid, which pdngen refused over the Metal1 rails
+  (`runs/grid_metal5_over_rails.rst`). The drop is 0.08% without them.
 - The weakness that the boundary link carries no frame identity (doc/spec.rst), and a restart record that
   reaches the first frame after reset while it waits for its first row, which the RTL counts as a lost link
   and the functional model cannot place in time.
@@ -64,8 +82,8 @@ Open, in the order of the flow:
 
 The project needs the installed tools of this machine: the sign-off command `signoff` (it judges every check of
 the design), OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Yosys with its built-in `read_slang`, Verilator,
-Icarus Verilog, KLayout and the IHP SG13G2 PDK in `$PDK_ROOT`, with Python 3 and `pytest` (installed by the CI
-script). The layout picture also needs ImageMagick (Debian package `imagemagick`).
+Icarus Verilog 13, KLayout and the IHP SG13G2 PDK in `$PDK_ROOT`, with Python 3 and `pytest` (installed by the
+CI script). The layout picture also needs ImageMagick (Debian package `imagemagick`).
 
 The test command is `make test`, which runs `.ci/run`:
 
@@ -76,12 +94,21 @@ The test command is `make test`, which runs `.ci/run`:
   multipliers (`checks/`);
 - the flow of `barbtail` from synthesis through global placement, whose stage scripts fail on an unconstrained
   endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply;
-- `signoff run --early` on the placed macro and on the row's netlist, and the floorplan and scan check, which is
-  also run on a damaged copy and must refuse it.
+- `signoff run --early` on the placed macro and on the row's netlist, the floorplan and scan check, and the scan
+  shift through every chain of the placed netlist, each also run on a damaged copy that it must refuse.
 
-Other targets: `make synth`, `make floorplan`, `make global-place`, `make place` (each stage saves its database
-under `build/barbtail/` and reruns only when the content of its inputs changes), `make bench`, `make mutants`,
-`make four-state`, `make throughput`, `make early`, `make check-floorplan` and `make picture`.
+`make signoff` rebuilds both levels from the checkout through their GDS and views, runs `signoff` whole on
+`signoff/barbtail.toml` and `signoff/barbtail_row.toml`, and then the project's own checks: the scan shift,
+the clock figures at three corners (`make clock-check`), the flat row timing (`make row-timing`), the
+four-state simulation and the throughput, with the damaged inputs that each must refuse. It has not been run as
+one command yet. Its parts took, on 8 threads: synthesis 2 minutes, floorplan to placement 12, the clock tree
+stages 16, global route 7, detailed route 38, the ECO 26, the final stage and views 10, the row 7, the macro's
+sign-off run 65 and the row's ROW_TIME, so about four hours.
+
+Each physical stage saves its database under `build/barbtail/` (`make synth`, `floorplan`, `global-place`,
+`place`, `clock-tree`, `route`, `final`, `gds`, `views`) and reruns only when the content of its inputs changes.
+The stages run on 8 threads whatever `NUM_CORES` says, because placement and routing repeat exactly only at a
+fixed count. The row's stages are `make row-floorplan`, `row-place`, `row-route` and `row-gds`.
 
 ## Layout of the repository
 
@@ -90,9 +117,9 @@ under `build/barbtail/` and reruns only when the content of its inputs changes),
 | `rtl/` | SystemVerilog of the macro (`barbtail`) and the test row (`barbtail_row`), one module per file |
 | `tb/` | self-checking benches of both levels |
 | `model/` | bit-exact reference model and the generator of `tests/cases/` |
-| `constraints/` | SDC by mode (`func`, `shift`) for both levels |
-| `flow/` | ORFS synthesis configuration and the project's own Tcl stages |
-| `signoff/`, `designs/` | sign-off configurations, locked limits and design descriptions |
+| `constraints/` | SDC by mode (`func`, `shift`) for both levels, and the one the timing views are written from |
+| `flow/` | ORFS synthesis configuration and the project's own Tcl stages for both levels, with their make rules |
+| `signoff/`, `designs/` | sign-off configurations, locked limits, pending items and design descriptions |
 | `checks/` | the project's own short checks |
 | `doc/` | specification, interface, design review, integration and verification notes |
-| `runs/` | table of runs and a record of each run that decided something |
+| `runs/` | table of runs, the sign-off record and a record of each run that decided something |
