@@ -107,12 +107,8 @@ set_max_delay -ignore_clock_latency 20.0 -from [get_ports {hresetn[*]}] -to [get
 set_false_path -hold -from [get_ports {hresetn[*]}] -to [get_clocks clk]
 
 # clock domain crossings
-# configuration and status cross as held words qualified by a synchronized toggle, so the words need only settle
-# within one core period, well before the toggle has passed its two synchronizer stages
-set_max_delay -ignore_clock_latency 8.51 -from [get_clocks hclk] -to [get_clocks clk]
-# the same held-word scheme in the other direction
+# The crossings lie inside the instances, whose views time them. At this level only paths from clk to hclk remain,
+# and they keep the bound of the held-word scheme.
 set_max_delay -ignore_clock_latency 8.51 -from [get_clocks clk] -to [get_clocks hclk]
 # held words do not change while they are sampled, so there is no hold check across the clocks
-set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
-# the same for the status words
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]

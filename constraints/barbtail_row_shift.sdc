@@ -82,14 +82,3 @@ set asynchronous_inputs [get_ports {rst_n[*] hresetn[*]}]
 set_max_delay -ignore_clock_latency 20.0 -from $asynchronous_inputs
 # the resets have no clock here, so they have no hold check to keep
 set_false_path -hold -from $asynchronous_inputs
-
-# clock domain crossings
-# the chains never cross a clock, so the only paths between the clocks are the functional crossings, which shift
-# does not use, and they keep the functional bound
-set_max_delay -ignore_clock_latency 8.51 -from [get_clocks hclk] -to [get_clocks clk]
-# the same in the other direction
-set_max_delay -ignore_clock_latency 8.51 -from [get_clocks clk] -to [get_clocks hclk]
-# no hold check across the clocks, as in the functional mode
-set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
-# the same in the other direction
-set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]

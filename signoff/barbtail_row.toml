@@ -80,6 +80,11 @@ output_pct = [0.0, 40.0]
 load_ff = 20
 
 [[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+load_ff = 20
+
+[[timing.port]]
 name = "west_*"
 modes = ["shift"]
 input_pct = [0.0, 40.0]
@@ -107,3 +112,10 @@ load_ff = 20
 name = "*"
 modes = ["func"]
 driver = "sg13g2_buf_2"
+
+# resets of the instances
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "hresetn"]
+to = ["u_strip*.rst_n", "u_strip*.hresetn"]
+reason = "each instance synchronizes its core reset and times hresetn against hclk inside, and the row passes every reset pin to its instance through one buffer"
