@@ -50,20 +50,22 @@ and fast (1.32 V, -40 C) corners with 5% derates and the specification's uncerta
 | power | reported | 69.0 mW with the bench's workload at the typical corner, 35.9 mW of it in the clock network | `second_signoff` | reported |
 | electrical | Liberty slew, capacitance, fanout; a buffer at every port | 7 memory input pins over slew, 20 memory outputs over capacitance, 64 ports without a buffer | `second_signoff` | open, fixed in the ECO stage since |
 | RTL and netlist compared | every register | 109 registers differ, the register code that the freeze changed | `second_signoff` | open until the frozen RTL is laid out |
-| scan | every chain flushes | 8 chains of 1499 (six), 1494 and 824 flip-flops flush | `checks/scan_shift.sh` | met |
+| scan | every chain flushes | 8 chains of 1499 (six), 1494 and 824 flip-flops flush in the placed and the routed netlist | `checks/scan_shift.sh` | met |
 | four-state | no unknown control output after reset | passes at both levels | `checks/four_state.sh` | met |
 | mutants | 26 of 30 and 14 of 20 | 27 of 30 and 18 of 20 | `second_signoff` | met |
 | coverage | 90% of lines and branches | 98.5% of lines, 98.2% of branches | `second_signoff` | met |
-| Liberty views | slow, typical, fast; chain slack within 50 ps of flat timing | 352 of 360 chain paths within 50 ps at slow, all 360 at fast; worst +0.077 ns | `checks/row_timing.sh` | missed on 8 paths |
-| test row | abutted, routed, no opens or shorts at the chain pins | ROW | ROW_RUN | ROW_STATE |
+| Liberty views | slow, typical, fast; chain slack within 50 ps of flat timing | 352 of 360 chain paths within 50 ps at slow, all 360 at fast; worst +0.077 ns (views and row of the first routed macro) | `checks/row_timing.sh` | missed on 8 paths |
+| test row | abutted, routed, no opens or shorts at the chain pins | four instances abutted on a 6326.40 x 2113.02 um die, every east chain pin on its neighbour's west pin, routed with no violation, no open or short; slack, electrical, LVS and IR drop pass; gate-level runs fail from random starts | `row_first_signoff`, `make check-row` | open |
 
 ## Status
 
-The macro has a routed database, a GDS, its views and a whole sign-off run at both levels, so the first full pass
-is closed. It is not signed off: every miss stands in `signoff/pending` with its figure and cause.
+Both levels have a routed database and a GDS, and the macro has its views and two whole sign-off runs. The row's
+first whole run had passed 22 of its checks, DRC and LVS among them, and failed five when these figures were
+taken. Nothing is signed off: every miss stands in `signoff/pending` with its figure and cause.
 
 Open, in the order of the flow:
 
+- The row's gate-level runs from random starts, and a second whole run of the row after the constraint fixes.
 - The frozen RTL through the whole flow. A layout of commit `f1f201a` with the later ECO steps (port buffers,
   buffers at memory pins, the stronger skew pull) is built by the same Makefile and was not finished at the time
   of these figures.
@@ -103,7 +105,7 @@ the clock figures at three corners (`make clock-check`), the flat row timing (`m
 four-state simulation and the throughput, with the damaged inputs that each must refuse. It has not been run as
 one command yet. Its parts took, on 8 threads: synthesis 2 minutes, floorplan to placement 12, the clock tree
 stages 16, global route 7, detailed route 38, the ECO 26, the final stage and views 10, the row 7, the macro's
-sign-off run 65 and the row's ROW_TIME, so about four hours.
+sign-off run 65 to 70, and the row's more than 25 before its DRC, so about four hours.
 
 Each physical stage saves its database under `build/barbtail/` (`make synth`, `floorplan`, `global-place`,
 `place`, `clock-tree`, `route`, `final`, `gds`, `views`) and reruns only when the content of its inputs changes.
