@@ -688,6 +688,15 @@ SRAM input hold times, up to 1.38 ns at the slow corner and 0.64 ns at the fast 
 delay cells on about 500 SRAM inputs. The offset is reported apart from the skew. The ``hclk`` tree serves only
 the register file and the fabric side of the crossing.
 
+As built, the trunk is five ``sg13g2_buf_16`` from the north pin to the core centre, one every 350 um or less.
+At the centre it splits into four branches, each behind a pair of inverters: the ungated flip-flops, the clock
+gates of 200 flip-flops or more (whose trees below are the deepest), the other clock gates, and the memories. The
+tree builder buffers each branch and each gated net with clusters of at most eight sinks, the fanout limit of the
+library. Every group of flip-flops that arrives more than 0.1 ns before 2.45 ns then gets delay buffers ahead of
+its clock gate or leaf buffer, and the memory clocks get buffers until they lead the flip-flop mean by about
+1 ns. After routing, the ECO stage delays the leaves that lie more than 0.4 ns ahead of the latest one on the
+extracted parasitics.
+
 Timing budgets
 --------------
 
