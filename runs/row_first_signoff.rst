@@ -23,6 +23,10 @@ LVS and DRC, and failed these:
          fail load/func: scan_out[0], scan_out[10], scan_out[11] and 29 more: no [[timing.port]] gives load_ff (the SDC has 20)
    FAIL  gatesim      0 of 10 items passed
          fail synth/test=workload: fails from seed1, seed2, seed3: BENCH FAIL in test workload
+   FAIL  mutants      0 of 2 items passed
+         fail all: 66.667 % (at least 85), 20 of 30 caught (2 others proved equivalent)
+         fail control: 50 % (at least 70), 10 of 20 caught (0 others proved equivalent)
+   SIGNOFF FAIL barbtail_row (not signed off): 22 passed; failed: mutants, gatesim, crossings, parasitics, sdc, exceptions, levels
 
 The 180 nets without parasitics are the chain links between abutted instances, which join pin to pin with no
 wire by design. The crossing entries for the instances' reset pins, the removal of the six clock-crossing
@@ -37,4 +41,6 @@ from random starts on both netlists, while the same bench passes on the RTL:
 
 The bench asserts the resets and starts checking ``depth_ready`` in the same instant, and its expected lost-link
 count assumes one order of the four reset releases, which the row's reset buffers change. Neither has been traced
-to the cycle yet, so both stay open. DRC passed after 36 minutes.
+to the cycle yet, so both stay open. DRC passed after 36 minutes. The mutant draw of the row puts its faults in
+the four instances, where the row bench, with one workload per run, misses a third of them; the survivors are
+listed by the run and need tests of their own. The whole run took 56 minutes.

@@ -54,14 +54,15 @@ and fast (1.32 V, -40 C) corners with 5% derates and the specification's uncerta
 | four-state | no unknown control output after reset | passes at both levels | `checks/four_state.sh` | met |
 | mutants | 26 of 30 and 14 of 20 | 27 of 30 and 18 of 20 | `second_signoff` | met |
 | coverage | 90% of lines and branches | 98.5% of lines, 98.2% of branches | `second_signoff` | met |
-| Liberty views | slow, typical, fast; chain slack within 50 ps of flat timing | 352 of 360 chain paths within 50 ps at slow, all 360 at fast; worst +0.077 ns (views and row of the first routed macro) | `checks/row_timing.sh` | missed on 8 paths |
-| test row | abutted, routed, no opens or shorts at the chain pins | four instances abutted on a 6326.40 x 2113.02 um die, every east chain pin on its neighbour's west pin, routed with no violation, no open or short; slack, electrical, LVS and IR drop pass; gate-level runs fail from random starts | `row_first_signoff`, `make check-row` | open |
+| Liberty views | slow, typical, fast; chain slack within 50 ps of flat timing | 349 of 360 chain paths within 50 ps at slow, all 360 at fast; worst +0.075 ns in setup and -0.066 ns in hold | `checks/row_timing.sh` | missed on 11 paths |
+| test row | abutted, routed, no opens or shorts at the chain pins | four instances abutted on a 6326.40 x 2113.02 um die, every east chain pin on its neighbour's west pin, routed with no violation, no open or short; slack, electrical, DRC, LVS and IR drop pass; gate-level runs from random starts and the mutant bars fail | `row_first_signoff`, `make check-row` | open |
 
 ## Status
 
-Both levels have a routed database and a GDS, and the macro has its views and two whole sign-off runs. The row's
-first whole run had passed 22 of its checks, DRC and LVS among them, and failed five when these figures were
-taken. Nothing is signed off: every miss stands in `signoff/pending` with its figure and cause.
+Both levels have a routed database, a GDS and a whole sign-off run, and the macro has its views and a second
+whole run. The row's run passed 22 checks, DRC and LVS among them, and failed seven: mutants, gate-level
+simulation, parasitics of the abutted chain nets, three configuration items fixed since, and levels, which
+waits for the macro. Nothing is signed off: every miss stands in `signoff/pending` with its figure and cause.
 
 Open, in the order of the flow:
 
@@ -71,7 +72,9 @@ Open, in the order of the flow:
   of these figures.
 - Skew of 0.514 ns at the slow corner after one ECO round, against 0.5 ns. The ECO now pulls the early leaves
   closer to the latest.
-- Eight chain paths of the row whose Liberty slack differs from flat timing by 52 to 77 ps at the slow corner.
+- Eleven chain paths of the row whose Liberty slack differs from flat timing by more than 50 ps at the slow
+  corner, at most 75 ps.
+- The row bench's mutant catch (20 of 30 and 10 of 20 against bars of 85% and 70%).
   The check arcs of the views are taken at the driving cell of the constraints, not at the neighbour's real
   output slew.
 - The Metal5 core straps of the grid, which pdngen refused over the Metal1 rails
