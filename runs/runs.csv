@@ -10,3 +10,4 @@ global_route,5_1_global_route,-0.042,-0.169,0.035,0,,3114949
 first_signoff,6_final,-0.015,-0.024,-0.013,0,2,3114949
 second_signoff,6_final after 5_3_eco,0.107,0.000,0.025,0,0,3114949
 row_first_signoff,6_final (row),0.014,0.000,0.018,0,0,13303812
+frozen_partial,6_final after 5_3_eco (frozen RTL),-0.262,-0.900,0.018,0,1,3114949

@@ -28,10 +28,13 @@ memories (run `second_signoff`).
 
 ## Targets and results
 
-The layout figures come from the routed macro of run `second_signoff`, built from the RTL before its last
-change (the register code above, which is functionally the same) with the flow of commit `8a578c4`. The whole
-sign-off run of that database and the records are in `runs/`. Timing is extracted, at the slow (1.08 V, 125 C)
-and fast (1.32 V, -40 C) corners with 5% derates and the specification's uncertainties.
+The table gives the routed macro of run `second_signoff`, the last one with a whole sign-off run. It was built
+from the RTL before its last change (the register code above, which is functionally the same) with the flow of
+commit `8a578c4`. The layout of the frozen RTL (run `frozen_partial`, flow of commit `ba3ddb5`) passed the
+comparisons with the RTL and the synthesized netlist and its port buffers, and missed setup by 0.262 ns, skew by
+0.105 ns, three antenna nets and one routing marker; `runs/frozen_partial.rst` compares the two. Timing is
+extracted, at the slow (1.08 V, 125 C) and fast (1.32 V, -40 C) corners with 5% derates and the specification's
+uncertainties.
 
 | target | required | measured | run | state |
 |---|---|---|---|---|
@@ -40,7 +43,7 @@ and fast (1.32 V, -40 C) corners with 5% derates and the specification's uncerta
 | core clock `clk` | 8.51 ns at every corner, both modes | worst setup slack +0.107 ns (slow), worst hold slack +0.025 ns (fast), `func` and `shift` | `second_signoff` | met |
 | fabric clock `hclk` | 20 ns | included above | `second_signoff` | met |
 | insertion delay | 2.0 to 2.7 ns at the port registers, slow corner | mean 2.534 ns (2.445 to 2.865) | `checks/clock_tree.tcl` | met |
-| skew | at most 0.5 ns over the flip-flops | 0.514 ns at slow, 0.313 typical, 0.222 fast | `checks/clock_tree.tcl` | missed by 14 ps |
+| skew | at most 0.5 ns over the flip-flops | 0.514 ns at slow, 0.313 typical, 0.222 fast; 0.605 at slow on the frozen layout | `checks/clock_tree.tcl` | missed by 14 ps |
 | memory clock lead | about 1 ns ahead of the flip-flops | 1.166 ns at slow, 0.745 typical, 0.509 fast | `checks/clock_tree.tcl` | met |
 | outline | about 1.3 tall to 1 wide at 56% | 1546.08 x 2014.74 um core at 56.0% | `outline_placement` | met |
 | size | about 32,000 placed cells | 57,347 logic cells and 11,312 flip-flops at synthesis | `second_signoff` | planned size corrected |
@@ -48,8 +51,8 @@ and fast (1.32 V, -40 C) corners with 5% derates and the specification's uncerta
 | DRC and LVS | clean, no waiver | no DRC violation, LVS clean with the memories as the kit's black boxes | `second_signoff` | met |
 | static IR drop | 1.5% of the 2% in the macro | 0.08% on VDD and 0.06% on VSS, fed over the TopMetal1 pin straps | `second_signoff` | met |
 | power | reported | 69.0 mW with the bench's workload at the typical corner, 35.9 mW of it in the clock network | `second_signoff` | reported |
-| electrical | Liberty slew, capacitance, fanout; a buffer at every port | 7 memory input pins over slew, 20 memory outputs over capacitance, 64 ports without a buffer | `second_signoff` | open, fixed in the ECO stage since |
-| RTL and netlist compared | every register | 109 registers differ, the register code that the freeze changed | `second_signoff` | open until the frozen RTL is laid out |
+| electrical | Liberty slew, capacitance, fanout; a buffer at every port | 7 memory input pins over slew, 20 memory outputs over capacitance, 64 ports without a buffer; 1, 2 and 0 on the frozen layout | `second_signoff`, `frozen_partial` | open |
+| RTL and netlist compared | every register | 109 registers differ, the register code that the freeze changed; all match on the frozen layout | `second_signoff`, `frozen_partial` | met on the frozen layout |
 | scan | every chain flushes | 8 chains of 1499 (six), 1494 and 824 flip-flops flush in the placed and the routed netlist | `checks/scan_shift.sh` | met |
 | four-state | no unknown control output after reset | passes at both levels | `checks/four_state.sh` | met |
 | mutants | 26 of 30 and 14 of 20 | 27 of 30 and 18 of 20 | `second_signoff` | met |
@@ -66,17 +69,16 @@ waits for the macro. Nothing is signed off: every miss stands in `signoff/pendin
 
 Open, in the order of the flow:
 
-- The row's gate-level runs from random starts, and a second whole run of the row after the constraint fixes.
-- The frozen RTL through the whole flow. A layout of commit `f1f201a` with the later ECO steps (port buffers,
-  buffers at memory pins, the stronger skew pull) is built by the same Makefile and was not finished at the time
-  of these figures.
-- Skew of 0.514 ns at the slow corner after one ECO round, against 0.5 ns. The ECO now pulls the early leaves
-  closer to the latest.
+- The layout of the frozen RTL: setup at the early start counter of the integral builder (-0.262 ns on five
+  endpoints), the skew pull of the ECO, which made the skew worse on this layout (0.605 ns), three antenna nets,
+  one routing marker at a north pin, and one memory input and two memory outputs over their limits. DRC, LVS,
+  power, IR drop and the simulations were not rerun on it.
+- The row's gate-level runs from random starts, and a second whole run of the row, on the views of the frozen
+  layout, after the constraint fixes.
 - Eleven chain paths of the row whose Liberty slack differs from flat timing by more than 50 ps at the slow
-  corner, at most 75 ps.
+  corner, at most 75 ps. The check arcs of the views are taken at the driving cell of the constraints, not at
+  the neighbour's real output slew.
 - The row bench's mutant catch (20 of 30 and 10 of 20 against bars of 85% and 70%).
-  The check arcs of the views are taken at the driving cell of the constraints, not at the neighbour's real
-  output slew.
 - The Metal5 core straps of the grid, which pdngen refused over the Metal1 rails
   (`runs/grid_metal5_over_rails.rst`). The drop is 0.08% without them.
 - The weakness that the boundary link carries no frame identity (doc/spec.rst), and a restart record that
