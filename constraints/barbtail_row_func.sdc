@@ -105,10 +105,3 @@ set_input_delay {*}$fabric_outside -min 0.0 [get_ports {hresetn[*]}]
 set_max_delay -ignore_clock_latency 20.0 -from [get_ports {hresetn[*]}] -to [get_clocks clk]
 # the core-side synchronizer resolves the hresetn release, so there is no hold check to keep
 set_false_path -hold -from [get_ports {hresetn[*]}] -to [get_clocks clk]
-
-# clock domain crossings
-# The crossings lie inside the instances, whose views time them. At this level only paths from clk to hclk remain,
-# and they keep the bound of the held-word scheme.
-set_max_delay -ignore_clock_latency 8.51 -from [get_clocks clk] -to [get_clocks hclk]
-# held words do not change while they are sampled, so there is no hold check across the clocks
-set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]

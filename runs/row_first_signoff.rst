@@ -31,7 +31,9 @@ LVS and DRC, and failed these:
 The 180 nets without parasitics are the chain links between abutted instances, which join pin to pin with no
 wire by design. The crossing entries for the instances' reset pins, the removal of the six clock-crossing
 exceptions (the crossings lie inside the instances, whose views hide them) and the func-mode load of scan_out
-are in the configuration and constraints since, and were not rerun. The gate-level runs of the row bench fail
+are in the configuration and constraints since, and were not rerun as a whole. On the views of the frozen
+layout the two remaining exceptions from ``clk`` to ``hclk`` matched no path either (``signoff --early``), so
+the row's constraints now carry no crossing exception at all. The gate-level runs of the row bench fail
 from random starts on both netlists, while the same bench passes on the RTL:
 
 .. code-block:: text

@@ -23,8 +23,8 @@ RTL changes need a reason from a report, a review or a failing test.
 At the freeze the synthesized netlist has 1.049 mm2 of standard cells at floorplan (57,347 logic cells after the
 synthesis buffers are removed) and the six memories 0.695 mm2. At 56% utilization and 1.3 tall to 1 wide this
 gives a core of 1546.08 x 2014.74 um (3.115 mm2) and a die of 1561.44 x 2029.86 um (3.170 mm2). After scan,
-the clock tree, repair and port buffers the placed standard cells cover 1.476 mm2, 69.7% of the core with the
-memories (run `second_signoff`).
+the clock tree and repair the placed standard cells cover 1.481 mm2, 69.9% of the core with the memories (run
+`second_signoff`), and 1.495 mm2 (70.5%) with the port buffers of the frozen layout.
 
 ## Targets and results
 
@@ -64,8 +64,8 @@ uncertainties.
 
 Both levels have a routed database, a GDS and a whole sign-off run, and the macro has its views and a second
 whole run. The row's run passed 22 checks, DRC and LVS among them, and failed seven: mutants, gate-level
-simulation, parasitics of the abutted chain nets, three configuration items fixed since, and levels, which
-waits for the macro. Nothing is signed off: every miss stands in `signoff/pending` with its figure and cause.
+simulation, parasitics of the abutted chain nets, three configuration items (fixed since, not rerun as a whole),
+and levels, which waits for the macro. Nothing is signed off: every miss stands in `signoff/pending` with its figure and cause.
 
 Open, in the order of the flow:
 
