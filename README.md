@@ -40,15 +40,15 @@ uncertainties.
 |---|---|---|---|---|
 | function | bit-exact against the reference model | both benches pass (11 macro runs, 5 row runs), gate-level simulation of the final netlist passes all 11 | `second_signoff` | met |
 | throughput | at most 8 cycles a point, 6 to 12 multipliers | 5.99 (6, the default), 4.18 (8), 3.94 (12) | `checks/throughput.sh` | met |
-| core clock `clk` | 8.51 ns at every corner, both modes | worst setup slack +0.107 ns (slow), worst hold slack +0.025 ns (fast), `func` and `shift` | `second_signoff` | met |
+| core clock `clk` | 8.51 ns at every corner, both modes | worst setup slack +0.107 ns (slow), worst hold slack +0.025 ns (fast), `func` and `shift`; setup -0.262 ns on the frozen layout | `second_signoff`, `frozen_partial` | met, missed on the frozen layout |
 | fabric clock `hclk` | 20 ns | included above | `second_signoff` | met |
 | insertion delay | 2.0 to 2.7 ns at the port registers, slow corner | mean 2.534 ns (2.445 to 2.865) | `checks/clock_tree.tcl` | met |
 | skew | at most 0.5 ns over the flip-flops | 0.514 ns at slow, 0.313 typical, 0.222 fast; 0.605 at slow on the frozen layout | `checks/clock_tree.tcl` | missed by 14 ps |
 | memory clock lead | about 1 ns ahead of the flip-flops | 1.166 ns at slow, 0.745 typical, 0.509 fast | `checks/clock_tree.tcl` | met |
 | outline | about 1.3 tall to 1 wide at 56% | 1546.08 x 2014.74 um core at 56.0% | `outline_placement` | met |
 | size | about 32,000 placed cells | 57,347 logic cells and 11,312 flip-flops at synthesis | `second_signoff` | planned size corrected |
-| routing | no violation, signals on Metal1 to Metal5 | no router violation, no open or short, 4.53 m of signal wire on Metal2 to Metal5 | `second_signoff` | met |
-| DRC and LVS | clean, no waiver | no DRC violation, LVS clean with the memories as the kit's black boxes | `second_signoff` | met |
+| routing | no violation, signals on Metal1 to Metal5 | no router violation, no open or short, 4.53 m of signal wire on Metal2 to Metal5; one marker and three antenna nets on the frozen layout | `second_signoff`, `frozen_partial` | met, missed on the frozen layout |
+| DRC and LVS | clean, no waiver | no DRC violation, LVS clean with the memories as the kit's black boxes; not run on the frozen layout | `second_signoff` | met |
 | static IR drop | 1.5% of the 2% in the macro | 0.08% on VDD and 0.06% on VSS, fed over the TopMetal1 pin straps | `second_signoff` | met |
 | power | reported | 69.0 mW with the bench's workload at the typical corner, 35.9 mW of it in the clock network | `second_signoff` | reported |
 | electrical | Liberty slew, capacitance, fanout; a buffer at every port | 7 memory input pins over slew, 20 memory outputs over capacitance, 64 ports without a buffer; 1, 2 and 0 on the frozen layout | `second_signoff`, `frozen_partial` | open |
