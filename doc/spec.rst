@@ -692,10 +692,18 @@ As built, the trunk is five ``sg13g2_buf_16`` from the north pin to the core cen
 At the centre it splits into four branches, each behind a pair of inverters: the ungated flip-flops, the clock
 gates of 200 flip-flops or more (whose trees below are the deepest), the other clock gates, and the memories. The
 tree builder buffers each branch and each gated net with clusters of at most eight sinks, the fanout limit of the
-library. Every group of flip-flops that arrives more than 0.1 ns before 2.45 ns then gets delay buffers ahead of
-its clock gate or leaf buffer, and the memory clocks get buffers until they lead the flip-flop mean by about
-1 ns. After routing, the ECO stage delays the leaves that lie more than 0.4 ns ahead of the latest one on the
-extracted parasitics.
+library.
+
+The builder balances each net on its own, so the ungated flip-flops arrive about 0.4 ns before those behind the
+clock gates, whose own delay into the root buffer of their net adds to the depth of the tree below. Balancing
+works from the top of the tree down. Every clock gate whose latest flip-flop arrives more than 0.1 ns before the
+target gets delay cells ahead of it, then every subtree three, two and one level above the leaves, and last every
+leaf buffer by the mean of its flip-flops. A delay high in the tree serves every leaf below it, so about 400 cells
+do what about 2,700 leaf delay buffers did. Long delays take ``sg13g2_dlygate4sd3_1`` (0.6 to 0.7 ns at the slow
+corner) and the remainder ``sg13g2_buf_2``. The memory clocks get delay cells until they lead the flip-flop mean
+by about 1 ns. The target and the margins come from the placement estimate with clock wires on Metal4, whose
+difference from the extracted parasitics is recorded in the run record of the closure. After routing, the ECO
+stage delays only leaves that lie more than 0.46 ns ahead of the latest one on the extracted parasitics.
 
 Timing budgets
 --------------
@@ -725,9 +733,50 @@ Timing budgets
      -
      - tester
 
-Input ports are timed as driven by ``sg13g2_buf_2``. Chain inputs go straight into a port register and chain
-outputs leave straight from one, because the chain latency is fixed and pipelining cannot absorb the neighbour
-path.
+Input ports are timed as driven by ``sg13g2_buf_2``. Every port meets a register through a short path, because
+the chain latency is fixed and pipelining cannot absorb the neighbour's path, and the depth stream crosses the die
+before it arrives. Chain and depth outputs leave straight from a register through the port buffer. Inputs reach
+their registers through the port buffer, the fanout buffers and the capture enable or the frame control, never
+through arithmetic. The early start count of the integral builder therefore follows its event by one cycle. The
+table gives the cells allowed on each path, buffers included, and the deepest path of the placed database of run
+``closure``.
+
+.. list-table:: Cells between a port and its register
+   :header-rows: 1
+   :widths: 30 34 12 12
+
+   * - Ports
+     - Register
+     - Allowed
+     - Placed
+   * - ``west_*_valid``, ``west_*_data``
+     - chain entry and boundary capture registers
+     - 10
+     - 8
+   * - ``east_*_ready``
+     - result chain payload and boundary link registers, by their enables
+     - 16
+     - 13
+   * - ``east_*_valid``, ``east_*_data``, ``west_*_ready``
+     - output registers of ``chain_boundary`` and ``chain_result``
+     - 3
+     - 3
+   * - ``depth_valid``, ``depth_sof``, ``depth_data``
+     - ``depth_ready``, frame state, pixel register
+     - 10
+     - 8
+   * - ``depth_ready``
+     - ``depth_ready`` register
+     - 3
+     - 3
+   * - ``ahb_*`` inputs
+     - address phase registers
+     - 8
+     - 6
+   * - ``ahb_hrdata``, ``ahb_hreadyout``, ``ahb_hresp``
+     - register file, through the read multiplexer
+     - 20
+     - 18
 
 Inside the macro, SRAM read data go straight into a register, with no logic between the SRAM output and the
 capture flip-flop, because the 512-word read takes 6.4 to 6.6 ns of the cycle (5.1 to 5.3 ns for 256 words) plus

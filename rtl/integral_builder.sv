@@ -88,6 +88,7 @@ module integral_builder
   logic sof_take;
   logic open_take;
   logic early_sof;
+  logic early_sof_seen;
   logic pixel_valid;
   logic pixel_first;
   logic [14:0] pixel_value;
@@ -196,6 +197,7 @@ module integral_builder
       took_recently <= 2'b00;
       last_row <= 10'(MIN_ROWS - 1);
       frame_number <= 6'h3F;
+      early_sof_seen <= 1'b0;
       early_sofs <= 16'd0;
     end else begin
       state <= state_next;
@@ -207,7 +209,11 @@ module integral_builder
         last_row <= 10'(frame_rows_admitted - 11'd1);
         frame_number <= frame_number + 6'd1;
       end
-      if (early_sof && (early_sofs != 16'hFFFF)) begin
+      // the count follows the early sof by one cycle, so that the port
+      // inputs reach a register through the frame control alone and not
+      // through the 16-bit increment and its saturation compare
+      early_sof_seen <= early_sof;
+      if (early_sof_seen && (early_sofs != 16'hFFFF)) begin
         early_sofs <= early_sofs + 16'd1;
       end
     end

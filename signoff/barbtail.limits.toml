@@ -69,3 +69,8 @@ load_ff = 20
 [[goal]]
 figure = "bench_cycles_per_point"
 max = 8.0
+
+# outline fixed at RTL freeze: die 1561.44 x 2029.86 um, 1.3 tall to 1 wide at 56% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 3170000
