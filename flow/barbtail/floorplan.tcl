@@ -62,8 +62,8 @@ set upright_width [[$even_bank getBBox] getDX]
 set upright_height [[$even_bank getBBox] getDY]
 
 # outline
-# The core is 1.3 tall to 1 wide at 56% utilization, and never shorter than two upright memories on each side with
-# a chain channel of 110 um between them.
+# The outline was sized at RTL freeze, 1.3 tall to 1 wide at 56% utilization of the cell and memory area of that
+# netlist, and is held since, so later netlists keep the die of the frozen outline.
 foreach lib [[ord::get_db] getLibs] {
   if {[$lib findSite CoreSite] ne "NULL"} {
     set site [$lib findSite CoreSite]
@@ -71,19 +71,15 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set row_height [expr {double([$site getHeight]) / $dbu}]
 set site_width [expr {double([$site getWidth]) / $dbu}]
-set channel_min 110.0
-set utilization 0.56
-set aspect 1.3
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {max(sqrt($core_area * $aspect), 2.0 * $upright_height / $dbu + $channel_min)}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
-set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
+set core_width 1546.08
+set core_height 2014.74
 set margin_x [expr {16 * $site_width}]
 set margin_y [expr {2 * $row_height}]
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 [expr {$core_width + 2 * $margin_x}] [expr {$core_height + 2 * $margin_y}]] \
   -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
-puts [format "floorplan: cells %.0f um2, memories %.0f um2, core %.2f x %.2f um" $cell_area $macro_area $core_width $core_height]
+puts [format "floorplan: cells %.0f um2, memories %.0f um2, core %.2f x %.2f um, utilization %.1f%%" $cell_area $macro_area \
+  $core_width $core_height [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 # tracks
 # Metal1 to Metal5 follow the cells' own grid, 0.48 um across and 0.42 um up.

@@ -11,12 +11,18 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # core grid
 # Metal1 rails join the TopMetal1 straps through via stacks. The TopMetal1 straps are the supply pins, which the chip
-# meets from TopMetal2. pdngen takes a horizontal Metal5 strap over rails for a gap in the rails' connections and
-# refuses the grid, so the Metal5 straps stay over the memories, where no rail runs.
+# meets from TopMetal2.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 75.6 -offset 20.0
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+
+# core Metal5 straps
+# The Metal5 straps form a grid of their own that joins TopMetal1 only. In the grid of the rails, pdngen takes a
+# horizontal strap over the rails for a gap in their connections and refuses the grid (PDN-0179).
+define_pdn_grid -name core_metal5 -voltage_domains CORE
+add_pdn_stripe -grid core_metal5 -layer Metal5 -width 2.0 -pitch 75.6 -offset 20.0
+add_pdn_connect -grid core_metal5 -layers {Metal5 TopMetal1}
 
 # upright memories
 # Turned by 90 degrees, the Metal4 supply pins of a 512x64 run east to west. Metal5 straps lie along them and the
