@@ -45,14 +45,13 @@ remove_fillers
 global_route -start_incremental
 
 # clock skew on the routed parasitics
-# The leaves that the routes made latest set the target, and every leaf of clk more than 0.4 ns ahead of them gets
-# delay buffers ahead of its driver, so that the skew over the flip-flops stays within the 0.5 ns limit. The
-# latest leaves themselves arrived 0.055 ns later after such a round, from the added load and the new routes.
+# The tree is balanced in its own stages. Here only leaves that the routes left more than 0.46 ns ahead of the
+# latest get one delay buffer each, so that a few stragglers cannot break the 0.5 ns limit.
 set groups [flop_groups clk leaf]
 set latest [tcl::mathfunc::max {*}[lmap {driver arrivals} $groups {mean $arrivals}]]
-set target [expr {$latest - 0.30}]
+set target [expr {$latest - 0.46 + $clock_tolerance}]
 set delayed [delay_groups clk leaf $target]
-puts [format "eco: %d clk leaves delayed towards %.3f ns, the latest at %.3f ns" $delayed $target $latest]
+puts [format "eco: %d clk leaves delayed, the latest at %.3f ns" $delayed $latest]
 
 # clock fanout
 # The tree builder leaves a few small gated nets of more than eight sinks on one buffer. Their loads are split into
@@ -95,11 +94,6 @@ foreach net [$block getNets] {
 }
 puts "eco: $split clock buffers added for fanout"
 
-# port buffers
-# Every data port gets a buffer beside its pin, so that no port meets logic directly. The clock ports already drive
-# their trunks, and the tool leaves out the ports held by case analysis.
-buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
-
 # memory pins
 # A memory pin over its slew or capacitance limit on the routed parasitics gets a buffer beside the pin, because
 # repair_design leaves the long wire on the memory's side. The read data outputs may drive only 64 fF, and the
@@ -141,7 +135,7 @@ read_constraints $sdc
 # setup and hold
 repair_timing -setup -repair_tns 100 -max_passes 100
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_timing -hold -hold_margin 0.03 -max_buffer_percent 2
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 2
 read_constraints $sdc
 
 # legal placement of the new and resized cells
@@ -182,10 +176,11 @@ global_connect
 set route_options [list -output_drc $reports/5_3_eco_drc.rpt -droute_end_iter 30 -verbose 1]
 detailed_route {*}$route_options
 
+# Rerouted nets can break the antenna rule again, so diodes and their routes get up to three rounds.
 set antenna_nets [check_antennas]
-if {$antenna_nets} {
+for {set round 0} {$antenna_nets && $round < 3} {incr round} {
   remove_fillers
-  repair_antennas sg13g2_antennanp -iterations 1
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
   filler_placement {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
   check_placement -verbose
   global_connect

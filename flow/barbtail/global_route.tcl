@@ -23,7 +23,7 @@ set before [slack_figures]
 # electrical repair
 # As in placement, scan_en and test_mode are freed so that repair_design also buffers their nets.
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 read_constraints $sdc
 global_route -start_incremental
 detailed_placement
@@ -34,18 +34,20 @@ estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100 -max_passes 200
 
 # hold repair
-# With scan_en and test_mode free, the shift paths are repaired together with the functional ones.
+# With scan_en and test_mode free, the shift paths are repaired together with the functional ones. The margin
+# keeps hold positive at sign-off, which reads each corner in a session of its own and found 0.02 ns less than the
+# repair aimed for after the routes of the ECO.
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_timing -hold -hold_margin 0.03 -max_buffer_percent 10
+repair_timing -hold -hold_margin 0.06 -max_buffer_percent 10
 read_constraints $sdc
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_global_route_congestion_timing.rpt
 
 # antennas
-# The ratio margin leaves room for detailed routes that climb higher than their guides. The repair places its
-# diodes and reroutes their nets itself.
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+# The ratio margin leaves room for detailed routes that climb higher than their guides, which left three nets at
+# ratios up to 356 after a margin of 20. The repair places its diodes and reroutes their nets itself.
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 40
 check_placement -verbose
 check_antennas -report_file $reports/5_1_global_route_antennas.txt
 report_stage 5_1_global_route 0

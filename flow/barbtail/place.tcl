@@ -1,11 +1,18 @@
 source $::env(PROJECT_DIR)/flow/load.tcl
 
-# electrical repair
-# The functional constraints hold scan_en and test_mode constant, and repair_design leaves constant nets alone, so
-# both are freed while it buffers their nets for shift, and the constraints are read again afterwards.
+# port buffers
+# Every data port gets a buffer beside its pin, so that no port meets logic directly, and the buffers are legalized
+# with the other cells, which keeps the pins' access clear. The clock ports are left to their trunks.
 estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
+
+# electrical repair
+# The functional constraints hold scan_en and test_mode constant, and repair_design leaves constant nets alone, so
+# both are freed while it buffers their nets for shift, and the constraints are read again afterwards. The margins
+# cover what extraction adds to the placement estimate on the memory pins, whose limits are tighter than any cell's
+# (0.6 ns of input slew and 64 fF on the read data at the slow corner).
+repair_design -slew_margin 20 -cap_margin 20
 read_constraints $::env(PROJECT_DIR)/constraints/barbtail_func.sdc
 
 # setup repair at the slow corner

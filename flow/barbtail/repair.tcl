@@ -7,7 +7,7 @@ set sdc $::env(PROJECT_DIR)/constraints/barbtail_func.sdc
 # electrical repair
 estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 read_constraints $sdc
 
 # setup repair at the slow corner
