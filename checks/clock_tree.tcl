@@ -43,10 +43,18 @@ foreach clock {clk hclk} {
   }
 }
 set figures [clock_figures clk]
+# Every port register is held to the window, the earliest and the latest alike, since the chip does not balance
+# the four instances.
 if {$corner eq "slow"} {
-  set insertion [dict get $figures port_mean]
-  if {$insertion < 2.0 || $insertion > 2.7} {
-    lappend failures [format "clk insertion at the port registers %.3f ns outside 2.0 to 2.7 ns" $insertion]
+  if {[dict get $figures port_registers] == 0} {
+    lappend failures "clk has no port registers"
+  } else {
+    foreach bound {port_min port_max} {
+      set insertion [dict get $figures $bound]
+      if {$insertion < 2.0 || $insertion > 2.7} {
+        lappend failures [format "clk insertion at a port register %.3f ns outside 2.0 to 2.7 ns" $insertion]
+      }
+    }
   }
 }
 set lead [dict get $figures memory_offset]

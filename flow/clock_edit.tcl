@@ -19,7 +19,9 @@ proc is_memory {cell} {
 # Puts one buffer ahead of the given load pins, at the location given in um, and returns its output net. The tool
 # appends a number to the names given.
 proc insert_stage {net pins cell x y name} {
-  if {[llength $pins]} {
+  # a net with a single load takes the buffer on the whole net, since insert_buffer stopped the stage once when
+  # given that load pin
+  if {[llength $pins] && [llength [load_pins $net]] > 1} {
     set inst [insert_buffer -net $net -load_pins $pins -buffer_cell $cell -location [list $x $y] -buffer_name $name \
       -net_name $name]
   } else {
@@ -73,7 +75,14 @@ proc input_pin {cell} {
   return [get_pins -of_objects $cell -filter "direction == input"]
 }
 
-# groups of flip-flops, by the clock gate above them or by their leaf driver
+proc is_tree_root {cell} {
+  set name [get_full_name $cell]
+  expr {[is_gate $cell] || [string match clk_trunk* $name] || [string match *_inverter_* $name]}
+}
+
+# groups of flip-flops
+# The level is "gate" for the clock gate above them, "leaf" for their leaf driver, or a number of tree levels above
+# the leaf driver, where the walk stops below a clock gate, a branch inverter or the trunk.
 proc flop_groups {clock level} {
   set groups {}
   foreach cell [lindex [clock_sinks $clock] 0] {
@@ -86,36 +95,70 @@ proc flop_groups {clock level} {
       if {![llength $driver] || ![is_gate $driver]} {
         continue
       }
+    } elseif {$level ne "leaf"} {
+      for {set step 0} {$step < $level && [llength $driver] && ![is_tree_root $driver]} {incr step} {
+        set above [driver_cell [input_pin $driver]]
+        if {![llength $above] || [is_tree_root $above]} {
+          break
+        }
+        set driver $above
+      }
+    }
+    if {![llength $driver]} {
+      continue
     }
     dict lappend groups [get_full_name $driver] [pin_arrival $pin]
   }
   return $groups
 }
 
-# delay buffers
-# A delay buffer adds about 0.15 ns at the slow corner once legalized, and each pass rounds down, so that no group
-# overshoots the target and later passes close the remainder.
+# delay cells
+# A delay gate adds 0.6 to 0.7 ns at the slow corner for the area of two small buffers and a fraction of their
+# switching power, so long delays take delay gates and the remainder takes buffers. Each cell is counted at its
+# delay into the input of a leaf buffer (about 20 fF), the largest load it meets, plus what its slow output edge adds
+# to the buffer after it, and each pass rounds down, so that no group overshoots the target and later passes close
+# the remainder. Counted at 0.15 ns, buffers into leaf buffers took the latest port registers from 2.61 to 2.89 ns.
+set clock_delay_gate sg13g2_dlygate4sd3_1
+set clock_gate_delay 0.80
 set clock_delay_cell sg13g2_buf_2
-set clock_stage_delay 0.15
+set clock_stage_delay 0.30
 set clock_tolerance 0.1
 set clock_delays 0
 
-# Puts delay buffers ahead of the driver of each group that arrives more than the tolerance before the target, and
+# Returns the cells that add about the given delay, longest first.
+proc delay_cells {delay} {
+  global clock_delay_gate clock_gate_delay clock_delay_cell clock_stage_delay
+  set cells {}
+  while {$delay >= $clock_gate_delay} {
+    lappend cells $clock_delay_gate
+    set delay [expr {$delay - $clock_gate_delay}]
+  }
+  while {$delay >= $clock_stage_delay} {
+    lappend cells $clock_delay_cell
+    set delay [expr {$delay - $clock_stage_delay}]
+  }
+  return $cells
+}
+
+# Puts delay cells ahead of the driver of each group that arrives more than the tolerance before the target, and
 # returns the number of groups delayed.
 proc delay_groups {clock level target} {
-  global clock_delay_cell clock_stage_delay clock_tolerance clock_delays
+  global clock_delay_cell clock_tolerance clock_delays
   set groups [flop_groups $clock $level]
   set count 0
   dict for {driver arrivals} $groups {
-    set latest [expr {$level eq "gate" ? [tcl::mathfunc::max {*}$arrivals] : [mean $arrivals]}]
-    set stages [expr {max(1, int(floor(($target - $latest) / $clock_stage_delay)))}]
+    set latest [expr {$level eq "leaf" ? [mean $arrivals] : [tcl::mathfunc::max {*}$arrivals]}]
     if {$target - $latest < $clock_tolerance} {
       continue
     }
+    set cells [delay_cells [expr {$target - $latest}]]
+    if {![llength $cells]} {
+      set cells [list $clock_delay_cell]
+    }
     set pin [input_pin [get_cells $driver]]
     lassign [pin_location $pin] x y
-    for {set stage 0} {$stage < $stages} {incr stage} {
-      insert_stage [get_full_name [get_nets -of_objects $pin]] $pin $clock_delay_cell $x $y clk_delay_$clock_delays
+    foreach cell $cells {
+      insert_stage [get_full_name [get_nets -of_objects $pin]] $pin $cell $x $y clk_delay_$clock_delays
       incr clock_delays
     }
     incr count

@@ -8,7 +8,9 @@ set core [$block getCoreArea]
 set centre_x [expr {([$core xMin] + [$core xMax]) / 2.0 / $dbu}]
 set centre_y [expr {([$core yMin] + [$core yMax]) / 2.0 / $dbu}]
 
-set target_insertion 2.35
+# The leaves aim 0.1 ns below the centre of the 2.0 to 2.7 ns window, because extraction after routing puts the
+# port registers about 0.1 ns later than this estimate.
+set target_insertion 2.25
 set memory_lead 1.0
 set trunk_cell sg13g2_buf_16
 estimate_parasitics -placement
@@ -17,10 +19,12 @@ print_clock_figures [clock_figures hclk]
 
 # balancing
 # The builder does not balance gated branches against each other or against the ungated tree. Each group of
-# flip-flops that arrives early gets buffers ahead of its own driver, first for whole gated branches and then for
-# single leaves, until it lies within the tolerance of the target. The target is the planned insertion plus the
-# tolerance, and groups that arrive later stay as they are. Legalizing after each pass keeps the next measurement
-# honest, since the new buffers start on top of their driver.
+# flip-flops that arrives early gets delay cells ahead of its own driver, from the top down: whole gated branches,
+# then subtrees three, two and one level above the leaves by their latest flip-flop, and last the single leaves by
+# their mean, until each lies within the tolerance of the target. A delay high in the tree serves every leaf below
+# it, so the leaves need few cells of their own. The target is the planned insertion plus the tolerance, and groups
+# that arrive later stay as they are. Legalizing after each pass keeps the next measurement honest, since the new
+# cells start on top of their driver.
 proc balance {clock level target} {
   set count [delay_groups $clock $level $target]
   detailed_placement
@@ -33,10 +37,9 @@ foreach clock {clk hclk} {
   set latest [tcl::mathfunc::max {*}[lmap {driver arrivals} $groups {mean $arrivals}]]
   set target [expr {$clock eq "clk" ? min($latest, $target_insertion + $clock_tolerance) : $latest}]
   puts [format "clock tree: %s leaves balanced to %.3f ns, the latest leaf at %.3f ns" $clock $target $latest]
-  balance $clock gate $target
-  balance $clock leaf $target
-  balance $clock leaf $target
-  balance $clock leaf $target
+  foreach level {gate 3 2 1 leaf leaf} {
+    balance $clock $level $target
+  }
   print_clock_figures [clock_figures $clock]
 }
 
@@ -45,7 +48,8 @@ foreach clock {clk hclk} {
 set trunk_net [get_full_name [get_nets -of_objects [get_pins clk_regs_inverter_0/A]]]
 set figures [clock_figures clk]
 set missing [expr {$target_insertion - [dict get $figures port_mean]}]
-set extra_stages [expr {int(round($missing / $clock_stage_delay))}]
+set trunk_stage_delay 0.15
+set extra_stages [expr {int(round($missing / $trunk_stage_delay))}]
 for {set stage 0} {$stage < $extra_stages} {incr stage} {
   set trunk_net [insert_stage $trunk_net {} $trunk_cell $centre_x $centre_y clk_trunk_delay_$stage]
 }
@@ -58,10 +62,9 @@ set figures [clock_figures clk]
 set memory_target [expr {[dict get $figures flop_mean] - $memory_lead}]
 foreach cell [lindex [clock_sinks clk] 1] {
   set pin [clock_pin $cell]
-  set stages [expr {int(round(($memory_target - [pin_arrival $pin]) / $clock_stage_delay))}]
   lassign [pin_location $pin] x y
-  for {set stage 0} {$stage < $stages} {incr stage} {
-    insert_stage [get_full_name [get_nets -of_objects $pin]] $pin $clock_delay_cell $x $y clk_delay_$clock_delays
+  foreach delay_cell [delay_cells [expr {$memory_target - [pin_arrival $pin] + $clock_stage_delay / 2}]] {
+    insert_stage [get_full_name [get_nets -of_objects $pin]] $pin $delay_cell $x $y clk_delay_$clock_delays
     incr clock_delays
   }
 }
@@ -77,6 +80,18 @@ print_clock_figures [clock_figures clk]
 print_clock_figures [clock_figures hclk]
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
+
+# balancing cells
+# Power is read at the slow corner with the clock's own activity, so it compares runs and does not stand for the
+# bench workload.
+set delay_cells [get_cells -quiet clk_delay_*]
+set delay_area 0.0
+foreach cell $delay_cells {
+  set delay_area [expr {$delay_area + [get_property [get_lib_cells -of_objects $cell] area]}]
+}
+puts [format "clock tree: %d balancing cells, %.0f um2" [llength $delay_cells] $delay_area]
+report_power -instances $delay_cells -corner slow -digits 6 > $::env(BUILD_DIR)/reports/4_2_clock_balance_power.txt
+report_power -corner slow -digits 6 >> $::env(BUILD_DIR)/reports/4_2_clock_balance_power.txt
 
 check_constrained
 check_memories
