@@ -70,9 +70,13 @@
     "plusargs": [
       "+test=workload",
       "+test=coupled",
-      "+test=reset",
+      "+test=reset +strip=2",
       "+test=reset +strip=0",
-      "+test=stream"
+      "+test=stream",
+      "+test=labels",
+      "+test=stalls",
+      "+test=lockstep",
+      "+test=restart"
     ]
   },
   "spec": "doc/spec.rst",

@@ -546,3 +546,43 @@ An access in the first cycle after a reset is handled like any other. An AHB tra
 first ``hclk`` cycle after ``hresetn`` rises is taken. AHB transfers are unaffected by ``rst_n``. A pixel,
 record or chain word offered in the first ``clk`` cycle after ``rst_n`` rises is held by its source until the
 port is ready, and its outcome is then as in the table above.
+
+Reset release order
+-------------------
+
+The instances of a row have core and fabric resets of their own, which may be released in any order. A
+fabric reset acts within its instance alone. An instance that leaves its core reset sends one restart record
+east, and its east neighbour treats the record by the link state it is in when the record arrives
+(specification, Restart rules). The outcome of an order of releases is therefore set, for each pair of
+neighbours, by the state of the east instance at that moment.
+
+.. list-table:: Restart record of an instance at its east neighbour
+   :header-rows: 1
+   :widths: 34 66
+
+   * - East neighbour when the record arrives
+     - Outcome at the east neighbour
+   * - in reset, or not yet begun a frame since its own reset
+     - The record waits at the west port while the neighbour is in reset and is then ignored. No link is
+       lost, and the first frames of both pair.
+   * - in its first frame since its reset, waiting for the first row (the west instance left reset after
+       the neighbour had begun that frame)
+     - The frame has no pairs, ``LOST_LINKS`` counts one and ``LINK_LOST`` is set. The first-row record of
+       the west instance's first frame waits until the neighbour begins its next frame.
+   * - between two frames (a core reset of the west instance after the neighbour has ended the frame that
+       both ran)
+     - The neighbour's next frame has no pairs, ``LOST_LINKS`` counts one and ``LINK_LOST`` is set. The
+       west instance's next first-row record waits until the neighbour begins the frame after.
+   * - pairing a frame that the west instance had begun (a core reset of the west instance in mid-frame)
+     - The rest of the frame has no pairs and ``LOST_LINKS`` counts one. The west instance takes up the next
+       frame at its ``depth_sof``, and the frames that follow pair as before.
+
+The link carries no frame identity. After the second and third rows the neighbour pairs each of its frames
+with the previous frame of the west instance, and the last frame of the west instance ends only once the
+neighbour has begun one frame more. The east instance of the row has no east neighbour, and its restart
+record leaves at ``east_bnd``.
+
+Every core reset of a row must therefore be released before any instance is given its first
+``depth_sof``. Any order and any spread of the releases within that window give the outcome of the first
+row of the table. The same holds when every instance of the row is reset between frames and all are
+released before any of them is given its next ``depth_sof``.

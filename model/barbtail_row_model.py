@@ -1,10 +1,17 @@
 """Functional model of abutted Barbtail-DPU strips joined by their boundary links and result chain."""
 
-from barbtail_model import Barbtail, pass_through
+from collections import deque
+
+from barbtail_model import (Barbtail, LINK_DEAD, LINK_IDLE, LINK_LIVE, LINK_WAIT_FIRST, PACKET_RESTART,
+                            RECORD_FIRST_ROW, RECORD_RESTART, RECORD_ROW, RESTART_RECORD, header, pair_word,
+                            pass_through)
 
 
 class FrameInput:
-    """Pixels of one frame for every strip, with the register writes made before its depth_sof."""
+    """Pixels of one frame for every strip, with the register writes made before its depth_sof.
+
+    A strip whose pixels are None does not run the frame.
+    """
 
     def __init__(self, pixels, writes=None, cuts=None):
         self.pixels = pixels
@@ -12,26 +19,146 @@ class FrameInput:
         self.cuts = cuts or {}
 
 
+class HeldRestart(int):
+    """A restart record that reaches its east neighbour only after that neighbour's current frame has ended."""
+
+
+class RowStrip(Barbtail):
+    """One instance of a row, with core resets between frames and the arrival of its west restart records.
+
+    A core reset clears the counters, the frame number and the link, keeps the committed set (the core
+    fetches a fresh copy of it) and the sticky status bits, and sends a restart record and a restart header
+    that carries the committed CHAIN_ID. The reset comes between frames, so its restart record is held until
+    the east neighbour has ended the frame it is in.
+
+    A restart record that waits at the head of the west queue when a frame begins reached the instance
+    between frames. Before the first frame since the instance's own reset such a record is ignored, unless
+    late_west_restart says that the west instance left its power-up reset only after this one had begun that
+    frame. In every other case the frame runs without pairs and counts a lost link.
+    """
+
+    def __init__(self):
+        super().__init__()
+        self.frames_since_reset = 0
+        self.late_west_restart = False
+
+    def core_reset(self):
+        self.frame_number = 0
+        self.frame_count = 0
+        self.lost_links = 0
+        self.dropped_points = 0
+        self.early_sofs = 0
+        self.link_state = LINK_IDLE
+        self.west_slot = None
+        self.frames_since_reset = 0
+        self.late_west_restart = False
+        self.east_bnd.append(HeldRestart(RESTART_RECORD))
+        self.local_packets.append([header(PACKET_RESTART, self.committed.chain_id, 0, 0, 0)])
+
+    def lose_link(self, fifo):
+        self.link_state = LINK_DEAD
+        self.lost_links += 1
+        self.link_lost = True
+        fifo.clear()
+
+    def drain_link(self, fifo, pairs, config):
+        while True:
+            if self.west_slot is None:
+                if not self.west_records or isinstance(self.west_records[0], HeldRestart):
+                    return
+                record = self.west_records[0]
+                kind = record >> 22
+                if kind == RECORD_FIRST_ROW:
+                    if self.link_state != LINK_WAIT_FIRST:
+                        return
+                    self.west_records.popleft()
+                    self.link_state = LINK_LIVE
+                    self.west_row = 0
+                    self.west_slot = (0, record)
+                elif kind == RECORD_ROW and self.link_state == LINK_LIVE:
+                    self.west_records.popleft()
+                    self.west_row += 1
+                    self.west_slot = (self.west_row, record)
+                else:
+                    self.west_records.popleft()
+                    if kind == RECORD_RESTART and self.link_state in (LINK_WAIT_FIRST, LINK_LIVE):
+                        self.lose_link(fifo)
+                    continue
+            if not fifo:
+                return
+            row, own = fifo.popleft()
+            west_row, west = self.west_slot
+            self.west_slot = None
+            if row != west_row:
+                raise RuntimeError("west row %d met own row %d" % (west_row, row))
+            word = pair_word(own, west, row, config.depth_step)
+            if word is not None:
+                pairs.append(word)
+
+    def pair_frame(self, own_records, config):
+        pairs = []
+        fifo = deque()
+        self.link_state = LINK_WAIT_FIRST
+        self.west_slot = None
+        late = self.late_west_restart
+        self.late_west_restart = False
+        while self.west_records and self.west_records[0] >> 22 == RECORD_RESTART:
+            self.west_records.popleft()
+            if self.frames_since_reset or late:
+                self.lose_link(fifo)
+                break
+        for row, own in enumerate(own_records):
+            if self.link_state != LINK_DEAD:
+                fifo.append((row, own))
+            self.drain_link(fifo, pairs, config)
+            # the frame ends once its last own record is paired, so the next west record waits for the
+            # next frame
+            if row == len(own_records) - 1 and not fifo and self.link_state == LINK_LIVE:
+                break
+        if self.link_state == LINK_LIVE and (fifo or self.west_slot is not None):
+            raise RuntimeError("west and own rows of frame %d do not match" % self.frame_number)
+        return pairs
+
+    def run_frame(self, pixels, cut=None):
+        frame = super().run_frame(pixels, cut)
+        self.frames_since_reset += 1
+        return frame
+
+
 class Row:
-    """Strips west to east; each takes the boundary records and chain words of the one to its west."""
+    """Strips west to east; each takes the boundary records and chain words of the one to its west.
+
+    resets maps a strip to the frames before which its core is reset, with every earlier frame of the row
+    finished. late holds the strips that leave their power-up reset only after their east neighbour has
+    begun its first frame. A late strip has taken the writes of its first frame, COMMIT included, by then,
+    so its restart header carries that CHAIN_ID.
+    """
 
     def __init__(self, count=4):
-        self.strips = [Barbtail() for _ in range(count)]
+        self.strips = [RowStrip() for _ in range(count)]
         self.west_inputs = []
 
-    def run(self, frames, west_records=(), west_words=(), edit=None):
+    def run(self, frames, west_records=(), west_words=(), edit=None, resets=None, late=()):
+        resets = resets or {}
         records = list(west_records)
         words = list(west_words)
         for index, strip in enumerate(self.strips):
             if edit is not None:
                 records, words = edit(index, records, words)
             self.west_inputs.append((records, words))
+            strip.late_west_restart = index - 1 in late
             strip.offer_west_records(records)
-            for frame in frames:
+            for number, frame in enumerate(frames):
+                if number in resets.get(index, ()):
+                    strip.core_reset()
                 for address, data in frame.writes.get(index, ()):
                     strip.write(address, data)
-                strip.run_frame(frame.pixels[index], frame.cuts.get(index))
+                if number == 0 and index in late:
+                    strip.local_packets[0] = [header(PACKET_RESTART, strip.committed.chain_id, 0, 0, 0)]
+                if frame.pixels[index] is not None:
+                    strip.run_frame(frame.pixels[index], frame.cuts.get(index))
             strip.east_words = pass_through(words) + [word for packet in strip.local_packets for word in packet]
             records = strip.east_bnd
             words = strip.east_words
         return self.strips[-1]
+

@@ -63,6 +63,8 @@ class Case:
         self.edit = None
         self.verify = None
         self.observed_strip = None
+        self.resets = {}
+        self.late = ()
 
     def observed(self):
         return list(range(len(self.strips))) if self.observed_row else [len(self.strips) - 1]
@@ -71,16 +73,21 @@ class Case:
         columns = scene.strip_columns(self.strips)
         return scene.render(scene.indoor_scene(pitch), first_row, rows, seed=seed, columns=columns, **options)
 
-    def add_frame(self, frame_pixels, rows, writes=None, cuts=None):
-        pixels = [scene.strip_pixels(frame_pixels, strip) for strip in self.strips]
+    def add_frame(self, frame_pixels, rows, writes=None, cuts=None, idle=()):
+        pixels = [None if strip in idle else scene.strip_pixels(frame_pixels, strip) for strip in self.strips]
         self.frames.append(FrameInput(pixels, writes, cuts))
         self.rows.append(rows)
+
+    def frame_counts(self):
+        """Frames that each strip runs; a strip that sits out a frame sits out the rest too."""
+        return [sum(1 for frame in self.frames if frame.pixels[index] is not None)
+                for index in range(len(self.strips))]
 
     def run(self):
         self.row = Row(len(self.strips))
         if self.observed_strip:
             self.row.strips[-1] = self.observed_strip()
-        self.last = self.row.run(self.frames, edit=self.edit)
+        self.last = self.row.run(self.frames, edit=self.edit, resets=self.resets, late=self.late)
         if self.verify:
             self.verify(self)
         return self
@@ -114,14 +121,20 @@ def write_case(case):
     write_lines(folder, "meta.hex", ["%08x" % value for value in meta])
     write_lines(folder, "setup.hex", setup)
 
+    # a frame that a strip sits out is written as zeros, so that every strip keeps the same frame offsets
     for position, index in enumerate(observed):
-        pixels = [value for frame in case.frames for value in frame.pixels[index]]
+        pixels = []
+        for frame, rows in zip(case.frames, case.rows):
+            pixels.extend(frame.pixels[index] or [0] * (rows * scene.STRIP_COLUMNS))
         write_lines(folder, "depth_%d.hex" % position, ["%04x" % value for value in pixels])
+    counts = case.frame_counts()
+    if len(set(counts[index] for index in observed)) > 1:
+        write_lines(folder, "frames.hex", ["%08x" % counts[index] for index in observed])
 
     records, words = case.row.west_inputs[observed[0]]
-    if not case.observed_row and records:
+    if records:
         write_lines(folder, "west_bnd.hex", ["%06x" % record for record in records])
-    if not case.observed_row and words:
+    if words:
         write_lines(folder, "west_res.hex", ["%08x" % word for word in words])
 
     write_lines(folder, "expect_res.hex", tagged_words(case.last.east_words))
@@ -524,12 +537,21 @@ def saturated_heights(case):
         raise RuntimeError("no labeled point of %s saturates the height's Y" % case.name)
 
 
-def row_case(name, first, rows, frames, pitch, stream_strip, seed):
-    case = Case(name, [0, 1, 2, 3], observed_row=True)
+def row_writes(first, rows, pitch, stream_strip, pair_strips=(1, 2, 3), extra=None):
+    extra = extra or {}
     writes = {}
     for strip in range(4):
-        control = (model.CTRL_PAIR_EN if strip else 0) | (model.CTRL_POINT_STREAM_EN if strip == stream_strip else 0)
-        writes[strip] = register_writes(strip_fields(strip, first, rows, strip, control, pitch=pitch))
+        control = model.CTRL_PAIR_EN if strip in pair_strips else 0
+        if strip == stream_strip:
+            control |= model.CTRL_POINT_STREAM_EN
+        fields = strip_fields(strip, first, rows, strip, control, pitch=pitch, **extra.get(strip, {}))
+        writes[strip] = register_writes(fields)
+    return writes
+
+
+def row_case(name, first, rows, frames, pitch, stream_strip, seed):
+    case = Case(name, [0, 1, 2, 3], observed_row=True)
+    writes = row_writes(first, rows, pitch, stream_strip)
     for index in range(frames):
         case.add_frame(case.indoor(pitch, first, rows, seed + index), rows, writes if index == 0 else {})
     return case
@@ -551,8 +573,150 @@ def row_stream():
     return row_case("row_stream", 476, 10, 2, 20.0, 0, 1500)
 
 
+def checkerboard(frame, columns):
+    """Every point a step away from its upper and left neighbours, so that each needs a label of its own."""
+    for y, line in enumerate(frame):
+        for column in columns:
+            line[column] = 2500 + 150 * ((column + y) & 1) + 7 * (column % 5)
+
+
+ROW_LABELS_MATRIX = [[16384, 16384, 0], [0, 23170, 23170], [16384, 0, 16384]]
+
+
+def row_labels():
+    """Per-strip settings that the other row cases leave at their defaults.
+
+    Strip 0 runs out of labels in both frames and streams its points, strips 0 and 1 take the 7 x 7 window
+    for every depth, and strip 2 rotates by a matrix that is no rotation, so that its squared norms reach
+    bit 14 of N16.
+    """
+    case = Case("row_labels", [0, 1, 2, 3], observed_row=True)
+    first = 500
+    rows = 9
+    widest = {"DEPTH_NEAR": 32767, "DEPTH_FAR": 32767}
+    stretched = dict(matrix_fields(ROW_LABELS_MATRIX), COS2_V=50000)
+    writes = row_writes(first, rows, 20.0, 0, extra={0: widest, 1: widest, 2: stretched})
+    for index, width in enumerate((262, 192)):
+        frame = case.indoor(20.0, first, rows, 1600 + index)
+        checkerboard(frame, range(0, width - 3))
+        case.add_frame(frame, rows, writes if index == 0 else {})
+    case.verify = labels_and_norms
+    return case
+
+
+def labels_and_norms(case):
+    strips = case.row.strips
+    if any(frame.regions.dropped == 0 for frame in strips[0].frames):
+        raise RuntimeError("%s: strip 0 keeps a free label in some frame" % case.name)
+    crossing = 0
+    for frame in strips[2].frames:
+        for line in frame.points:
+            for point in line:
+                if point.normal and point.normal != (0, 0, 0):
+                    w = model.rotate(frame.config.matrix, point.normal)
+                    crossing += bool(model.rnd(sum(c * c for c in w), 16) & 1 << 14)
+    if crossing < 100:
+        raise RuntimeError("%s: only %d squared norms of strip 2 reach bit 14" % (case.name, crossing))
+
+
+def west_neighbour(case, rows, frames, seed):
+    """Boundary records and chain words that the bench offers to strip 0 as its west neighbour.
+
+    The records are strip 0's own first-column records with other labels and every third row unlabeled, so
+    that strip 0 pairs its labeled rows. The words are point stream packets under CHAIN_ID 1, which no strip of
+    the case streams, with stray payload words and a packet closed short among them.
+    """
+    probe = Row(1)
+    probe.run([FrameInput([frame.pixels[0]], {0: frame.writes.get(0, ())}) for frame in case.frames])
+    records = [model.RESTART_RECORD]
+    for frame in probe.strips[0].frames:
+        for row, own in enumerate(frame.own_records):
+            if row % 3 == 2 or (own >> 11) & 0x3 == model.CLASS_INVALID:
+                records.append(own & 0xC00000)
+            else:
+                label = (((own >> 13) & 0x1FF) * 5 + 1) & 0x1FF
+                records.append((own & 0xC01FFF) | (label << 13))
+
+    generator = random.Random(seed)
+    words = [0x1234567, 0x7654321]
+    for index in range(frames * rows * 32 // 3):
+        length = 5 if index == 7 else 16
+        words.append(model.header(model.PACKET_POINT_STREAM, 1, index // 64, index % (1 << 15), 16))
+        words.extend(generator.getrandbits(31) for _ in range(length))
+        if index == 20:
+            words.append(0x5555555)
+    return records, words
+
+
+def row_stalls():
+    """Strip 3 streams its points, and the bench stands west of strip 0, which pairs with it."""
+    case = Case("row_stalls", [0, 1, 2, 3], observed_row=True)
+    first = 488
+    rows = 8
+    # strip 3 takes its horizontal threshold at full scale, where the rounding of N16 decides the class
+    writes = row_writes(first, rows, 20.0, 3, pair_strips=(0, 1, 2, 3), extra={3: {"SIN2_H": 65535}})
+    for index in range(2):
+        case.add_frame(case.indoor(20.0, first, rows, 1700 + index), rows, writes if index == 0 else {})
+        # the west neighbour's columns reach strip 0 as its halo, here a copy of its first owned column
+        pixels = case.frames[-1].pixels[0]
+        for y in range(rows):
+            line = y * scene.STRIP_COLUMNS
+            pixels[line:line + 3] = [pixels[line + 3]] * 3
+    records, words = west_neighbour(case, rows, 2, 1710)
+
+    def bench_to_the_west(index, west_records, west_words):
+        return (records, words) if index == 0 else (west_records, west_words)
+
+    case.edit = bench_to_the_west
+    return case
+
+
+def row_lockstep():
+    """Four strips with the same pixels and the same settings but CHAIN_ID, so that they run in lockstep.
+
+    PAIR_EN is 0 throughout, because pairing makes a strip wait for its west neighbour.
+    """
+    case = Case("row_lockstep", [0, 1, 2, 3], observed_row=True)
+    first = 484
+    rows = 8
+    writes = {strip: register_writes(strip_fields(1, first, rows, strip, 0, pitch=20.0, DEPTH_NEAR=32767,
+                                                  DEPTH_FAR=32767)) for strip in range(4)}
+    for index in range(2):
+        frame = case.indoor(20.0, first, rows, 1900 + index)
+        pixels = scene.strip_pixels(frame, 1)
+        case.frames.append(FrameInput([list(pixels) for _ in range(4)], writes if index == 0 else {}))
+        case.rows.append(rows)
+    return case
+
+
+def row_restart():
+    """Strip 1 is reset between frames 0 and 1, and strips 2 and 3 run one frame more.
+
+    Strip 2 takes the restart record between frames, so its frame 1 has no pairs and one link is lost. Strip
+    1's first-row record of frame 1 then waits until strip 2 begins frame 2, which pairs with it.
+    """
+    case = Case("row_restart", [0, 1, 2, 3], observed_row=True)
+    first = 492
+    rows = 8
+    writes = row_writes(first, rows, 20.0, None)
+    for index in range(3):
+        idle = (0, 1) if index == 2 else ()
+        case.add_frame(case.indoor(20.0, first, rows, 1800 + index), rows, writes if index == 0 else {}, idle=idle)
+    case.resets = {1: {1}}
+    case.verify = pairs_one_frame_behind
+    return case
+
+
+def pairs_one_frame_behind(case):
+    east = case.row.strips[2]
+    pairs = [len(frame.pairs) for frame in east.frames]
+    if east.lost_links != 1 or pairs[1] != 0 or pairs[2] == 0:
+        raise RuntimeError("%s: strip 2 loses %d links with pairs %s" % (case.name, east.lost_links, pairs))
+
+
 BUILDERS = [workload, basic, stalls, config, core_reset, fabric_reset, labels, depths, chain, early_sof,
-            rotate, invalid_window, row_workload, row_coupled, row_reset, row_stream]
+            rotate, invalid_window, row_workload, row_coupled, row_reset, row_stream, row_labels, row_stalls,
+            row_lockstep, row_restart]
 
 
 def main():

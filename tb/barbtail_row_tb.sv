@@ -4,11 +4,15 @@ module barbtail_row_tb;
 
   localparam int STRIPS = 4;
   localparam int COLUMNS = 262;
+  localparam int KEYS = 32;
   localparam logic [11:0] ADDRESS_COMMIT = 12'h008;
   localparam logic [11:0] ADDRESS_STATUS = 12'h00C;
+  localparam logic [11:0] ADDRESS_DEPTH_STEP = 12'h020;
   localparam logic [11:0] ADDRESS_FRAME_COUNT = 12'h080;
   localparam logic [11:0] ADDRESS_LOST_LINKS = 12'h084;
   localparam logic [11:0] ADDRESS_DROPPED_POINTS = 12'h088;
+  localparam logic [11:0] ADDRESS_EARLY_SOFS = 12'h08C;
+  localparam logic [31:0] DEPTH_STEP_RESET = 32'h32;
 
   // clocks and resets
   real period_ns = 8.51;
@@ -53,7 +57,11 @@ module barbtail_row_tb;
   logic [STRIPS-1:0] depth_ready;
   logic [16*STRIPS-1:0] depth_data;
   logic [STRIPS-1:0] depth_sof;
+  logic west_bnd_valid;
+  logic [23:0] west_bnd_data;
   logic west_bnd_ready;
+  logic west_res_valid;
+  logic [31:0] west_res_data;
   logic west_res_ready;
   logic east_bnd_valid;
   logic [23:0] east_bnd_data;
@@ -86,11 +94,11 @@ module barbtail_row_tb;
     .depth_ready(depth_ready),
     .depth_data(depth_data),
     .depth_sof(depth_sof),
-    .west_bnd_valid(1'b0),
-    .west_bnd_data(24'd0),
+    .west_bnd_valid(west_bnd_valid),
+    .west_bnd_data(west_bnd_data),
     .west_bnd_ready(west_bnd_ready),
-    .west_res_valid(1'b0),
-    .west_res_data(32'd0),
+    .west_res_valid(west_res_valid),
+    .west_res_data(west_res_data),
     .west_res_ready(west_res_ready),
     .east_bnd_valid(east_bnd_valid),
     .east_bnd_data(east_bnd_data),
@@ -102,6 +110,20 @@ module barbtail_row_tb;
 
   // bench agents
   bench_case u_case ();
+
+  bench_source #(.WIDTH(24)) u_west_bnd (
+    .clk(clk),
+    .valid(west_bnd_valid),
+    .data(west_bnd_data),
+    .ready(west_bnd_ready)
+  );
+
+  bench_source #(.WIDTH(32)) u_west_res (
+    .clk(clk),
+    .valid(west_res_valid),
+    .data(west_res_data),
+    .ready(west_res_ready)
+  );
 
   bench_result_monitor u_east_res (
     .clk(clk),
@@ -129,13 +151,22 @@ module barbtail_row_tb;
   int frames_admitted[STRIPS] = '{default: 0};
   int frame_ready[STRIPS] = '{default: -1};
   longint pixels_sent[STRIPS] = '{default: 0};
+  int edges_since_release[STRIPS] = '{default: 0};
   int reset_strip = -1;
+  int resets_done = 0;
+  int open_frames = 1 << 30;
+  longint pause_at[STRIPS] = '{default: -1};
+  int pause_cycles[STRIPS] = '{default: 0};
 
   // one camera for all strips: it runs at most camera_lead pixels ahead of the slowest strip
   bit coupled = 1'b0;
   int camera_percent = 100;
   int camera_lead = 4;
   longint produced = 0;
+
+  // expected words of the first frame, per (strip, type) of the east result chain
+  int first_frame_words[KEYS] = '{default: 0};
+  int later_words[KEYS] = '{default: 0};
 
   function automatic void report(input string text);
     errors++;
@@ -171,21 +202,34 @@ module barbtail_row_tb;
     );
   end
 
-  // port rules and frame admission
+  // Port rules, judged at rising clk edges. Every reset falls between two edges, so the sample at an
+  // edge with rst_n low is taken after the reset has acted. The synchronizer keeps the core in reset for
+  // the first two edges after rst_n rises.
   always @(posedge clk) begin
     for (int s = 0; s < STRIPS; s++) begin
-      if (powered && !rst_n[s] && depth_ready[s]) begin
-        report($sformatf("depth_ready of strip %0d during its core reset", s));
+      bit held;
+      held = powered && (!rst_n[s] || edges_since_release[s] < 2);
+      if (held && depth_ready[s]) begin
+        report($sformatf("depth_ready of strip %0d during its core reset or the two cycles after", s));
+      end
+      if (held && s == 0 && (west_bnd_ready || west_res_ready)) begin
+        report("west ready of strip 0 during its core reset or the two cycles after");
+      end
+      if (held && s == STRIPS - 1 && (east_bnd_valid || east_res_valid)) begin
+        report("east valid of strip 3 during its core reset or the two cycles after");
+      end
+      if (!rst_n[s]) begin
+        edges_since_release[s] <= 0;
+      end else if (edges_since_release[s] < 2) begin
+        edges_since_release[s] <= edges_since_release[s] + 1;
       end
       if (rst_n[s] && depth_valid[s] && depth_ready[s] && depth_sof[s]) begin
         sof_cycles[s].push_back(cycle);
       end
     end
-    if (powered && !rst_n[0] && (west_bnd_ready || west_res_ready)) begin
-      report("west ready of strip 0 during its core reset");
-    end
     if ((depth_valid & depth_ready) != '0 || (east_res_valid && east_res_ready)
-        || (east_bnd_valid && east_bnd_ready)) begin
+        || (east_bnd_valid && east_bnd_ready) || (west_res_valid && west_res_ready)
+        || (west_bnd_valid && west_bnd_ready)) begin
       last_activity <= cycle;
     end
   end
@@ -245,12 +289,51 @@ module barbtail_row_tb;
     endcase
   endtask
 
+  // a COMMIT and, in the next address phase, a read of COMMIT_PENDING
+  task automatic strip_commit(input int strip, input logic [31:0] value, output logic [31:0] pending);
+    logic [11:0] address[$];
+    logic write[$];
+    logic [31:0] data[$];
+    logic [31:0] result[$];
+    address = '{ADDRESS_COMMIT, ADDRESS_COMMIT};
+    write = '{1'b1, 1'b0};
+    data = '{value, 32'd0};
+    case (strip)
+      0: begin
+        g_strip[0].u_ahb.claim();
+        g_strip[0].u_ahb.sequence_now(address, write, data, result);
+      end
+      1: begin
+        g_strip[1].u_ahb.claim();
+        g_strip[1].u_ahb.sequence_now(address, write, data, result);
+      end
+      2: begin
+        g_strip[2].u_ahb.claim();
+        g_strip[2].u_ahb.sequence_now(address, write, data, result);
+      end
+      default: begin
+        g_strip[3].u_ahb.claim();
+        g_strip[3].u_ahb.sequence_now(address, write, data, result);
+      end
+    endcase
+    pending = result[1];
+  endtask
+
   task automatic strip_send(input int strip, input logic [16:0] value, input bit no_gap);
     case (strip)
       0: g_strip[0].u_depth.send(value, no_gap);
       1: g_strip[1].u_depth.send(value, no_gap);
       2: g_strip[2].u_depth.send(value, no_gap);
       default: g_strip[3].u_depth.send(value, no_gap);
+    endcase
+  endtask
+
+  task automatic strip_gaps(input int strip, input int percent);
+    case (strip)
+      0: g_strip[0].u_depth.gap_percent = percent;
+      1: g_strip[1].u_depth.gap_percent = percent;
+      2: g_strip[2].u_depth.gap_percent = percent;
+      default: g_strip[3].u_depth.gap_percent = percent;
     endcase
   endtask
 
@@ -261,9 +344,14 @@ module barbtail_row_tb;
     committed = 1'b0;
     for (int i = 0; i < u_case.setup_count; i++) begin
       if (u_case.setup_frame(i) == frame && u_case.setup_strip(i) == strip) begin
-        strip_write(strip, u_case.setup_address(i), u_case.setup_data(i));
         if (u_case.setup_address(i) == ADDRESS_COMMIT) begin
+          strip_commit(strip, u_case.setup_data(i), value);
+          if (!value[0]) begin
+            report($sformatf("COMMIT_PENDING of strip %0d reads 0 right after a COMMIT", strip));
+          end
           committed = 1'b1;
+        end else begin
+          strip_write(strip, u_case.setup_address(i), u_case.setup_data(i));
         end
       end
     end
@@ -284,17 +372,22 @@ module barbtail_row_tb;
     frame_ready[strip] = -1;
     fork
       begin
-        for (int f = 0; f < u_case.frames; f++) begin
+        for (int f = 0; f < u_case.strip_frames[strip]; f++) begin
           wait (frames_admitted[strip] >= f);
           apply_setup(strip, f);
           frame_ready[strip] = f;
         end
       end
       begin
-        for (int f = 0; f < u_case.frames; f++) begin
-          wait (frame_ready[strip] >= f);
+        for (int f = 0; f < u_case.strip_frames[strip]; f++) begin
+          wait (frame_ready[strip] >= f && open_frames > f);
           for (int i = 0; i < COLUMNS * u_case.frame_rows[f]; i++) begin
             wait (!coupled || produced > pixels_sent[strip]);
+            if (pixels_sent[strip] == pause_at[strip]) begin
+              repeat (pause_cycles[strip]) begin
+                @(negedge clk);
+              end
+            end
             strip_send(strip, {i == 0, u_case.pixel(strip, u_case.frame_start[f] + i)}, i == 0);
             if (i == 0) begin
               frames_admitted[strip] = f + 1;
@@ -304,6 +397,30 @@ module barbtail_row_tb;
         end
       end
     join
+  endtask
+
+  // the west neighbour of strip 0: a record after a first-row record may only be taken once strip 0 has
+  // begun that frame, because the first-row record waits in its port register until then
+  task automatic send_west_bnd();
+    int first_rows;
+    first_rows = 0;
+    for (int i = 0; i < u_case.west_bnd_count; i++) begin
+      logic [23:0] record;
+      record = u_case.west_bnd[i][23:0];
+      u_west_bnd.send(record);
+      if (i > 0 && u_case.west_bnd[i - 1][23:22] == 2'd2 && sof_cycles[0].size() < first_rows) begin
+        report($sformatf("west record %0d taken before strip 0 began frame %0d", i, first_rows - 1));
+      end
+      if (record[23:22] == 2'd2) begin
+        first_rows++;
+      end
+    end
+  endtask
+
+  task automatic send_west_res();
+    for (int i = 0; i < u_case.west_res_count; i++) begin
+      u_west_res.send(u_case.west_res[i][31:0]);
+    end
   endtask
 
   // expected words without the packets of frames below first_frame, with the frames of the reset strip
@@ -333,6 +450,43 @@ module barbtail_row_tb;
     end
   endtask
 
+  // words of the first frame per (strip, type): the power-up restart headers, and the packets of frame 0
+  // that a strip sends before a restart header of its own
+  task automatic count_first_frame();
+    bit restarted[STRIPS];
+    bit first;
+    restarted = '{default: 1'b0};
+    first = 1'b1;
+    for (int i = 0; i < u_case.res_count; i++) begin
+      logic [39:0] entry;
+      int strip;
+      int key;
+      entry = u_case.expect_res[i][39:0];
+      strip = int'(entry[39:36]);
+      key = strip * 8 + int'(entry[35:32]);
+      if (entry[31]) begin
+        if (entry[30:28] == 3'd3 && strip != 0) begin
+          restarted[strip] = 1'b1;
+        end
+        first = entry[30:28] == 3'd3 ? strip == 0 : !restarted[strip] && entry[25:20] == 6'd0;
+      end
+      if (first) begin
+        first_frame_words[key]++;
+      end else begin
+        later_words[key]++;
+      end
+    end
+  endtask
+
+  function automatic bit first_frame_received();
+    for (int key = 0; key < KEYS; key++) begin
+      if (u_east_res.expected[key].size() > later_words[key]) begin
+        return 1'b0;
+      end
+    end
+    return u_east_bnd.records > u_case.frame_rows[0];
+  endfunction
+
   task automatic load_records();
     u_east_bnd.clear();
     for (int i = 0; i < u_case.bnd_count; i++) begin
@@ -341,6 +495,10 @@ module barbtail_row_tb;
   endtask
 
   task automatic play_all();
+    fork
+      send_west_bnd();
+      send_west_res();
+    join_none
     fork
       play(0);
       play(1);
@@ -360,42 +518,99 @@ module barbtail_row_tb;
     end
   endtask
 
-  // after a reset of one strip its counters restart, and its east neighbour counts one lost link
+  // register values as the case gives them, after the resets of reset_strip in mid-frame: its counters
+  // restart with each reset, and its east neighbour counts one lost link for each
+  function automatic bit expected_register(input int strip, input logic [11:0] address, inout logic [31:0] value);
+    if (reset_strip < 0) begin
+      return 1'b1;
+    end
+    if (address == ADDRESS_FRAME_COUNT && strip == reset_strip) begin
+      value = value - 32'(resets_done);
+    end
+    if (address == ADDRESS_LOST_LINKS && strip == reset_strip + 1) begin
+      value = value + 32'(resets_done);
+    end
+    if (address == ADDRESS_STATUS && strip == reset_strip + 1 && resets_done > 0) begin
+      value = value | 32'h8;
+    end
+    return !(address == ADDRESS_DROPPED_POINTS && strip == reset_strip);
+  endfunction
+
+  // Every register is read twice, so that a read that changes a register shows. A fabric reset of every
+  // strip then clears the staged registers and the sticky bits, which the mirrored counters set again.
   task automatic check_registers();
+    logic [31:0] counters[STRIPS][3];
+    counters = '{default: '{default: '0}};
     repeat (40) begin
       @(posedge hclk);
     end
-    for (int i = 0; i < u_case.register_count; i++) begin
-      int strip;
-      logic [11:0] address;
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int i = 0; i < u_case.register_count; i++) begin
+        int strip;
+        logic [11:0] address;
+        logic [31:0] expected;
+        logic [31:0] value;
+        strip = int'(u_case.expect_regs[i][47:44]);
+        address = u_case.expect_regs[i][43:32];
+        expected = u_case.expect_regs[i][31:0];
+        strip_read(strip, address, value);
+        if (expected_register(strip, address, expected) && value !== expected) begin
+          report($sformatf("strip %0d register %03h reads %08h, expected %08h", strip, address, value, expected));
+        end
+        case (address)
+          ADDRESS_DROPPED_POINTS: counters[strip][0] = value;
+          ADDRESS_EARLY_SOFS: counters[strip][1] = value;
+          ADDRESS_LOST_LINKS: counters[strip][2] = value;
+          default: ;
+        endcase
+      end
+    end
+
+    @(negedge hclk);
+    hresetn <= '0;
+    repeat (4) begin
+      @(negedge hclk);
+    end
+    hresetn <= '1;
+    repeat (40) begin
+      @(posedge hclk);
+    end
+    for (int s = 0; s < STRIPS; s++) begin
       logic [31:0] expected;
       logic [31:0] value;
-      bit skip;
-      strip = int'(u_case.expect_regs[i][47:44]);
-      address = u_case.expect_regs[i][43:32];
-      expected = u_case.expect_regs[i][31:0];
-      skip = 1'b0;
-      if (reset_strip >= 0) begin
-        if (address == ADDRESS_FRAME_COUNT && strip == reset_strip) begin
-          expected = expected - 1;
-        end
-        if (address == ADDRESS_LOST_LINKS && strip == reset_strip + 1) begin
-          expected = expected + 1;
-        end
-        if (address == ADDRESS_STATUS && strip == reset_strip + 1) begin
-          expected = expected | 32'h8;
-        end
-        skip = address == ADDRESS_DROPPED_POINTS && strip == reset_strip;
+      expected = {28'd0, counters[s][2] != '0, counters[s][1] != '0, counters[s][0] != '0, 1'b1};
+      strip_read(s, ADDRESS_STATUS, value);
+      if (value !== expected) begin
+        report($sformatf("strip %0d STATUS reads %08h after a fabric reset, expected %08h", s, value, expected));
       end
-      strip_read(strip, address, value);
-      if (!skip && value !== expected) begin
-        report($sformatf("strip %0d register %03h reads %08h, expected %08h", strip, address, value, expected));
+      strip_read(s, ADDRESS_LOST_LINKS, value);
+      if (value !== counters[s][2]) begin
+        report($sformatf("strip %0d LOST_LINKS reads %08h after a fabric reset, expected %08h", s, value,
+                         counters[s][2]));
+      end
+      strip_read(s, ADDRESS_DEPTH_STEP, value);
+      if (value !== DEPTH_STEP_RESET) begin
+        report($sformatf("strip %0d DEPTH_STEP reads %08h after a fabric reset", s, value));
+      end
+      strip_read(s, ADDRESS_COMMIT, value);
+      if (value !== 32'd0) begin
+        report($sformatf("strip %0d COMMIT reads %08h after a fabric reset", s, value));
       end
     end
   endtask
 
-  task automatic power_up();
-    #1.0;
+  // Power-up. The resets start released and fall at the third falling edge, when every synchronizer output
+  // is high, because a synchronizer that starts low gives its core no reset edge, and flip-flops on a gated
+  // clock would then keep their random start. The core resets are released in a random order before any
+  // strip is given a frame.
+  task automatic power_up(input int trials, input bit together);
+    int order[STRIPS];
+    int delay[STRIPS];
+    u_east_res.armed = 1'b0;
+    u_east_bnd.armed = 1'b0;
+    repeat (3) begin
+      @(negedge clk);
+    end
     rst_n = '0;
     hresetn = '0;
     powered = 1'b1;
@@ -403,10 +618,26 @@ module barbtail_row_tb;
       @(negedge hclk);
     end
     hresetn <= '1;
+    for (int k = 0; k < trials; k++) begin
+      release_together(4 + k);
+    end
+    u_east_res.armed = 1'b1;
+    u_east_bnd.armed = 1'b1;
     repeat (3) begin
       @(negedge clk);
     end
-    rst_n <= '1;
+    for (int s = 0; s < STRIPS; s++) begin
+      order[s] = s;
+      delay[s] = together ? 0 : $urandom_range(24, 0);
+    end
+    order.shuffle();
+    for (int k = 0; k < STRIPS; k++) begin
+      repeat (k == 0 ? 0 : delay[k]) begin
+        @(negedge clk);
+      end
+      rst_n[order[k]] <= 1'b1;
+      $display("strip %0d leaves its core reset at cycle %0d", order[k], cycle);
+    end
 
     // one restart header from every strip, and the restart record of the last
     while ((u_east_res.words < STRIPS || u_east_bnd.records < 1) && cycle < 5000) begin
@@ -415,6 +646,44 @@ module barbtail_row_tb;
     if (u_east_res.words < STRIPS || u_east_bnd.records < 1) begin
       report("restart headers or restart record missing after power-up");
     end
+  endtask
+
+  // The four cores are released together, so each must raise depth_ready in the same cycle. Copies of the
+  // configuration arrive all through the reset, and one that lands in the cycle after a core leaves reset
+  // shows a synchronizer that is one stage short.
+  task automatic release_together(input int held);
+    longint raised[STRIPS];
+    longint start;
+    bit waiting;
+    raised = '{default: -1};
+    repeat (held) begin
+      @(negedge clk);
+    end
+    rst_n <= '1;
+    start = cycle;
+    waiting = 1'b1;
+    while (waiting && cycle - start < 300) begin
+      @(posedge clk);
+      waiting = 1'b0;
+      for (int s = 0; s < STRIPS; s++) begin
+        if (depth_ready[s] && raised[s] < 0) begin
+          raised[s] = cycle;
+        end
+        waiting = waiting || raised[s] < 0;
+      end
+    end
+    if (raised[0] < 0) begin
+      report($sformatf("after %0d cycles of core reset, no depth_ready within 300 cycles", held));
+    end
+    for (int s = 1; s < STRIPS; s++) begin
+      if (raised[s] != raised[0]) begin
+        report($sformatf("after %0d cycles of core reset, depth_ready of strips 0 to 3 rises at %0d, %0d, %0d, %0d",
+                         held, raised[0], raised[1], raised[2], raised[3]));
+        break;
+      end
+    end
+    @(negedge clk);
+    rst_n <= '0;
   endtask
 
   function automatic real strip_figure(input int strip);
@@ -436,14 +705,10 @@ module barbtail_row_tb;
   endtask
 
   task automatic run_workload();
-    for (int s = 0; s < STRIPS; s++) begin
-      case (s)
-        0: g_strip[0].u_depth.gap_percent = 10;
-        1: g_strip[1].u_depth.gap_percent = 30;
-        2: g_strip[2].u_depth.gap_percent = 5;
-        default: g_strip[3].u_depth.gap_percent = 20;
-      endcase
-    end
+    strip_gaps(0, 10);
+    strip_gaps(1, 30);
+    strip_gaps(2, 5);
+    strip_gaps(3, 20);
     g_strip[1].u_depth.pause_per_mille = 2;
     g_strip[1].u_depth.pause_cycles = 300;
     u_east_res.ready_percent = 70;
@@ -477,41 +742,100 @@ module barbtail_row_tb;
     $display("FIGURE cycles_per_point %0.2f", worst);
   endtask
 
-  // reset one strip alone in frame 0, while a point stream packet of strip 0 passes strip 1
+  task automatic run_labels();
+    for (int s = 0; s < STRIPS; s++) begin
+      strip_gaps(s, 5 * s);
+    end
+    u_east_res.ready_percent = 90;
+    run_frames();
+  endtask
+
+  // Every strip has the same pixels and settings and leaves reset in the same cycle, so each admits every
+  // frame in the same cycle
+  task automatic run_lockstep();
+    run_frames();
+    for (int f = 0; f < u_case.frames; f++) begin
+      for (int s = 1; s < STRIPS; s++) begin
+        if (sof_cycles[s].size() <= f || sof_cycles[0].size() <= f || sof_cycles[s][f] != sof_cycles[0][f]) begin
+          report($sformatf("strip %0d does not admit frame %0d in the cycle of strip 0", s, f));
+        end
+      end
+    end
+  endtask
+
+  // long stops of every ready that the bench drives, and of each depth stream in turn, so that a strip
+  // falls rows behind its neighbours. The west neighbour of strip 0 sends records and packets meanwhile.
+  task automatic run_stalls();
+    for (int s = 0; s < STRIPS; s++) begin
+      strip_gaps(s, 15);
+    end
+    u_west_bnd.gap_percent = 40;
+    u_west_res.gap_percent = 50;
+    pause_at[3] = 2 * COLUMNS;
+    pause_cycles[3] = 5000;
+    pause_at[0] = u_case.frame_start[1] + 2 * COLUMNS;
+    pause_cycles[0] = 3000;
+    fork
+      run_frames();
+      begin
+        while (powered) begin
+          u_east_res.ready_percent = 0;
+          u_east_bnd.ready_percent = 0;
+          repeat ($urandom_range(1500, 300)) begin
+            @(posedge clk);
+          end
+          u_east_res.ready_percent = 60;
+          u_east_bnd.ready_percent = 50;
+          repeat ($urandom_range(3000, 1000)) begin
+            @(posedge clk);
+          end
+        end
+      end
+    join_any
+    disable fork;
+  endtask
+
+  // reset one strip alone twice, in frames 0 and 1, while a point stream packet of strip 0 passes it
   task automatic run_reset();
     reset_strip = 1;
     void'($value$plusargs("strip=%d", reset_strip));
-    if (reset_strip < 0 || reset_strip > 1 || u_case.frames < 2) begin
-      report("reset needs a case of two frames or more and +strip=0 or 1");
+    if (reset_strip < 0 || reset_strip > 2 || u_case.frames < 3) begin
+      report("reset needs a case of three frames or more and +strip=0, 1 or 2");
     end else begin
       fork
         play_all();
-        reset_in_flight();
+        begin
+          reset_in_flight(0);
+          reset_in_flight(1);
+        end
       join
       drain();
       check_registers();
     end
   endtask
 
-  task automatic reset_in_flight();
+  task automatic reset_in_flight(input int frame);
     bit seen;
-    wait (pixels_sent[0] >= COLUMNS * (u_case.frame_rows[0] - 2));
+    longint threshold;
+    threshold = u_case.frame_start[frame] + COLUMNS * (u_case.frame_rows[frame] - 2);
+    wait (pixels_sent[0] >= threshold && pixels_sent[1] >= threshold && pixels_sent[2] >= threshold
+          && pixels_sent[3] >= threshold);
     seen = 1'b0;
     while (!seen) begin
       @(posedge clk);
       seen = east_res_valid && east_res_ready && east_res_data[31] && east_res_data[30:28] == 3'd4
              && east_res_data[27:26] == 2'd0 && east_res_data[4:0] == 5'd16;
     end
-    $display("strip %0d reset at cycle %0d, after header %08h", reset_strip, cycle, east_res_data);
+    $display("strip %0d reset at cycle %0d in frame %0d, after header %08h", reset_strip, cycle, frame,
+             east_res_data);
     @(negedge clk);
-    case (reset_strip)
-      0: rst_n[0] <= 1'b0;
-      default: rst_n[1] <= 1'b0;
-    endcase
-    // frame 0 is lost in every strip, and the packet open at the east port belongs to it
-    load_expectations(1'b1, 1, reset_strip);
+    rst_n[reset_strip] <= 1'b0;
+    resets_done++;
+
+    // the frame is lost in every strip, and the packet open at the east port belongs to it
+    load_expectations(1'b1, frame + 1, reset_strip);
     for (int s = 0; s < STRIPS; s++) begin
-      u_east_res.skip_below[s] = s == reset_strip ? 0 : 1;
+      u_east_res.skip_below[s] = s == reset_strip ? 0 : frame + 1;
     end
     u_east_res.awaiting_restart[reset_strip] = 1'b1;
     u_east_res.skipping = 1'b1;
@@ -519,6 +843,31 @@ module barbtail_row_tb;
       @(negedge clk);
     end
     rst_n <= '1;
+  endtask
+
+  // Reset strip 1 between frames 0 and 1, after the row has sent everything of frame 0. Strip 2 then runs
+  // frame 1 without pairs and pairs frame 2 with strip 1's frame 1. The case gives the expected words.
+  task automatic run_restart();
+    int strip;
+    strip = 1;
+    open_frames = 1;
+    count_first_frame();
+    fork
+      play_all();
+      begin
+        wait (first_frame_received());
+        @(negedge clk);
+        $display("strip %0d reset between frames at cycle %0d", strip, cycle);
+        rst_n[strip] <= 1'b0;
+        repeat (12) begin
+          @(negedge clk);
+        end
+        rst_n[strip] <= 1'b1;
+        open_frames = 1 << 30;
+      end
+    join
+    drain();
+    check_registers();
   endtask
 
   initial begin
@@ -537,12 +886,16 @@ module barbtail_row_tb;
     if (u_case.errors == 0 && errors == 0) begin
       load_expectations(1'b0, 0, -1);
       load_records();
-      power_up();
+      power_up(test == "lockstep" ? 20 : 0, test == "lockstep");
       case (test)
         "workload": run_workload();
         "coupled": run_coupled();
         "reset": run_reset();
         "stream": run_stream();
+        "labels": run_labels();
+        "stalls": run_stalls();
+        "restart": run_restart();
+        "lockstep": run_lockstep();
         default: report({"unknown test ", test});
       endcase
     end

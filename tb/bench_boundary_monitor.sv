@@ -9,6 +9,7 @@ module bench_boundary_monitor (
   localparam logic [23:0] RESTART_RECORD = 24'hC00000;
 
   int ready_percent = 100;
+  bit armed = 1'b1;
   bit checking = 1'b1;
   int errors = 0;
   longint records = 0;
@@ -71,7 +72,9 @@ module bench_boundary_monitor (
   endfunction
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!armed) begin
+      held = 1'b0;
+    end else if (!rst_n) begin
       if (valid) begin
         report("valid during core reset");
       end

@@ -19,6 +19,7 @@ module bench_case;
   string directory;
   int strips;
   int frames;
+  int strip_frames[MAX_STRIPS];
   int frame_rows[MAX_FRAMES];
   int frame_start[MAX_FRAMES];
   int pixels;
@@ -31,6 +32,7 @@ module bench_case;
   int errors = 0;
 
   logic [META_WIDTH-1:0] meta[MAX_FRAMES + 4];
+  logic [META_WIDTH-1:0] frame_counts[MAX_STRIPS];
   logic [SETUP_WIDTH-1:0] setup[MAX_SETUP];
   logic [16:0] depth[MAX_STRIPS * MAX_PIXELS];
   logic [RES_WIDTH-1:0] expect_res[MAX_WORDS];
@@ -87,6 +89,22 @@ module bench_case;
     if (meta[2 + frames][32] || pixels > MAX_PIXELS || setup_count > MAX_SETUP) begin
       report("meta.hex sizes out of range");
       return;
+    end
+
+    // a strip may stop before the last frame of the case
+    for (int s = 0; s < MAX_STRIPS; s++) begin
+      frame_counts[s] = {1'b1, 32'd0};
+      strip_frames[s] = frames;
+    end
+    if (present({path, "/frames.hex"})) begin
+      $readmemh({path, "/frames.hex"}, frame_counts);
+      for (int s = 0; s < strips; s++) begin
+        if (frame_counts[s][32] || int'(frame_counts[s][31:0]) > frames) begin
+          report("frames.hex holds no valid frame count for every strip");
+        end else begin
+          strip_frames[s] = int'(frame_counts[s][31:0]);
+        end
+      end
     end
 
     // register writes

@@ -7,6 +7,7 @@ module bench_result_monitor (
 );
 
   int ready_percent = 100;
+  bit armed = 1'b1;
   bit checking = 1'b1;
   int errors = 0;
   longint words = 0;
@@ -129,8 +130,11 @@ module bench_result_monitor (
     end
   endfunction
 
+  // a disarmed monitor ignores the port, whose logic has not been reset yet
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!armed) begin
+      held = 1'b0;
+    end else if (!rst_n) begin
       if (valid) begin
         report("valid during core reset");
       end
