@@ -28,6 +28,9 @@ set_timing_derate -late -net_delay 1.05
 # the clock ports get no driving cell, because write_timing_model would add its delay to every arc of the views
 # OpenSTA cannot remove a driving cell once set, so this file copies the functional constraints instead of sourcing them
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs -no_clocks]
+# in the row a chain input is driven by the neighbour's own output port buffer across abutted pins, so the check
+# arcs of the views are taken at the slew of that cell
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {west_bnd_valid west_bnd_data[*] west_res_valid west_res_data[*] east_bnd_ready east_res_ready}]
 set_load 0.010 [get_ports {west_bnd_ready west_res_ready east_bnd_valid east_bnd_data[*] east_res_valid east_res_data[*]}]
 set_load 0.020 [get_ports {depth_ready ahb_hrdata[*] ahb_hreadyout ahb_hresp scan_out[*]}]
 

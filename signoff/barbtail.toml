@@ -7,6 +7,23 @@ synth = "build/barbtail/1_synth.v"
 odb = "build/barbtail/6_final.odb"
 gds = "build/barbtail/6_final.gds"
 
+# views committed for the chip and the test row, which must equal those rebuilt from this database
+[[rebuilt]]
+committed = "views/barbtail.lef"
+built = "build/barbtail/views/barbtail.lef"
+
+[[rebuilt]]
+committed = "views/barbtail_slow.lib"
+built = "build/barbtail/views/barbtail_slow.lib"
+
+[[rebuilt]]
+committed = "views/barbtail_typ.lib"
+built = "build/barbtail/views/barbtail_typ.lib"
+
+[[rebuilt]]
+committed = "views/barbtail_fast.lib"
+built = "build/barbtail/views/barbtail_fast.lib"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/barbtail_func.sdc"]

@@ -9,9 +9,9 @@ gds = "build/barbtail_row/6_final.gds"
 
 [[macro]]
 name = "barbtail"
-lef = "build/barbtail/views/barbtail.lef"
+lef = "views/barbtail.lef"
 gds = "build/barbtail/6_final.gds"
-lib = { slow = "build/barbtail/views/barbtail_slow.lib", typical = "build/barbtail/views/barbtail_typ.lib", fast = "build/barbtail/views/barbtail_fast.lib" }
+lib = { slow = "views/barbtail_slow.lib", typical = "views/barbtail_typ.lib", fast = "views/barbtail_fast.lib" }
 
 [[mode]]
 name = "func"

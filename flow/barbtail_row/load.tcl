@@ -1,7 +1,7 @@
 # macro views
 # The stages take the macro's abstract and Liberty from the environment, so that they run on provisional views as well
-# as on the final ones.
-set views $::env(PROJECT_DIR)/build/barbtail/views
+# as on the committed ones.
+set views $::env(PROJECT_DIR)/views
 set macro_lef [expr {[info exists ::env(BARBTAIL_LEF)] ? $::env(BARBTAIL_LEF) : "$views/barbtail.lef"}]
 set macro_slow_lib [expr {[info exists ::env(BARBTAIL_SLOW_LIB)] ? $::env(BARBTAIL_SLOW_LIB) : "$views/barbtail_slow.lib"}]
 set macro_fast_lib [expr {[info exists ::env(BARBTAIL_FAST_LIB)] ? $::env(BARBTAIL_FAST_LIB) : "$views/barbtail_fast.lib"}]

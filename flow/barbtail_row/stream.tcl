@@ -1,7 +1,7 @@
 set build $::env(BUILD_DIR)
 set flow_home $::env(FLOW_HOME)
 set platform_dir $::env(PLATFORM_DIR)
-set views $::env(PROJECT_DIR)/build/barbtail/views
+set views $::env(PROJECT_DIR)/views
 set macro_lef [expr {[info exists ::env(BARBTAIL_LEF)] ? $::env(BARBTAIL_LEF) : "$views/barbtail.lef"}]
 set macro_gds [expr {[info exists ::env(BARBTAIL_GDS)] ? $::env(BARBTAIL_GDS) : "$::env(PROJECT_DIR)/build/barbtail/6_final.gds"}]
 if {![file exists $macro_gds]} {

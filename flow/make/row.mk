@@ -1,10 +1,11 @@
 # test row of four abutted instances
-# The stages read the macro through its abstract and Liberty views. The defaults are the final views; provisional
-# ones may be given on the command line (make row-place BARBTAIL_LEF=... BARBTAIL_SLOW_LIB=... BARBTAIL_FAST_LIB=...).
+# The stages read the macro through the abstract and Liberty views committed in views/, as a chip would, and the
+# stream takes the macro's built GDS. Other views may be given on the command line (make row-place
+# BARBTAIL_LEF=... BARBTAIL_SLOW_LIB=... BARBTAIL_FAST_LIB=...).
 ROW_BUILD := $(BUILD)/barbtail_row
-BARBTAIL_LEF ?= $(BUILD)/barbtail/views/barbtail.lef
-BARBTAIL_SLOW_LIB ?= $(BUILD)/barbtail/views/barbtail_slow.lib
-BARBTAIL_FAST_LIB ?= $(BUILD)/barbtail/views/barbtail_fast.lib
+BARBTAIL_LEF ?= views/barbtail.lef
+BARBTAIL_SLOW_LIB ?= views/barbtail_slow.lib
+BARBTAIL_FAST_LIB ?= views/barbtail_fast.lib
 BARBTAIL_GDS ?= $(BUILD)/barbtail/6_final.gds
 export BARBTAIL_LEF BARBTAIL_SLOW_LIB BARBTAIL_FAST_LIB
 
