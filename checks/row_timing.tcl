@@ -391,6 +391,18 @@ set file [open $work/$view.txt w]
 puts $file [join $results \n]
 close $file
 puts "row timing: [llength $results] chain paths of the $view view written to $work/$view.txt"
+
+# path in full
+# With ROW_TIMING_DETAIL naming a receiving strip pin, both runs also write its setup and hold paths arc by arc.
+if {[info exists ::env(ROW_TIMING_DETAIL)]} {
+  set pin [get_pins $::env(ROW_TIMING_DETAIL)]
+  set through [expr {$view eq "flat" ? "-through" : "-to"}]
+  set report $work/detail_$view.txt
+  report_checks $through $pin -path_delay max -format full_clock_expanded -fields {slew cap input_pins} -digits 4 \
+    > $report
+  report_checks $through $pin -path_delay min -format full_clock_expanded -fields {slew cap input_pins} -digits 4 \
+    >> $report
+}
 if {$view eq "flat"} {
   exit 0
 }
