@@ -1,50 +1,196 @@
 Barbtail-DPU integration
 ========================
 
-A chip uses four ``barbtail`` instances abutted west to east without gaps, one for each 256-column strip of the
-frame. The test row ``barbtail_row`` shows the arrangement, with ``u_strip0`` at the west end and ``u_strip3``
-at the east end.
+A chip uses four ``barbtail`` instances abutted west to east in one row, one for each 256-column strip of the
+1024-column frame. Each instance is a hard macro of 1561.44 x 2029.86 um with its own AHB-Lite slave, depth stream,
+resets and scan ports. Neighbours exchange boundary records and result chain words through pins that meet at
+their common edge. The test row ``barbtail_row`` is the reference arrangement, with ``u_strip0`` at the west end
+and ``u_strip3`` at the east end, and it is built and checked by sign-off runs on the macro's views as a chip
+would be.
 
-Abutment and pins
------------------
+Every figure below names the run that measured it. ``second_signoff`` is the last whole sign-off run of the macro,
+``frozen_partial`` a partial run on the layout of the frozen RTL, and ``row_first_signoff`` the whole run of the
+test row on the views of ``second_signoff``. None of the three passed sign-off as a whole.
 
-Each west chain pin sits at the height and on the layer (Metal3) of its east twin, so the east pins of one
-instance land on the west pins of the next and the links need no routing. The west inputs of ``u_strip0`` and the
-east outputs of ``u_strip3`` are the ends of the row. The row holds ``west_bnd_valid`` and ``west_res_valid`` of
-``u_strip0`` at 0, or drives them from a source of its own, and takes the east result chain of ``u_strip3`` to its
-consumer. The east boundary link of ``u_strip3`` can be left with ``east_bnd_ready`` at 1.
+Placement and abutment
+----------------------
 
-The AHB-Lite slave, the clocks, the resets and the scan ports are on the north edge, and the depth stream on the
-south edge. A channel of about 40 um around the four instances holds the cells of the row itself: port buffers and
-the distribution of ``clk``, ``hclk``, the resets, ``scan_en`` and ``test_mode``.
+.. figure:: images/barbtail_row.png
+   :width: 100%
 
-Configuration per instance
---------------------------
+   The routed test row, drawn by ``make row-picture`` from its final database. The strips are shown by their
+   outlines and pins, and the cells and signal wires of the row fill the channel around them.
 
-Each instance has a register file and an AHB select of its own. Software writes the same intrinsics
-(``KU_HSTEP``, ``KV0``, ``KV_HSTEP``), matrix, thresholds, depth registers and ``FRAME_ROWS`` into all
-instances, and the following registers per instance:
+The four instances are placed in one orientation, unrotated (R0) in the test row, at one height, and each starts
+exactly where its west neighbour ends. A mirror about the vertical axis is not possible, because it would bring
+the east chain pins to the west edge. Abutted, every east chain pin lies on the west pin of the same name in the
+next instance, so the 60 links between two neighbours need no wire. The chip's extraction reads these links as
+unrouted nets, as the test row's does.
 
-.. list-table::
+The abstract blocks Metal1 to TopMetal1 over the whole outline. The test row keeps one row (3.78 um) and eight
+sites (3.84 um) around the strips free of cells, and routes its own signals in a channel outside them.
+
+.. list-table:: Test row (run ``row_first_signoff``)
    :header-rows: 1
-   :widths: 18 82
+   :widths: 36 64
+
+   * - Item
+     - Value
+   * - die
+     - 6326.40 x 2113.02 um
+   * - origin of ``u_strip<i>``
+     - x = 40.32 + 1561.44 i um, y = 41.58 um
+   * - channel around the strips
+     - 40.32 um (84 sites) west and east, 41.58 um (11 rows) north and south
+   * - chain pins on their neighbour's pins
+     - all 60 of every abutted edge (``make check-row``, 12 of 12 items)
+   * - cells of the row
+     - 629 port and distribution cells, 1,445 hold delay cells, 701 antenna diodes
+   * - detailed route
+     - no router violation, no open or short
+
+The west inputs of ``u_strip0`` and the east outputs of ``u_strip3`` are the ends of the row. The chip holds
+``west_bnd_valid`` and ``west_res_valid`` of ``u_strip0`` at 0, or drives them from a source of its own, and
+takes the east result chain of ``u_strip3`` to its consumer. The east boundary link of ``u_strip3`` can be left
+with ``east_bnd_ready`` at 1.
+
+Pins
+----
+
+The AHB-Lite slave, the clocks, the resets and the scan ports are on the north edge between the two north
+memories, and the depth stream is at the centre of the south edge. Both groups are on Metal2 at two tracks
+(0.96 um) a pin. The chain pins are on Metal3 in the channel at mid-height of the west and east edges, at three
+tracks (1.26 um) a pin, and every west pin is at exactly the height of its east twin. The supply pins are the
+TopMetal1 straps. Inside the macro, signals use Metal1 to Metal5.
+
+The table is generated from the committed abstract by ``make pin-table`` (``flow/pin_table.py``), which
+``make commit-views`` repeats with every new abstract. Positions are pin centres measured from the lower left
+corner of the macro, x along the north and south edges and y along the west and east edges.
+
+.. include:: integration_pins.inc
+
+Clocks
+------
+
+``clk`` (8.51 ns) enters at the north edge, where a fixed trunk carries it to the core centre. The tree below
+brings it to every port register of ``clk`` between 2.0 and 2.7 ns after the pin at the slow corner, aiming at
+2.35 ns, and clocks the memories about 1 ns ahead of the flip-flops. ``hclk`` (20 ns) is asynchronous to ``clk``
+and clocks the register file and the fabric side of the configuration crossing.
+
+The chip feeds the ``clk`` pin of each instance without balancing the four instances against each other. The
+chain ports count their budgets from the mean clock arrival at the port registers, and their minimum input and
+output delays of -0.35 ns leave 0.35 ns of hold margin on each side of a link. The receiving instance may
+therefore clock its port registers up to 0.7 ns after the sending one without a hold violation. The four trees
+are identical, so at one corner this difference is the skew between the ``clk`` pins of two neighbours plus the
+on-chip variation of the two trees, and the chip must keep it within 0.7 ns. Setup across a link is met by the
+short paths on both sides, which are a port register and a port buffer each. The chip confirms both by timing the
+chain paths with the Liberty views, which count each instance from its own ``clk`` pin. The window of 2.0 to
+2.7 ns tells the chip where the port registers lie for its own paths to the depth stream, whose budgets count
+from the same mean.
+
+The test row feeds ``clk`` and ``hclk`` from trunks along its north channel, with a repeater at most every
+800 um and one buffer just above the clock pin of each strip, so the outer strips are clocked later than the
+inner ones. Every slack item of the row passed at both corners (run ``row_first_signoff``, 24 of 24 items, worst
+setup slack +0.014 ns and worst hold slack +0.018 ns).
+
+.. list-table:: ``clk`` of the macro (``make clock-check``, run ``closure``)
+   :header-rows: 1
+   :widths: 34 18 16 16 16
+
+   * - Figure
+     - Limit
+     - slow
+     - typical
+     - fast
+   * - insertion at the port registers
+     - 2.0 to 2.7 ns at each, slow corner
+     - 2.339 to 2.623 ns
+     - 1.524 to 1.713 ns
+     - 1.061 to 1.210 ns
+   * - skew over the flip-flops
+     - 0.5 ns
+     - 0.362 ns
+     - 0.257 ns
+     - 0.192 ns
+   * - memory lead
+     - about 1 ns
+     - 1.192 ns
+     - 0.761 ns
+     - 0.517 ns
+
+Resets
+------
+
+``rst_n`` resets the core. It is asserted asynchronously and released through a two-stage synchronizer on
+``clk``, so it may be driven from any clock or none. ``hresetn`` resets the register file and must be released
+on an ``hclk`` edge, as AHB-Lite requires, because the slave uses it without a synchronizer. Its release is timed
+as recovery and removal against ``hclk`` within the AHB-Lite input budget of 9.0 ns. The test row gives each
+instance reset pins of its own, each through one buffer, and a chip can do the same or share them.
+
+.. list-table:: A reset of one instance alone
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Reset
+     - During the reset
+     - After the release
+   * - ``rst_n``
+     - ``depth_ready``, ``west_bnd_ready`` and ``west_res_ready`` are 0, and ``east_bnd_valid`` and
+       ``east_res_valid`` are 0. The register file takes AHB-Lite transfers as usual.
+     - The core asks the register file for a fresh copy of the committed configuration and takes no pixel
+       until it has arrived. It sends a restart record east on the boundary link and a restart header on the
+       result chain, and its east neighbour stops pairing for the rest of a live frame and counts a lost link.
+       The next frame starts at the next ``depth_sof``.
+   * - ``hresetn``
+     - ``ahb_hreadyout`` is 1 and ``ahb_hresp`` 0, and the bus is ignored. The depth and chain ports are not
+       affected.
+     - The registers read their reset values and the core keeps the configuration it holds. Nothing reaches
+       the core until the next write to ``COMMIT``.
+
+The outcome at each port is given in *Barbtail-DPU interface*, section Resets of one domain, and the outcome of
+each order in which the four instances leave their core resets in its section Reset release order. At power-up
+the chip must offer the first ``depth_sof`` to an instance only after all four have left their core resets and
+read ``CORE_CONFIGURED`` as 1, so that no instance begins its first frame while a neighbour is still in reset.
+
+Configuration
+-------------
+
+Each instance has its own register file and AHB-Lite select. After ``hresetn`` has been released, software
+configures the four instances in this sequence:
+
+1. Read ``ID`` (offset 0x000) of each instance, which must give 0xBA7B0001.
+2. Write the registers that are the same in every instance. These are ``FRAME_ROWS``, ``DEPTH_NEAR``,
+   ``DEPTH_FAR``, ``DEPTH_STEP``, ``SIN2_H``, ``COS2_V``, ``KU_HSTEP``, ``KV0``, ``KV_HSTEP`` and the matrix
+   ``M00`` to ``M22``.
+3. Write the registers of each strip from the table below.
+4. Write any value to ``COMMIT`` in each instance.
+5. Poll each instance until ``COMMIT`` reads bit 0 (``COMMIT_PENDING``) as 0 and ``STATUS`` reads bit 0
+   (``CORE_CONFIGURED``) as 1.
+6. Start the depth streams with ``depth_sof``.
+
+.. list-table:: Registers of strip ``s`` (0 to 3)
+   :header-rows: 1
+   :widths: 20 80
 
    * - Register
-     - Setting for strip ``s`` (0 to 3)
+     - Setting
    * - ``CHAIN_ID``
-     - ``s``, so that each packet on the result chain names its strip
+     - ``s``, so that every packet on the result chain names its strip
    * - ``CTRL.PAIR_EN``
-     - 0 on strip 0, which has no west neighbour. With it set, the instance would wait for a first-row record
-       that does not come and stall after eight rows. 1 on strips 1 to 3 when cross-strip pairs are wanted.
+     - 0 on strip 0, which has no west neighbour and would otherwise wait for a first-row record that does not
+       come and stall after eight rows. 1 on strips 1 to 3 when cross-strip pairs are wanted.
    * - ``CTRL.POINT_STREAM_EN``
-     - 1 on at most one instance of the row, because four streams would overload the last link
+     - 1 on at most one instance of the row, because four point streams would overload the last link
    * - ``KU0``
      - ``2^24 * (256 s - 3 - cx) / fx`` in signed Q7.24, the value at strip column 0 (frame column
        ``256 s - 3``), with ``cx`` and ``fx`` of the whole frame in pixels. With ``cx`` on a whole column it
        equals ``(256 s - 3 - cx) * 2 * KU_HSTEP``.
 
-The configuration takes effect only after a write to ``COMMIT`` in each instance, and then at that instance's
-next frame.
+Staged registers read back the staged value, not the one in use. A committed set takes effect in each instance
+at its next frame admission. To change the configuration of all four at one frame, commit in every instance and
+wait until each reads ``COMMIT_PENDING`` as 0 before the ``depth_sof`` of that frame is offered. ``FRAME_COUNT``,
+``LOST_LINKS``, ``DROPPED_POINTS`` and ``EARLY_SOFS`` report each instance's frames, and the sticky bits of
+``STATUS`` show whether the last three have ever been non-zero since the last fabric reset.
 
 Depth stream
 ------------
@@ -56,70 +202,171 @@ eight rows until the neighbour begins one. One camera readout may feed the four 
 four when any one is not ready, or the streams may be fed independently. While all instances run all frames,
 the boundary link is free of deadlock either way.
 
-Clocks and resets
------------------
-
-Each instance brings ``clk`` from its north pin to its port registers with an insertion delay between 2.0 and
-2.7 ns at the slow corner, aiming at 2.35 ns. The chip does not need to balance the instances. The chain ports
-of neighbours carry 0.35 ns of hold margin on each side, which covers up to 0.7 ns of difference between the
-clock arrival at the port registers of two neighbours. The instances are identical, so their trees match, and
-the difference is the skew between their ``clk`` pins plus on-chip variation. The chip must keep that
-difference within 0.7 ns. ``hclk`` is asynchronous to ``clk``.
-
-``rst_n`` of each instance may be asserted at any time and is synchronized inside. ``hresetn`` must be released
-on an ``hclk`` edge, as AHB-Lite requires, because the slave uses it without a synchronizer. A reset of one
-instance alone is allowed in mid-traffic. The instance then sends a restart header and a restart record, its
-east neighbour stops pairing for the rest of a live frame, and the instance takes up the next frame at its
-``depth_sof``.
-
 Power
 -----
 
-The supply pins of the macro are its TopMetal1 vertical straps. The chip must provide VDD and VSS straps on
-TopMetal2 across them, and the TopMetal1 to TopMetal2 vias. The macro uses Metal1 to Metal5 for signals and Metal5
-and TopMetal1 for its grid, so TopMetal2 is free above it. The static drop limit of 2% per rail is shared between
-the levels. The macro takes 1.5%, and the grid of the chip from its supply to the straps of the macro must stay
-within 0.5% (6 mV of the nominal 1.20 V).
+The supply pins ``VDD`` and ``VSS`` are vertical TopMetal1 straps 4.0 um wide, one of each net every 75.6 um
+across the macro, with positions in the pin table. Inside, the Metal1 rails, the Metal5 straps and the supply
+pins of the memories all join these straps, and the memories' array supply joins ``VDD``. The chip joins the grid from
+TopMetal2, which the macro does not use, with horizontal straps that cross the TopMetal1 straps and vias at every
+crossing. TopMetal1 itself is blocked over the macro. The test row does this with TopMetal2 straps 4.0 um wide at a
+pitch of 25.2 um and an offset of 2.0 um, at which no strap crosses the end of a TopMetal1 strap only in part,
+where no via would fit:
+
+.. code-block:: tcl
+
+   add_pdn_stripe -grid core -layer TopMetal2 -width 4.0 -pitch 25.2 -offset 2.0
+   define_pdn_grid -name strips -macro -cells barbtail -voltage_domains CORE
+   add_pdn_connect -grid strips -layers {TopMetal1 TopMetal2}
+
+The static drop limit of 2% per rail is shared out between the levels, because their drops add. The macro takes
+1.5% (18 mV of the nominal 1.20 V), and the chip's grid from its supply to the straps of the macro takes 0.5%
+(6 mV). The macro's drop is computed with every TopMetal1 strap fed along its whole length, so the chip's straps
+should cross them at a pitch like the test row's.
+
+.. list-table:: Static drop at the bench workload, typical corner
+   :header-rows: 1
+   :widths: 30 14 28 28
+
+   * - Level
+     - Limit
+     - Measured
+     - Run
+   * - macro
+     - 1.5%
+     - 0.08% on ``VDD``, 0.06% on ``VSS``
+     - ``second_signoff``
+   * - test row
+     - 0.5%
+     - passed, figure not recorded
+     - ``row_first_signoff``
+
+The power of one instance is 69.0 mW with the workload of its bench at 8.51 ns and the typical corner, 35.9 mW of
+it in the clock network (run ``second_signoff``). The test row, four instances and its own cells, draws 276.4 mW
+with the row bench's workload (run ``row_first_signoff``). Neither drop nor power was measured on the layout of
+the frozen RTL.
+
+Timing views
+------------
+
+The Liberty views ``barbtail_slow.lib``, ``barbtail_typ.lib`` and ``barbtail_fast.lib`` model the macro at the
+slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C) corners, with the kit's memories at their
+fast corner of -55 C in the last. Each was written in a session that loaded its own corner alone, because
+``write_timing_model`` gives every view the slowest clock-to-output when several corners are loaded. The chip
+should read them the same way, one corner in each timing session.
+
+The views were written from the functional constraints, without a driving cell on the clock pins, so that no arc
+carries a driver's delay. ``write_timing_model`` leaves the constraints' 5% derates out of the model, and the
+chip's own derates reach only its delay arcs. The setup and hold arcs of every input are therefore raised by what
+the derates add to that input's check inside the macro, 0.07 to 0.36 ns at the slow corner and 0.03 to 0.14 ns
+at the fast one (views of run ``second_signoff``). The chip must not derate the check arcs of ``barbtail`` a
+second time. The clock-to-output arcs are left at their nominal value, and the chip derates them as cell arcs.
+The arcs of ``rst_n`` and ``hresetn`` are kept as written, because they stand for a delay bound and a recovery
+check. The views cover the functional mode only, and ``scan_en`` and ``test_mode`` have no arcs.
+
+The SPEF files come from the flow's extraction rules, which are nominal, with the capacitance taken 12% higher
+for the slow corner and 12% lower for the fast corner and the resistance nominal at both. The mode constraints
+``barbtail_func.sdc`` and ``barbtail_shift.sdc`` count their port delays from the mean clock arrival at the port
+registers through ``at_mean_arrival``, a procedure of the sign-off command's ``/opt/signoff/sdc.tcl``. A tool
+without it must replace those lines with its own reference before it reads them.
+
+``make row-timing`` compares the slack of each chain path between neighbours on the Liberty views with flat timing
+of the routed netlists and their parasitics, and the specification asks for agreement within 50 ps. The figures
+below come from the views of run ``second_signoff`` in the row of run ``row_first_signoff``.
+
+.. list-table:: Chain paths, Liberty views against flat timing
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Corner
+     - Paths within 50 ps
+     - Worst difference
+   * - slow
+     - 349 of 360
+     - +0.075 ns in setup, -0.066 ns in hold, both at ``res_ready[1]``
+   * - fast
+     - 360 of 360
+     -
+
+The eleven paths over 50 ps are open. The check arcs are taken at the driving cell of the constraints, not at
+the real output slew of the neighbour, which is the likely cause but has not been shown.
+
+Antennas at the edge
+--------------------
+
+The abstract gives no antenna areas, so the chip's antenna check cannot see a chip wire that ends on a macro
+input, or on a gate of the chip that a macro output drives. Inside the macro every data port has a buffer beside
+its pin (run ``frozen_partial``, 144 ports buffered and none left without). The chip must place an antenna diode
+(``sg13g2_antennanp``) beside each macro input that its wires reach, on its own side of the edge, and beside
+each of its gates that a macro output drives, before global routing. The test row places one 6 um outside each
+strip input and one beside each gate that a strip drives, and its 701 diodes include those of its own antenna
+repair (run ``row_first_signoff``). The abutted chain pins carry no chip wire and need none.
+
+The kit's antenna deck counts a driver that only a higher metal joins, so a clean DRC of the chip's GDS does not
+prove that these nets keep the antenna rule. No stricter antenna check has been run on the test row.
 
 Scan
 ----
 
-Each instance has eight scan chains, chains 0 to 6 on ``clk`` and chain 7 on ``hclk``. The row gathers them into
-``scan_in[31:0]`` and ``scan_out[31:0]``, eight bits per instance. Shift runs both clocks at 25 MHz with
-``scan_en`` and ``test_mode`` at 1. In ``test_mode`` the reset pins reach the flip-flops without synchronizers.
+Each instance has eight scan chains on its ``scan_in[7:0]`` and ``scan_out[7:0]`` pins. Chains 0 to 6 hold the
+``clk`` flip-flops and chain 7 the ``hclk`` flip-flops, so no chain crosses a clock, and the memories are not on
+the chains. The test row gathers the chains into ``scan_in[31:0]`` and ``scan_out[31:0]``, eight bits for each
+instance.
 
-Delivered views
+.. list-table:: Chains of one instance (``make scan-shift``, *Verification*, section Scan shift)
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Chain
+     - Clock
+     - Flip-flops
+   * - 0 to 5
+     - ``clk``
+     - 1,499 each
+   * - 6
+     - ``clk``
+     - 1,494
+   * - 7
+     - ``hclk``
+     - 824
+
+A shift runs both clocks at 40 ns (25 MHz) with ``scan_en`` and ``test_mode`` at 1, and the longest chain loads in
+1,499 cycles. ``scan_en`` is also the test enable of the clock gates. ``test_mode`` passes the reset pins
+straight to the flip-flops, so the tester holds ``rst_n`` and ``hresetn`` inactive during a shift. The scan ports
+are timed in the shift mode with 16 ns (40% of the period) outside the macro. In functional operation
+``scan_en`` and ``test_mode`` must be held at 0.
+
+Delivered files
 ---------------
+
+``make handoff`` copies the files below from the views and the GDS of the last build into ``build/handoff/``,
+and writes ``MANIFEST.sha256`` there, which ``sha256sum -c MANIFEST.sha256`` checks. The target reuses the views
+and the GDS that the build already holds, and runs a stage again only where the content of its inputs has
+changed.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 30 70
 
-   * - View
+   * - File
      - Content
-   * - GDS
-     - full layout of the macro with the SRAMs
-   * - LEF
-     - abstract with the outline, pins and obstructions up to TopMetal1
-   * - Liberty
-     - timing models at the slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C) corners
-   * - netlist
-     - gate-level Verilog of the routed macro, scan chains included
-   * - SPEF
-     - parasitics extracted from the routed macro
-   * - SDC
-     - constraints of the functional and shift modes, with the port budgets of the specification
+   * - ``gds/barbtail.gds``
+     - full layout of the macro with its memories
+   * - ``lef/barbtail.lef``
+     - abstract with the outline, the pins and the obstructions up to TopMetal1
+   * - ``lib/barbtail_slow.lib``, ``barbtail_typ.lib``, ``barbtail_fast.lib``
+     - timing views at the three corners
+   * - ``verilog/barbtail.v``
+     - gate-level netlist of the routed macro without fill, scan chains included
+   * - ``spef/barbtail_slow.spef``, ``barbtail_typ.spef``, ``barbtail_fast.spef``
+     - parasitics of the routed macro at the three corners
+   * - ``sdc/barbtail_func.sdc``, ``barbtail_shift.sdc``
+     - constraints of the functional and the shift mode, with the port budgets of the specification
+   * - ``doc/``
+     - the specification, the interface document and these notes, with their pin table and picture
+   * - ``model/barbtail_model.py``
+     - bit-exact reference model of one instance, which needs Python 3 and its standard library only
 
-``make views`` writes them under ``build/barbtail/views/`` from the routed database. The SPEF comes from the
-flow's extraction rules, which are nominal only, with the capacitance taken 12% higher for the slow view and 12%
-lower for the fast view. Each Liberty model is written in a session that has loaded its own corner alone, from
-constraints without a driving cell on the clock pins, so that no clock-to-output arc carries a driver's delay
-or another corner's delays. The models leave out the functional constraints' 5% derates, because the model
-writer ignores them. The setup and hold arcs of every input are therefore raised by the difference that the
-derates make to that input's check inside the macro (0.07 to 0.36 ns at the slow corner, 0.03 to 0.14 ns at the
-fast one). The clock-to-output arcs are left alone, because the chip derates them as cell arcs. The views cover
-the functional mode, and ``scan_en`` and ``test_mode`` have no arcs.
-
-The Liberty models are checked in the test row by ``make row-timing``, which compares the slack of each chain
-path with flat timing of the routed netlists and their parasitics. The specification asks for agreement within
-50 ps.
+The abstract and the three Liberty views of the released database are also committed in ``views/`` by
+``make commit-views``. The test row reads them from there, and every whole sign-off run of the macro compares
+them with the views it rebuilds.

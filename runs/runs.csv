@@ -11,3 +11,8 @@ first_signoff,6_final,-0.015,-0.024,-0.013,0,2,3114949
 second_signoff,6_final after 5_3_eco,0.107,0.000,0.025,0,0,3114949
 row_first_signoff,6_final (row),0.014,0.000,0.018,0,0,13303812
 frozen_partial,6_final after 5_3_eco (frozen RTL),-0.262,-0.900,0.018,0,1,3114949
+closure,3_2_place,0.038,0.000,,0,,3114949
+closure,4_3_repair,0.006,0.000,0.025,0,,3114949
+closure,5_1_global_route,-0.027,-0.027,0.044,0,,3114949
+closure,6_final after 5_3_eco and 5_4_patch (first sign-off run),,,,0,,3114949
+closure,6_final after 5_4_patch with strap cuts,0.008,0.000,0.037,0,0,3114949

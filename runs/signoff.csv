@@ -1,18 +1,18 @@
 name,figure,value
 barbtail,bench_cycles_per_point,5.99
-barbtail,cell_area_um2,1.48058e+06
+barbtail,cell_area_um2,1.45437e+06
 barbtail,core_area_um2,3.11495e+06
 barbtail,die_area_um2,3.1695e+06
-barbtail,excepted_endpoints,6500
+barbtail,excepted_endpoints,6504
 barbtail,exceptions,18
-barbtail,hold_slack_ns,0.025048
+barbtail,hold_slack_ns,0.036953
 barbtail,max_delays_ns,28.51
 barbtail,period_ns,8.51
-barbtail,power_mw,69.003
-barbtail,setup_slack_ns,0.107324
-barbtail,synth_cells,117861
-barbtail,timed_endpoints,51131
-barbtail,wire_length_um,4.53149e+06
+barbtail,power_mw,61.7643
+barbtail,setup_slack_ns,0.007879
+barbtail,synth_cells,118434
+barbtail,timed_endpoints,51138
+barbtail,wire_length_um,4.44881e+06
 barbtail_row,bench_cycles_per_point,5.92
 barbtail_row,cell_area_um2,37784.9
 barbtail_row,core_area_um2,1.33038e+07

@@ -10,77 +10,77 @@ in [doc/interface.rst](doc/interface.rst).
 
 ![routed macro](doc/images/barbtail_routed.png)
 
-The picture shows the routed macro with its clock nets (run `second_signoff`): the four 512 x 64 memories upright
+The picture shows the routed macro of run `closure` with its clock nets: the four 512 x 64 memories upright
 against the west and east edges with the chain channel between them, the row buffer and the equivalence table
 along the north edge, and the clock trunk from the north pin to the core centre with the tree below it.
 
 ## RTL freeze
 
-The RTL is frozen at commit `f1f201a`. Its last change keeps the binary code of one register in synthesis,
-because the whole sign-off run found the synthesized register's bits renamed (`runs/first_signoff.rst`). Later
-RTL changes need a reason from a report, a review or a failing test.
+The RTL is frozen at commit `a9166a0`. Its last change registers the early start event of the integral builder
+ahead of its 16-bit count, because the depth inputs reached that count in the same cycle and missed setup by
+0.262 ns on the layout of the first freeze (`runs/frozen_partial.rst`). The change before it keeps the binary code
+of one register in synthesis (`runs/first_signoff.rst`). Later RTL changes need a reason from a report, a review
+or a failing test.
 
-At the freeze the synthesized netlist has 1.049 mm2 of standard cells at floorplan (57,347 logic cells after the
-synthesis buffers are removed) and the six memories 0.695 mm2. At 56% utilization and 1.3 tall to 1 wide this
-gives a core of 1546.08 x 2014.74 um (3.115 mm2) and a die of 1561.44 x 2029.86 um (3.170 mm2). After scan,
-the clock tree and repair the placed standard cells cover 1.481 mm2, 69.9% of the core with the memories (run
-`second_signoff`), and 1.495 mm2 (70.5%) with the port buffers of the frozen layout.
+The outline was fixed at the first freeze: a core of 1546.08 x 2014.74 um (3.115 mm2) and a die of 1561.44 x
+2029.86 um (3.170 mm2), 1.3 tall to 1 wide at 56.0% utilization of the synthesized cells and the six memories.
+After scan, the clock tree and repair the cells and memories cover 68.8% of the core (run `closure`).
 
 ## Targets and results
 
-The table gives the routed macro of run `second_signoff`, the last one with a whole sign-off run. It was built
-from the RTL before its last change (the register code above, which is functionally the same) with the flow of
-commit `8a578c4`. The layout of the frozen RTL (run `frozen_partial`, flow of commit `ba3ddb5`) passed the
-comparisons with the RTL and the synthesized netlist and its port buffers, and missed setup by 0.262 ns, skew by
-0.105 ns, three antenna nets and one routing marker; `runs/frozen_partial.rst` compares the two. Timing is
-extracted, at the slow (1.08 V, 125 C) and fast (1.32 V, -40 C) corners with 5% derates and the specification's
-uncertainties.
+The figures come from run `closure`, which rebuilt the macro from the frozen RTL through every stage with the flow
+of commit `74ef1dd`, and from the whole sign-off run of that database. Timing is extracted, at the slow
+(1.08 V, 125 C), typical and fast (1.32 V, -40 C) corners with 5% derates and the specification's uncertainties,
+each corner in a session of its own. `runs/closure.rst` and `runs/clock_balance.rst` give the stages.
 
 | target | required | measured | run | state |
 |---|---|---|---|---|
-| function | bit-exact against the reference model | both benches pass (11 macro runs, 5 row runs), gate-level simulation of the final netlist passes all 11 | `second_signoff` | met |
+| sign-off of `barbtail` | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, none open | `closure` | met |
+| function | bit-exact against the reference model | macro bench 15 of 15 runs, gate-level simulation of the final netlist 22 of 22 items | `closure` | met |
 | throughput | at most 8 cycles a point, 6 to 12 multipliers | 5.99 (6, the default), 4.18 (8), 3.94 (12) | `checks/throughput.sh` | met |
-| core clock `clk` | 8.51 ns at every corner, both modes | worst setup slack +0.107 ns (slow), worst hold slack +0.025 ns (fast), `func` and `shift`; setup -0.262 ns on the frozen layout | `second_signoff`, `frozen_partial` | met, missed on the frozen layout |
-| fabric clock `hclk` | 20 ns | included above | `second_signoff` | met |
-| insertion delay | 2.0 to 2.7 ns at the port registers, slow corner | mean 2.534 ns (2.445 to 2.865) | `checks/clock_tree.tcl` | met |
-| skew | at most 0.5 ns over the flip-flops | 0.514 ns at slow, 0.313 typical, 0.222 fast; 0.605 at slow on the frozen layout | `checks/clock_tree.tcl` | missed by 14 ps |
-| memory clock lead | about 1 ns ahead of the flip-flops | 1.166 ns at slow, 0.745 typical, 0.509 fast | `checks/clock_tree.tcl` | met |
-| outline | about 1.3 tall to 1 wide at 56% | 1546.08 x 2014.74 um core at 56.0% | `outline_placement` | met |
-| size | about 32,000 placed cells | 57,347 logic cells and 11,312 flip-flops at synthesis | `second_signoff` | planned size corrected |
-| routing | no violation, signals on Metal1 to Metal5 | no router violation, no open or short, 4.53 m of signal wire on Metal2 to Metal5; one marker and three antenna nets on the frozen layout | `second_signoff`, `frozen_partial` | met, missed on the frozen layout |
-| DRC and LVS | clean, no waiver | no DRC violation, LVS clean with the memories as the kit's black boxes; not run on the frozen layout | `second_signoff` | met |
-| static IR drop | 1.5% of the 2% in the macro | 0.08% on VDD and 0.06% on VSS, fed over the TopMetal1 pin straps | `second_signoff` | met |
-| power | reported | 69.0 mW with the bench's workload at the typical corner, 35.9 mW of it in the clock network | `second_signoff` | reported |
-| electrical | Liberty slew, capacitance, fanout; a buffer at every port | 7 memory input pins over slew, 20 memory outputs over capacitance, 64 ports without a buffer; 1, 2 and 0 on the frozen layout | `second_signoff`, `frozen_partial` | open |
-| RTL and netlist compared | every register | 109 registers differ, the register code that the freeze changed; all match on the frozen layout | `second_signoff`, `frozen_partial` | met on the frozen layout |
-| scan | every chain flushes | 8 chains of 1499 (six), 1494 and 824 flip-flops flush in the placed and the routed netlist | `checks/scan_shift.sh` | met |
+| core clock `clk` | 8.51 ns at every corner, both modes | setup WNS `func` +0.008 ns slow, +2.119 typical, +2.789 fast; `shift` +6.026, +7.063, +7.641 | `closure` | met |
+| hold | every corner, both modes | hold WNS `func` +0.177 ns slow, +0.103 typical, +0.037 fast; `shift` +0.177, +0.103, +0.037 | `closure` | met |
+| fabric clock `hclk` | 20 ns | included above | `closure` | met |
+| insertion delay | 2.0 to 2.7 ns at every port register of `clk`, slow corner | 2.339 to 2.623 ns (289 port registers) | `checks/clock_tree.tcl` | met |
+| skew | at most 0.5 ns over the flip-flops | 0.362 ns at slow, 0.257 typical, 0.192 fast | `checks/clock_tree.tcl` | met |
+| memory clock lead | about 1 ns ahead of the flip-flops | 1.192 ns at slow, 0.761 typical, 0.517 fast | `checks/clock_tree.tcl` | met |
+| clock balancing | structure, not padding | 265 balancing cells (2,404 um2), against 2,672 (24,240 um2) with the first pass's method on the same placement | `runs/clock_balance.rst` | met |
+| outline | die at most 3,170,000 um2, 1.3 tall to 1 wide at 56% | 1561.44 x 2029.86 um (3,169,502 um2), 56.0% at floorplan | `closure` | met |
+| size | about 32,000 placed cells | 57,097 logic cells and 11,313 flip-flops at synthesis, 80,831 placed cells without fill | `closure` | planned size corrected |
+| routing | no violation, signals on Metal1 to Metal5 | no router marker, no open or short after the patch stage | `closure` | met |
+| DRC and LVS | clean, no waiver | no DRC violation with the kit's deck and its extra rule sets, LVS clean with the memories as the kit's black boxes | `closure` | met |
+| antennas | none | no net over the ratio | `closure` | met |
+| power grid | Metal5 and TopMetal1 | TopMetal1 straps and Metal5 straps in the core and over the memories | `runs/grid_metal5_core.rst` | met |
+| static IR drop | 1.5% of the 2% in the macro | 0.07% on VDD (0.82 mV) and 0.05% on VSS, every TopMetal1 strap fed | `closure` | met |
+| power | reported | 61.8 mW with the bench's workload at the typical corner, 28.7 mW of it in the clock network (69.0 and 35.9 mW in run `second_signoff`) | `closure` | reported |
+| electrical | Liberty slew, capacitance, fanout; a buffer at every port | 19 of 19 items, every port buffered | `closure` | met |
+| RTL and netlist compared | every register | equivalence 6 of 6, RTL 7 of 7 | `closure` | met |
+| scan | every chain flushes | 8 chains of 1499 (six), 1495 and 824 flip-flops flush in the routed netlist | `checks/scan_shift.sh` | met |
 | four-state | no unknown control output after reset | passes at both levels | `checks/four_state.sh` | met |
-| mutants | 26 of 30 and 14 of 20 | 27 of 30 and 18 of 20 | `second_signoff` | met |
-| coverage | 90% of lines and branches | 98.5% of lines, 98.2% of branches | `second_signoff` | met |
-| Liberty views | slow, typical, fast; chain slack within 50 ps of flat timing | 349 of 360 chain paths within 50 ps at slow, all 360 at fast; worst +0.075 ns in setup and -0.066 ns in hold | `checks/row_timing.sh` | missed on 11 paths |
-| test row | abutted, routed, no opens or shorts at the chain pins | four instances abutted on a 6326.40 x 2113.02 um die, every east chain pin on its neighbour's west pin, routed with no violation, no open or short; slack, electrical, DRC, LVS and IR drop pass; gate-level runs from random starts and the mutant bars fail | `row_first_signoff`, `make check-row` | open |
+| mutants | 26 of 30 and 14 of 20 (macro), 85% and 70% (row) | macro 27 of 30 and 18 of 20 (90% and 90%); row 27 of 30 and 15 of 20 at RTL | `closure`, `row_closure` | met |
+| Liberty views | slow, typical, fast; chain slack within 50 ps of flat timing | 0 of 360 chain paths over 50 ps at slow (worst -0.023 ns in setup, +0.028 ns in hold) and at fast (-0.013, +0.016 ns) | `checks/row_timing.sh` on `closure` | met |
+| test row | abutted, routed, no opens or shorts at the chain pins | four instances of the closure macro abutted on a 6326.40 x 2113.02 um die, every east chain pin on its neighbour's west pin (`make check-row`, 12 of 12); the row's whole sign-off run on these views had not finished at this commit | `make check-row` | open |
 
 ## Status
 
-Both levels have a routed database, a GDS and a whole sign-off run, and the macro has its views and a second
-whole run. The row's run passed 22 checks, DRC and LVS among them, and failed seven: mutants, gate-level
-simulation, parasitics of the abutted chain nets, three configuration items (fixed since, not rerun as a whole),
-and levels, which waits for the macro. Nothing is signed off: every miss stands in `signoff/pending` with its figure and cause.
+The macro `barbtail` is signed off: the whole run of `signoff/barbtail.toml` on the database of run `closure`
+gave SIGNOFF PASS with no pending item, and the project's own checks pass on the same database (clock tree at
+three corners, scan shift through all eight chains, four-state at both levels, throughput at 6, 8 and 12
+multipliers, and the flat timing of the row's chain paths at slow and fast). `signoff/pending` holds one item of
+the row, a fault of the sign-off command's parasitics check on abutted nets.
 
-Open, in the order of the flow:
+Open:
 
-- The layout of the frozen RTL: setup at the early start counter of the integral builder (-0.262 ns on five
-  endpoints), the skew pull of the ECO, which made the skew worse on this layout (0.605 ns), three antenna nets,
-  one routing marker at a north pin, and one memory input and two memory outputs over their limits. DRC, LVS,
-  power, IR drop and the simulations were not rerun on it.
-- The row's gate-level runs from random starts, and a second whole run of the row, on the views of the frozen
-  layout, after the constraint fixes.
-- Eleven chain paths of the row whose Liberty slack differs from flat timing by more than 50 ps at the slow
-  corner, at most 75 ps. The check arcs of the views are taken at the driving cell of the constraints, not at
-  the neighbour's real output slew.
-- The row bench's mutant catch (20 of 30 and 10 of 20 against bars of 85% and 70%).
-- The Metal5 core straps of the grid, which pdngen refused over the Metal1 rails
-  (`runs/grid_metal5_over_rails.rst`). The drop is 0.08% without them.
+- The row's whole sign-off run on the closure views, started after the macro's PASS. The row's gate-level runs
+  from random starts have not yet been run on the new bench.
+- `make signoff` has not been run as one command from a clean checkout. Its parts were run one after the other
+  in the build folder of run `closure`.
+- The core Metal5 straps are cut around the other supply's via stacks by the patch stage after routing. Placing
+  them between the rails in the grid stage would need no cuts and waits for the next rebuild
+  (`runs/closure.rst`).
+- The setup slack at the slow corner is +0.008 ns, on a counter of the boundary link after 40 logic levels.
+- The macro bench starts its reset as the row bench did before it was fixed; its gate-level runs pass, but it was
+  not checked from random starts beyond the sign-off command's own.
 - The weakness that the boundary link carries no frame identity (doc/spec.rst), and a restart record that
   reaches the first frame after reset while it waits for its first row, which the RTL counts as a lost link
   and the functional model cannot place in time.
@@ -107,10 +107,21 @@ The test command is `make test`, which runs `.ci/run`:
 `make signoff` rebuilds both levels from the checkout through their GDS and views, runs `signoff` whole on
 `signoff/barbtail.toml` and `signoff/barbtail_row.toml`, and then the project's own checks: the scan shift,
 the clock figures at three corners (`make clock-check`), the flat row timing (`make row-timing`), the
-four-state simulation and the throughput, with the damaged inputs that each must refuse. It has not been run as
-one command yet. Its parts took, on 8 threads: synthesis 2 minutes, floorplan to placement 12, the clock tree
-stages 16, global route 7, detailed route 38, the ECO 26, the final stage and views 10, the row 7, the macro's
-sign-off run 65 to 70, and the row's more than 25 before its DRC, so about four hours.
+four-state simulation and the throughput, with the damaged inputs that each must refuse. It has not yet been run
+as one command from a clean checkout. In run `closure` its parts took, on 8 threads: synthesis 3 minutes,
+floorplan to placement 22, the clock tree stages 21, global route 9, detailed route 54, the ECO 40, the patch and
+final stages 7, the views 12, the row 20, the macro's sign-off run 93 minutes and the row's about 60, so about
+six hours one after the other.
+
+## Hand-off
+
+`make handoff` gathers the hand-off views of the built macro under `build/handoff/` (GDS, LEF, Liberty at slow,
+typical and fast, netlist, SPEF at each corner, the SDC of both modes, the specification, the interface and
+integration notes and the reference model) with a `MANIFEST.sha256` of every file. It reuses what `make signoff`
+built and rebuilds whatever is out of date. The abstract and the three Liberty views of the signed-off database
+are also committed in `views/` by `make commit-views`, the test row reads them from there, and every sign-off run
+of the macro compares them with the ones it rebuilds (`[[rebuilt]]` in `signoff/barbtail.toml`). The chip's
+integration is described in [doc/integration.rst](doc/integration.rst).
 
 Each physical stage saves its database under `build/barbtail/` (`make synth`, `floorplan`, `global-place`,
 `place`, `clock-tree`, `route`, `final`, `gds`, `views`) and reruns only when the content of its inputs changes.
