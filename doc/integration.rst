@@ -8,9 +8,8 @@ their common edge. The test row ``barbtail_row`` is the reference arrangement, w
 and ``u_strip3`` at the east end, and it is built and checked by sign-off runs on the macro's views as a chip
 would be.
 
-Every figure below names the run that measured it. ``second_signoff`` is the last whole sign-off run of the macro,
-``frozen_partial`` a partial run on the layout of the frozen RTL, and ``row_first_signoff`` the whole run of the
-test row on the views of ``second_signoff``. None of the three passed sign-off as a whole.
+Every figure below names the run that measured it. ``closure`` is the macro that passed sign-off, built from the
+frozen RTL, and ``row_closure`` the test row built on its committed views.
 
 Placement and abutment
 ----------------------
@@ -30,7 +29,7 @@ unrouted nets, as the test row's does.
 The abstract blocks Metal1 to TopMetal1 over the whole outline. The test row keeps one row (3.78 um) and eight
 sites (3.84 um) around the strips free of cells, and routes its own signals in a channel outside them.
 
-.. list-table:: Test row (run ``row_first_signoff``)
+.. list-table:: Test row (run ``row_closure``)
    :header-rows: 1
    :widths: 36 64
 
@@ -45,7 +44,7 @@ sites (3.84 um) around the strips free of cells, and routes its own signals in a
    * - chain pins on their neighbour's pins
      - all 60 of every abutted edge (``make check-row``, 12 of 12 items)
    * - cells of the row
-     - 629 port and distribution cells, 1,445 hold delay cells, 701 antenna diodes
+     - 630 port and distribution cells, 1,422 hold delay cells, 670 antenna diodes
    * - detailed route
      - no router violation, no open or short
 
@@ -90,8 +89,10 @@ from the same mean.
 
 The test row feeds ``clk`` and ``hclk`` from trunks along its north channel, with a repeater at most every
 800 um and one buffer just above the clock pin of each strip, so the outer strips are clocked later than the
-inner ones. Every slack item of the row passed at both corners (run ``row_first_signoff``, 24 of 24 items, worst
-setup slack +0.014 ns and worst hold slack +0.018 ns).
+inner ones. Because the row times its depth budget from its own ``clk`` pin, the late feed of the east strip and
+the macro's insertion both count against that budget: ``depth_ready[3]`` misses output setup by 0.149 ns at the
+slow corner (run ``row_closure``, 23 of 24 slack items). A chip that times the depth stream from the mean
+arrival at the port registers, as the macro's constraints do, has the macro's own margin of 3.0 ns on this path.
 
 .. list-table:: ``clk`` of the macro (``make clock-check``, run ``closure``)
    :header-rows: 1
@@ -234,17 +235,16 @@ should cross them at a pitch like the test row's.
      - Run
    * - macro
      - 1.5%
-     - 0.08% on ``VDD``, 0.06% on ``VSS``
-     - ``second_signoff``
+     - 0.07% on ``VDD`` (0.82 mV), 0.05% on ``VSS``
+     - ``closure``
    * - test row
      - 0.5%
-     - passed, figure not recorded
-     - ``row_first_signoff``
+     - 0.03% on ``VDD`` and ``VSS``
+     - ``row_closure``
 
-The power of one instance is 69.0 mW with the workload of its bench at 8.51 ns and the typical corner, 35.9 mW of
-it in the clock network (run ``second_signoff``). The test row, four instances and its own cells, draws 276.4 mW
-with the row bench's workload (run ``row_first_signoff``). Neither drop nor power was measured on the layout of
-the frozen RTL.
+The power of one instance is 61.8 mW with the workload of its bench at 8.51 ns and the typical corner, 28.7 mW of
+it in the clock network (run ``closure``). The test row, four instances and its own cells, draws 247.4 mW with the
+row bench's workload (run ``row_closure``).
 
 Timing views
 ------------
@@ -258,8 +258,8 @@ should read them the same way, one corner in each timing session.
 The views were written from the functional constraints, without a driving cell on the clock pins, so that no arc
 carries a driver's delay. ``write_timing_model`` leaves the constraints' 5% derates out of the model, and the
 chip's own derates reach only its delay arcs. The setup and hold arcs of every input are therefore raised by what
-the derates add to that input's check inside the macro, 0.07 to 0.36 ns at the slow corner and 0.03 to 0.14 ns
-at the fast one (views of run ``second_signoff``). The chip must not derate the check arcs of ``barbtail`` a
+the derates add to that input's check inside the macro, 0.06 to 0.33 ns at the slow corner and 0.03 to 0.14 ns
+at the fast one (views of run ``closure``). The chip must not derate the check arcs of ``barbtail`` a
 second time. The clock-to-output arcs are left at their nominal value, and the chip derates them as cell arcs.
 The arcs of ``rst_n`` and ``hresetn`` are kept as written, because they stand for a delay bound and a recovery
 check. The views cover the functional mode only, and ``scan_en`` and ``test_mode`` have no arcs.
@@ -271,10 +271,12 @@ registers through ``at_mean_arrival``, a procedure of the sign-off command's ``/
 without it must replace those lines with its own reference before it reads them.
 
 ``make row-timing`` compares the slack of each chain path between neighbours on the Liberty views with flat timing
-of the routed netlists and their parasitics, and the specification asks for agreement within 50 ps. The figures
-below come from the views of run ``second_signoff`` in the row of run ``row_first_signoff``.
+of the routed netlists and their parasitics, and the specification asks for agreement within 50 ps. The views
+are written with the chain inputs driven by ``sg13g2_buf_4``, the neighbour's own output port buffer, because the
+first cell behind each chain input follows its input slew closely (``runs/row_timing_views.rst``). The figures
+below come from the views of run ``closure`` in the row built on them.
 
-.. list-table:: Chain paths, Liberty views against flat timing
+.. list-table:: Chain paths, Liberty views against flat timing (run ``closure``)
    :header-rows: 1
    :widths: 20 40 40
 
@@ -282,25 +284,23 @@ below come from the views of run ``second_signoff`` in the row of run ``row_firs
      - Paths within 50 ps
      - Worst difference
    * - slow
-     - 349 of 360
-     - +0.075 ns in setup, -0.066 ns in hold, both at ``res_ready[1]``
+     - 360 of 360
+     - -0.023 ns in setup, +0.028 ns in hold, both at ``bnd_valid[1]``
    * - fast
      - 360 of 360
-     -
-
-The eleven paths over 50 ps are open. The check arcs are taken at the driving cell of the constraints, not at
-the real output slew of the neighbour, which is the likely cause but has not been shown.
+     - -0.013 ns in setup, +0.016 ns in hold, both at ``bnd_ready[3]``
 
 Antennas at the edge
 --------------------
 
 The abstract gives no antenna areas, so the chip's antenna check cannot see a chip wire that ends on a macro
 input, or on a gate of the chip that a macro output drives. Inside the macro every data port has a buffer beside
-its pin (run ``frozen_partial``, 144 ports buffered and none left without). The chip must place an antenna diode
+its pin (run ``closure``: 124 input and 101 output buffers placed in the placement stage, and the sign-off's
+electrical check finds no port without one). The chip must place an antenna diode
 (``sg13g2_antennanp``) beside each macro input that its wires reach, on its own side of the edge, and beside
 each of its gates that a macro output drives, before global routing. The test row places one 6 um outside each
-strip input and one beside each gate that a strip drives, and its 701 diodes include those of its own antenna
-repair (run ``row_first_signoff``). The abutted chain pins carry no chip wire and need none.
+strip input and one beside each gate that a strip drives, and its 670 diodes include those of its own antenna
+repair (run ``row_closure``). The abutted chain pins carry no chip wire and need none.
 
 The kit's antenna deck counts a driver that only a higher metal joins, so a clean DRC of the chip's GDS does not
 prove that these nets keep the antenna rule. No stricter antenna check has been run on the test row.

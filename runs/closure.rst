@@ -194,7 +194,8 @@ Router markers 0, DRC 0, LVS clean, no antenna net, IR drop 0.07% (0.82 mV) on V
 the bench's workload at the typical corner is 61.8 mW, 28.7 mW of it in the clock network (69.0 and 35.9 mW in
 run ``second_signoff``). 80,831 placed cells cover 69.0% of the core with the memories. Coverage 98.5% of lines
 and 98.2% of branches, mutants 90% of the draw and 90% of the control mutants. The ``[[rebuilt]]`` comparison of
-the committed views was added to the configuration after this run had read it, so it was not judged here.
+the committed views was added to the configuration after this run had read it. A partial run of that check alone
+(``--only rebuilt``) passed 4 of 4 items on the same views.
 
 The setup margin at the slow corner is small. The worst path runs from ``u_chain_boundary.own_read`` through
 about 40 logic levels to ``u_chain_boundary.pair_count[10]``, launched at 2.525 ns and captured at 2.156 ns on

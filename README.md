@@ -57,22 +57,26 @@ each corner in a session of its own. `runs/closure.rst` and `runs/clock_balance.
 | RTL and netlist compared | every register | equivalence 6 of 6, RTL 7 of 7 | `closure` | met |
 | scan | every chain flushes | 8 chains of 1499 (six), 1495 and 824 flip-flops flush in the routed netlist | `checks/scan_shift.sh` | met |
 | four-state | no unknown control output after reset | passes at both levels | `checks/four_state.sh` | met |
-| mutants | 26 of 30 and 14 of 20 (macro), 85% and 70% (row) | macro 27 of 30 and 18 of 20 (90% and 90%); row 27 of 30 and 15 of 20 at RTL | `closure`, `row_closure` | met |
+| mutants | 26 of 30 and 14 of 20 (macro), 85% and 70% (row) | macro 90% of the draw and 90% of the control mutants, row 90% and 75% | `closure`, `row_closure` | met |
 | Liberty views | slow, typical, fast; chain slack within 50 ps of flat timing | 0 of 360 chain paths over 50 ps at slow (worst -0.023 ns in setup, +0.028 ns in hold) and at fast (-0.013, +0.016 ns) | `checks/row_timing.sh` on `closure` | met |
-| test row | abutted, routed, no opens or shorts at the chain pins | four instances of the closure macro abutted on a 6326.40 x 2113.02 um die, every east chain pin on its neighbour's west pin (`make check-row`, 12 of 12); the row's whole sign-off run on these views had not finished at this commit | `make check-row` | open |
+| test row | abutted, routed, no opens or shorts at the chain pins | four instances of the closure macro abutted on a 6326.40 x 2113.02 um die, every east chain pin on its neighbour's west pin (`make check-row`, 12 of 12), routed with no violation, open or short, DRC 0, LVS clean; whole run SIGNOFF FAIL on one slack item (output setup -0.149 ns at `depth_ready[3]`) and open on the parasitics of abutted nets (a fault of the command) | `row_closure`, `make check-row` | requirement met, row not signed off |
 
 ## Status
 
 The macro `barbtail` is signed off: the whole run of `signoff/barbtail.toml` on the database of run `closure`
 gave SIGNOFF PASS with no pending item, and the project's own checks pass on the same database (clock tree at
 three corners, scan shift through all eight chains, four-state at both levels, throughput at 6, 8 and 12
-multipliers, and the flat timing of the row's chain paths at slow and fast). `signoff/pending` holds one item of
-the row, a fault of the sign-off command's parasitics check on abutted nets.
+multipliers, and the flat timing of the row's chain paths at slow and fast). `signoff/pending` holds two items of
+the row: its slack at the depth ports and a fault of the sign-off command's parasitics check on abutted nets.
 
 Open:
 
-- The row's whole sign-off run on the closure views, started after the macro's PASS. The row's gate-level runs
-  from random starts have not yet been run on the new bench.
+- The row's whole run (`row_closure`) gave SIGNOFF FAIL on one item: output setup at its depth ports, -0.149 ns
+  at the slow corner on `depth_ready[3]`. The row times the 4.26 ns budget from its own `clk` pin, and the east
+  strip is fed 0.694 ns after that pin and gives `depth_ready` 3.318 ns after its own (`runs/row_closure.rst`).
+  No fix has been tried. The parasitics item stays open on a fault of the command (180 abutted chain nets read
+  as unrouted, `make check-row` stands in). Everything else passed, gate-level runs from random starts and the
+  mutant bars among them.
 - `make signoff` has not been run as one command from a clean checkout. Its parts were run one after the other
   in the build folder of run `closure`.
 - The core Metal5 straps are cut around the other supply's via stacks by the patch stage after routing. Placing
@@ -110,8 +114,8 @@ the clock figures at three corners (`make clock-check`), the flat row timing (`m
 four-state simulation and the throughput, with the damaged inputs that each must refuse. It has not yet been run
 as one command from a clean checkout. In run `closure` its parts took, on 8 threads: synthesis 3 minutes,
 floorplan to placement 22, the clock tree stages 21, global route 9, detailed route 54, the ECO 40, the patch and
-final stages 7, the views 12, the row 20, the macro's sign-off run 93 minutes and the row's about 60, so about
-six hours one after the other.
+final stages 7, the views 12, the row 20, the macro's sign-off run 93 minutes and the row's 40, so about six
+hours one after the other.
 
 ## Hand-off
 
