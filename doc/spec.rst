@@ -621,7 +621,9 @@ The outline is fixed at RTL freeze from the measured cell area. The synthesized 
 cells at floorplan (57,347 logic cells, synthesis buffers removed), and with the 0.695 mm2 of macros a utilization
 of 56% (standard cells and macros over the core area, at floorplan, before scan and the clock tree) gives a core of
 3.115 mm2. At 1.3 tall to 1 wide this is a core of 1546.08 x 2014.74 um, on a die of 1561.44 x 2029.86 um with
-its margins of 7.68 um and 7.56 um. The area is about twice the plan's estimate of 0.50 mm2 of cells.
+its margins of 7.68 um and 7.56 um. The area is about twice the plan's estimate of 0.50 mm2 of cells. The
+floorplan stage holds this core size for every later netlist, and the netlist of the second freeze fills it to
+56.0% as well.
 
 The four 512 x 64 macros stand upright (rotated by 90 degrees, 191 um wide and 784 um tall) flush with the west
 and east core edges, with their pins facing the core centre. The integral banks take the lower half, even rows
@@ -666,9 +668,11 @@ Power grid
 The grid uses Metal1 rails, Metal5 horizontal straps and TopMetal1 vertical straps. Its supply pins are the
 TopMetal1 straps, which the chip joins from TopMetal2. The Metal4 supply pins of an upright SRAM run horizontally
 and are joined from the straps above them. The unrotated SRAMs are joined by Metal5 straps across their Metal4
-pins. As built so far, the Metal5 straps lie only over the memories: pdngen refuses horizontal Metal5 straps
-across the core rows, so the core rails join the TopMetal1 straps directly by via stacks. The core Metal5 straps
-and the static drop are still open. The SRAM array supply pin joins ``VDD``. Signals use Metal1 to Metal5 only, and not TopMetal1 or TopMetal2.
+pins. The core rails join the TopMetal1 straps directly by via stacks, and the core Metal5 straps (2 um every
+75.6 um) form a grid of their own that joins TopMetal1 only, because pdngen refuses horizontal straps in the grid
+of the rails. Each core Metal5 strap is cut 0.5 um clear of the other supply's via stacks after routing, since the
+two grids are built apart. The static drop is 0.07% on ``VDD`` in run ``closure``. The SRAM array supply pin
+joins ``VDD``. Signals use Metal1 to Metal5 only, and not TopMetal1 or TopMetal2.
 
 The static drop limit of 2% per rail is shared out between the levels, because their drops add. The macro takes
 1.5% (18 mV of the nominal 1.20 V) and the row or chip above it 0.5% (6 mV).
