@@ -45,7 +45,7 @@ each corner in a session of its own. `runs/closure.rst` and `runs/clock_balance.
 | skew | at most 0.5 ns over the flip-flops | 0.362 ns at slow, 0.257 typical, 0.192 fast | `checks/clock_tree.tcl` | met |
 | memory clock lead | about 1 ns ahead of the flip-flops | 1.192 ns at slow, 0.761 typical, 0.517 fast | `checks/clock_tree.tcl` | met |
 | clock balancing | structure, not padding | 265 balancing cells (2,404 um2), against 2,672 (24,240 um2) with the first pass's method on the same placement | `runs/clock_balance.rst` | met |
-| outline | die at most 3,170,000 um2, 1.3 tall to 1 wide at 56% | 1561.44 x 2029.86 um (3,169,502 um2), 56.0% at floorplan | `closure` | met |
+| outline | die at most 3,170,000 um2, 1.3 tall to 1 wide at 56% | 1561.44 x 2029.86 um (3,169,505 um2), 56.0% at floorplan | `closure` | met |
 | size | about 32,000 placed cells | 57,097 logic cells and 11,313 flip-flops at synthesis, 80,831 placed cells without fill | `closure` | planned size corrected |
 | routing | no violation, signals on Metal1 to Metal5 | no router marker, no open or short after the patch stage | `closure` | met |
 | DRC and LVS | clean, no waiver | no DRC violation with the kit's deck and its extra rule sets, LVS clean with the memories as the kit's black boxes | `closure` | met |
