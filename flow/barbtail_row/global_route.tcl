@@ -64,6 +64,8 @@ global_connect
 # The row has few cells and its pins need little access, while the hold delay chains crowd the channel beside each
 # pin group, so Metal2 and Metal3 keep more of their tracks than in the macro.
 set_global_routing_layer_adjustment Metal2-Metal3 0.3
+# The clock trunks have their wide rule on Metal4 and Metal5 only, so the clock nets keep to those layers.
+set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 set report $::env(BUILD_DIR)/reports/5_1_global_route_congestion.rpt
 utl::teeStringBegin
 global_route -congestion_iterations 30 -congestion_report_file $report -verbose

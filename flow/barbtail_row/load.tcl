@@ -44,9 +44,9 @@ foreach port {clk hclk} {
 }
 read_constraints $::env(PROJECT_DIR)/constraints/barbtail_row_func.sdc
 source $platform_dir/setRC.tcl
-# Clock wires are estimated as Metal5. The trunks run mostly on Metal3, but their extracted latency lies within 40 ps of
-# this estimate at both corners, while a Metal4 estimate put the clock 130 ps late at the fast corner, which hold
-# repair then spent as extra delay on every input.
+# Clock wires are estimated as Metal5. The trunks run on Metal5 with a wide rule that the estimate does not know, and
+# their extracted latency at the slow corner lies within 16 ps of this estimate at every strip (run row_feed). A Metal4
+# estimate put the clock 130 ps late at the fast corner, which hold repair then spent as extra delay on every input.
 set_wire_rc -clock -layer Metal5
 
 # routing, once the tracks exist
