@@ -12,7 +12,7 @@ export QT_QPA_PLATFORM := offscreen
 BARBTAIL_RTL = rtl/barbtail_pkg.sv $(filter-out rtl/barbtail_pkg.sv rtl/barbtail_row.sv,$(sort $(wildcard rtl/*.sv)))
 ROW_RTL = $(BARBTAIL_RTL) rtl/barbtail_row.sv
 
-.PHONY: all synth synth-row floorplan global-place place clock-tree clock-check clock-check-bad signoff picture mutants four-state throughput bench early check-floorplan check-floorplan-bad ci test clean FORCE
+.PHONY: all synth synth-row floorplan global-place place clock-tree clock-check clock-check-bad signoff release picture mutants four-state throughput bench early check-floorplan check-floorplan-bad ci test clean FORCE
 .DELETE_ON_ERROR:
 all: place
 
@@ -181,6 +181,17 @@ signoff: $(BUILD)/barbtail/6_final.gds views $(BUILD)/barbtail_row/6_final.gds
 	for level in barbtail barbtail_row; do \
 		python3 -c 'import json, sys; print(sys.argv[1], json.load(open(sys.argv[2]))["verdict"])' \
 			$$level $(BUILD)/signoff/$$level/report.json; \
+	done
+
+# release check
+# The sign-off command's release bars, under which nothing may be open, on the databases that make signoff built.
+# Each level writes to a folder of its own, so that the row's run still reads the macro's verdict of make signoff.
+release:
+	-$(SIGNOFF_RUN) signoff/barbtail.toml --release --out $(BUILD)/signoff/barbtail.release
+	-$(SIGNOFF_RUN) signoff/barbtail_row.toml --release --out $(BUILD)/signoff/barbtail_row.release
+	for level in barbtail barbtail_row; do \
+		python3 -c 'import json, sys; print(sys.argv[1], "release", json.load(open(sys.argv[2]))["verdict"])' \
+			$$level $(BUILD)/signoff/$$level.release/report.json; \
 	done
 
 ci:

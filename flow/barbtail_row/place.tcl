@@ -24,8 +24,11 @@ buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
 detailed_placement
 
 # electrical repair
+# scan_en and test_mode run from their north pins to all four strips, 2.4 mm each way. The placement estimate kept
+# scan_en's port buffer within the slew limit, but once routed beside the clock trunks its west end had 3.13 ns at
+# the slow corner against 2.507 (run row_feed), so every net longer than 1 mm gets repeaters whatever the estimate.
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length 1000
 read_constraints $::env(PROJECT_DIR)/constraints/barbtail_row_func.sdc
 
 # setup repair at the slow corner
