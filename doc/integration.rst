@@ -9,7 +9,8 @@ and ``u_strip3`` at the east end, and it is built and checked by sign-off runs o
 would be.
 
 Every figure below names the run that measured it. ``closure`` is the macro that passed sign-off, built from the
-frozen RTL, and ``row_closure`` the test row built on its committed views.
+frozen RTL, and ``row_final`` the test row built on its committed views with its present clock feed (``row_closure``
+was the same row with the earlier feed).
 
 Placement and abutment
 ----------------------
@@ -29,7 +30,7 @@ unrouted nets, as the test row's does.
 The abstract blocks Metal1 to TopMetal1 over the whole outline. The test row keeps one row (3.78 um) and eight
 sites (3.84 um) around the strips free of cells, and routes its own signals in a channel outside them.
 
-.. list-table:: Test row (run ``row_closure``)
+.. list-table:: Test row (run ``row_final``)
    :header-rows: 1
    :widths: 36 64
 
@@ -44,7 +45,7 @@ sites (3.84 um) around the strips free of cells, and routes its own signals in a
    * - chain pins on their neighbour's pins
      - all 60 of every abutted edge (``make check-row``, 12 of 12 items)
    * - cells of the row
-     - 630 port and distribution cells, 1,422 hold delay cells, 670 antenna diodes
+     - 640 port, clock and distribution cells, 1,386 hold delay cells, 679 antenna diodes
    * - detailed route
      - no router violation, no open or short
 
@@ -87,12 +88,16 @@ chain paths with the Liberty views, which count each instance from its own ``clk
 2.7 ns tells the chip where the port registers lie for its own paths to the depth stream, whose budgets count
 from the same mean.
 
-The test row feeds ``clk`` and ``hclk`` from trunks along its north channel, with a repeater at most every
-800 um and one buffer just above the clock pin of each strip, so the outer strips are clocked later than the
-inner ones. Because the row times its depth budget from its own ``clk`` pin, the late feed of the east strip and
-the macro's insertion both count against that budget: ``depth_ready[3]`` misses output setup by 0.149 ns at the
-slow corner (run ``row_closure``, 23 of 24 slack items). A chip that times the depth stream from the mean
-arrival at the port registers, as the macro's constraints do, has the macro's own margin of 3.0 ns on this path.
+The test row feeds ``clk`` and ``hclk`` from its north pins through a small and a large inverter, then one
+inverter for each half of the row, which drives a wide trunk along the north channel to an inverter just above
+the clock pin of every strip (``runs/row_feed.rst``). At the slow corner ``clk`` reaches the strips 0.518, 0.426,
+0.421 and 0.488 ns after the row's pin (run ``row_final``). Because the row times its depth budget from its own
+``clk`` pin, the feed of an outer strip and the macro's insertion both count against that budget: ``depth_ready``
+meets output setup by 0.023 ns at the slow corner (run ``row_final``), and missed by 0.149 ns with the buffered
+trunks of run ``row_closure``, which fed the east strip at 0.694 ns. A chip that counts the depth stream from its
+own pin in the same way must feed each instance within about 0.54 ns at the slow corner; one that times it from
+the mean arrival at the port registers, as the macro's constraints do, has the macro's own margin of 3.0 ns on this
+path.
 
 .. list-table:: ``clk`` of the macro (``make clock-check``, run ``closure``)
    :header-rows: 1
@@ -239,12 +244,12 @@ should cross them at a pitch like the test row's.
      - ``closure``
    * - test row
      - 0.5%
-     - 0.03% on ``VDD`` and ``VSS``
-     - ``row_closure``
+     - 0.03% on ``VDD`` (0.37 mV), 0.05% on ``VSS``
+     - ``row_final``
 
 The power of one instance is 61.8 mW with the workload of its bench at 8.51 ns and the typical corner, 28.7 mW of
-it in the clock network (run ``closure``). The test row, four instances and its own cells, draws 247.4 mW with the
-row bench's workload (run ``row_closure``).
+it in the clock network (run ``closure``). The test row, four instances and its own cells, draws 247.3 mW with the
+row bench's workload (run ``row_final``).
 
 Timing views
 ------------
@@ -274,9 +279,9 @@ without it must replace those lines with its own reference before it reads them.
 of the routed netlists and their parasitics, and the specification asks for agreement within 50 ps. The views
 are written with the chain inputs driven by ``sg13g2_buf_4``, the neighbour's own output port buffer, because the
 first cell behind each chain input follows its input slew closely (``runs/row_timing_views.rst``). The figures
-below come from the views of run ``closure`` in the row built on them.
+below come from the views of run ``closure`` in the row of run ``row_final`` built on them.
 
-.. list-table:: Chain paths, Liberty views against flat timing (run ``closure``)
+.. list-table:: Chain paths, Liberty views against flat timing (views of run ``closure``, row of run ``row_final``)
    :header-rows: 1
    :widths: 20 40 40
 
@@ -285,10 +290,10 @@ below come from the views of run ``closure`` in the row built on them.
      - Worst difference
    * - slow
      - 360 of 360
-     - -0.023 ns in setup, +0.028 ns in hold, both at ``bnd_valid[1]``
+     - -0.026 ns in setup at ``bnd_ready[1]``, +0.033 ns in hold at ``bnd_valid[3]``
    * - fast
      - 360 of 360
-     - -0.013 ns in setup, +0.016 ns in hold, both at ``bnd_ready[3]``
+     - -0.015 ns in setup, +0.019 ns in hold, both at ``bnd_ready[1]``
 
 Antennas at the edge
 --------------------
@@ -299,8 +304,8 @@ its pin (run ``closure``: 124 input and 101 output buffers placed in the placeme
 electrical check finds no port without one). The chip must place an antenna diode
 (``sg13g2_antennanp``) beside each macro input that its wires reach, on its own side of the edge, and beside
 each of its gates that a macro output drives, before global routing. The test row places one 6 um outside each
-strip input and one beside each gate that a strip drives, and its 670 diodes include those of its own antenna
-repair (run ``row_closure``). The abutted chain pins carry no chip wire and need none.
+strip input and one beside each gate that a strip drives, and its 679 diodes include those of its own antenna
+repair (run ``row_final``). The abutted chain pins carry no chip wire and need none.
 
 The kit's antenna deck counts a driver that only a higher metal joins, so a clean DRC of the chip's GDS does not
 prove that these nets keep the antenna rule. No stricter antenna check has been run on the test row.

@@ -124,3 +124,52 @@ and hold WNS +0.028 ns at fast. That row is the one of run ``row_final``.
 
 The parasitics item was run again with version 1.6d of the sign-off command and still reads the 180 abutted chain
 nets as unrouted, so it stays open with its 'tool:' reason (``runs/row_closure.rst``).
+
+Run row_final
+-------------
+
+The row of run ``row_final`` is the one above, with the repeaters on ``scan_en`` and ``test_mode``. ``clk`` reaches
+the strips 0.518, 0.426, 0.421 and 0.488 ns after the row's pin at the slow corner. Its first whole run failed
+only ``record``, because the shorter routing (109,371 um of wire against 113,384) moved a recorded figure by more
+than 2%; ``signoff run --only routing --record`` and ``--only slack,size --record`` renewed the row's figures in
+``runs/signoff.csv``, and the whole run that followed gave:
+
+.. code-block:: text
+
+   SIGNOFF OPEN barbtail_row (not signed off): 29 passed; open: parasitics; not applicable: frozen, rebuilt,
+   goals, faults
+
+.. list-table:: Row figures, run ``row_final``
+   :header-rows: 1
+
+   * - figure
+     - slow
+     - typical
+     - fast
+   * - setup WNS ``func`` (ns)
+     - +0.023
+     - +1.431
+     - +2.214
+   * - hold WNS ``func`` (ns)
+     - +0.408
+     - +0.187
+     - +0.028
+   * - setup WNS ``shift`` (ns)
+     - +14.732
+     - +17.131
+     - +18.164
+   * - hold WNS ``shift`` (ns)
+     - +0.408
+     - +0.187
+     - +0.068
+
+The worst ``func`` setup is ``depth_ready[0]`` and the worst hold ``east_res_ready`` into strip 3. Router
+violations 0, DRC 0 (862 rules), LVS clean, antenna nets 0, IR drop 0.030% on ``VDD`` and 0.047% on ``VSS``,
+power 247.3 mW with the row bench's workload at the typical corner, gate-level runs 18 of 18, bench 13 of 13,
+mutants 90% of the draw (27 of 30) and 75% of the control mutants (15 of 20). The run took 58 minutes on 4 jobs
+beside other runs. ``make row-timing`` on this row and the closure views: 0 of 360 chain paths over 50 ps at slow
+(worst -0.026 ns in setup at ``bnd_ready[1]``, +0.033 ns in hold at ``bnd_valid[3]``) and at fast (-0.015 ns,
++0.019 ns); ``make check-row`` 12 of 12.
+
+The release run (``signoff run --release``) on the same row gave SIGNOFF FAIL with 29 passed and the parasitics
+item failed, since under the release bars nothing may be open.

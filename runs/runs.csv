@@ -17,3 +17,5 @@ closure,5_1_global_route,-0.027,-0.027,0.044,0,,3114949
 closure,6_final after 5_3_eco and 5_4_patch (first sign-off run),,,,0,,3114949
 closure,6_final after 5_4_patch with strap cuts,0.008,0.000,0.037,0,0,3114949
 row_closure,6_final (row) on the closure views,-0.149,-0.297,0.032,0,0,13303812
+row_feed,6_final (row) with the inverter clock feed,0.025,0.000,0.014,0,0,13303812
+row_final,6_final (row) with repeaters on nets over 1 mm,0.023,0.000,0.028,0,0,13303812

@@ -19,11 +19,11 @@ barbtail_row,core_area_um2,1.33038e+07
 barbtail_row,die_area_um2,1.33678e+07
 barbtail_row,excepted_endpoints,88
 barbtail_row,exceptions,15
-barbtail_row,hold_slack_ns,0.013593
+barbtail_row,hold_slack_ns,0.028183
 barbtail_row,max_delays_ns,28.51
 barbtail_row,period_ns,8.51
 barbtail_row,power_mw,247.352
-barbtail_row,setup_slack_ns,0.024676
+barbtail_row,setup_slack_ns,0.023322
 barbtail_row,synth_cells,0
 barbtail_row,timed_endpoints,1500
-barbtail_row,wire_length_um,113384
+barbtail_row,wire_length_um,109371

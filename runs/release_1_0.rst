@@ -1,0 +1,86 @@
+Release 1.0
+===========
+
+Release 1.0 hands the macro ``barbtail`` to chip integration. Its design is that of commit ``88bd52c``: the RTL
+frozen at ``a9166a0``, the macro's flow and constraints unchanged since ``74ef1dd`` (run ``closure``), and the test
+row's flow with the clock feed and repeaters of ``runs/row_feed.rst``. Later commits change documents and records
+only.
+
+Released database
+-----------------
+
+The released database is the macro of run ``closure``. ``make signoff`` from a clean checkout rebuilt it (below),
+and every stage database it wrote through detailed routing had the same SHA-256 as the one of run ``closure``.
+
+``make signoff`` was started as one command in a clean clone of commit ``9908764`` with an empty home folder.
+The macro's stages took 133 s (synthesis), 1,121 s (floorplan to placement), 1,300 s (the three clock-tree
+stages), 668 s (global route), 3,868 s (detailed route), 2,686 s (ECO) and 362 s (patch and final) on 8 threads,
+beside other runs. Each database it wrote equals the one of run ``closure`` in the build folder, byte for byte;
+these are the first 16 hex digits of their SHA-256:
+
+.. code-block:: text
+
+   2_1_floorplan.odb      44beb9f8c728ff8d
+   3_2_place.odb          8746b8dd0aa35db9
+   4_3_repair.odb         57be8bc51f2a687a
+   5_2_detail_route.odb   2f738fca22f81d9a
+   5_3_eco.odb            3ce1c19dd72ff374
+   6_final.odb            c95e8147bae25a2c
+
+The abstract, the netlist and the three Liberty views it wrote are equal to the committed ones. The GDS differs
+only in its time stamps (KLayout's layout comparison finds the two equal), and each SPEF only in its date line.
+The row of that commit lacks the repeaters on ``scan_en`` and ``test_mode`` (``runs/row_feed.rst``), so its row
+is not the released row; the verdicts of that run are not part of this record.
+
+Verdicts
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 28 50
+
+   * - level
+     - run
+     - verdict
+   * - ``barbtail``
+     - whole run, run ``closure``
+     - SIGNOFF PASS, 29 passed, none open
+   * - ``barbtail``
+     - ``signoff run --release``, run ``release_1_0``
+     - SIGNOFF PASS, 31 passed (``rebuilt`` 4 of 4 and ``record`` 16 of 16 among them); ``frozen``, ``levels``
+       and ``faults`` not applicable
+   * - ``barbtail_row``
+     - whole run, run ``row_final``
+     - SIGNOFF OPEN, 29 passed, open on ``parasitics`` alone (a tool: item); ``frozen``, ``rebuilt``,
+       ``goals`` and ``faults`` not applicable
+   * - ``barbtail_row``
+     - ``signoff run --release``, run ``release_1_0``
+     - SIGNOFF FAIL, 29 passed, failed on ``parasitics`` alone, which a release may not leave open
+
+The release run of the macro took 56 minutes on 6 jobs beside other runs. Its DRC item notes that the kit's extra
+rule sets were not run, because the release holds over 10,000 cells; the whole run of ``closure`` ran them and
+found no violation.
+
+What stays open
+---------------
+
+- ``barbtail_row:parasitics`` (a fault of the command, 'tool:'): the 180 chain nets between abutted strips join pin
+  to pin and carry no wire, and the parasitics check reads each as unrouted. It was run again with version 1.6d of
+  the command with the same result. ``make check-row`` stands in (12 of 12 items). Under the release bars nothing
+  may be open, so the row cannot pass them while this stands.
+
+Views
+-----
+
+The committed views (``views/``) are those of run ``closure``, written by ``make views`` and copied by
+``make commit-views``; the ``rebuilt`` item of each macro run compares them with the views it rebuilds.
+
+.. code-block:: text
+
+   1d8571ecb67e5bb52e4277827e9c0a1a6cc821401ef138640396a29015ba32f8  views/barbtail.lef
+   2876b031f5c2dd889a18c8442de6a00db51384ab33dee65ed16365b12a06ec03  views/barbtail_slow.lib
+   639c496955d2cdad760b9302a6d03cdee44548dcb2f1c3aa4d0118bc9e9f3ac2  views/barbtail_typ.lib
+   0e963a10648d3142e502e6922659be4cf0d54c296f445afe99b86c53ece5fd03  views/barbtail_fast.lib
+
+``make handoff`` gathers the views of the released database under ``build/handoff/`` with their
+``MANIFEST.sha256``; the netlist, the SPEF and the GDS are built, never committed.

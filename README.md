@@ -57,37 +57,52 @@ each corner in a session of its own. `runs/closure.rst` and `runs/clock_balance.
 | RTL and netlist compared | every register | equivalence 6 of 6, RTL 7 of 7 | `closure` | met |
 | scan | every chain flushes | 8 chains of 1499 (six), 1495 and 824 flip-flops flush in the routed netlist | `checks/scan_shift.sh` | met |
 | four-state | no unknown control output after reset | passes at both levels | `checks/four_state.sh` | met |
-| mutants | 26 of 30 and 14 of 20 (macro), 85% and 70% (row) | macro 90% of the draw and 90% of the control mutants, row 90% and 75% | `closure`, `row_closure` | met |
-| Liberty views | slow, typical, fast; chain slack within 50 ps of flat timing | 0 of 360 chain paths over 50 ps at slow (worst -0.023 ns in setup, +0.028 ns in hold) and at fast (-0.013, +0.016 ns) | `checks/row_timing.sh` on `closure` | met |
-| test row | abutted, routed, no opens or shorts at the chain pins | four instances of the closure macro abutted on a 6326.40 x 2113.02 um die, every east chain pin on its neighbour's west pin (`make check-row`, 12 of 12), routed with no violation, open or short, DRC 0, LVS clean; whole run SIGNOFF FAIL on one slack item (output setup -0.149 ns at `depth_ready[3]`) and open on the parasitics of abutted nets (a fault of the command) | `row_closure`, `make check-row` | requirement met, row not signed off |
+| mutants | 26 of 30 and 14 of 20 (macro), 85% and 70% (row) | macro 90% of the draw and 90% of the control mutants, row 90% and 75% | `closure`, `row_final` | met |
+| Liberty views | slow, typical, fast; chain slack within 50 ps of flat timing | 0 of 360 chain paths over 50 ps at slow (worst -0.026 ns in setup, +0.033 ns in hold) and at fast (-0.015, +0.019 ns) | `checks/row_timing.sh` on `closure` and `row_final` | met |
+| test row | abutted, routed, no opens or shorts at the chain pins | four instances of the closure macro abutted on a 6326.40 x 2113.02 um die, every east chain pin on its neighbour's west pin (`make check-row`, 12 of 12), routed with no violation, open or short, DRC 0, LVS clean; whole run SIGNOFF OPEN, 29 passed, open only on the parasitics of abutted nets (a fault of the command); setup WNS +0.023 ns at slow on `depth_ready[0]`, hold WNS +0.028 ns at fast | `row_final`, `make check-row` | requirement met, row open on a 'tool:' item |
+| release check | `signoff run --release` at both levels | macro SIGNOFF PASS (31 passed); row SIGNOFF FAIL on the parasitics item alone, since nothing may be open at a release | `release_1_0` | macro met, row open on a 'tool:' item |
 
 ## Status
 
+Release 1.0 of the macro is the design of commit `88bd52c` (RTL frozen at `a9166a0`, macro flow unchanged since
+`74ef1dd`); later commits change documents and records only. `runs/release_1_0.rst` is its record.
+
 The macro `barbtail` is signed off: the whole run of `signoff/barbtail.toml` on the database of run `closure`
-gave SIGNOFF PASS with no pending item, and the project's own checks pass on the same database (clock tree at
+gave SIGNOFF PASS with no pending item, its release run (`signoff run --release`) gave SIGNOFF PASS with the
+committed views equal to the rebuilt ones, and the project's own checks pass on the same database (clock tree at
 three corners, scan shift through all eight chains, four-state at both levels, throughput at 6, 8 and 12
-multipliers, and the flat timing of the row's chain paths at slow and fast). `signoff/pending` holds two items of
-the row: its slack at the depth ports and a fault of the sign-off command's parasitics check on abutted nets.
+multipliers, and the flat timing of the row's chain paths at slow and fast). A rebuild from a clean checkout gave
+the same databases at every stage, the same views and a GDS equal in content (`runs/release_1_0.rst`).
+
+The test row's whole run (`row_final`) is SIGNOFF OPEN: every item passes but the parasitics of the abutted chain
+nets, a fault of the sign-off command, for which `make check-row` stands in. Its depth ports met their budget
+once the row's clock feed was rebuilt with inverters and wide trunks (`runs/row_feed.rst`). `signoff/pending` holds
+that one item.
 
 Open:
 
-- The row's whole run (`row_closure`) gave SIGNOFF FAIL on one item: output setup at its depth ports, -0.149 ns
-  at the slow corner on `depth_ready[3]`. The row times the 4.26 ns budget from its own `clk` pin, and the east
-  strip is fed 0.694 ns after that pin and gives `depth_ready` 3.318 ns after its own (`runs/row_closure.rst`).
-  No fix has been tried. The parasitics item stays open on a fault of the command (180 abutted chain nets read
-  as unrouted, `make check-row` stands in). Everything else passed, gate-level runs from random starts and the
-  mutant bars among them.
-- `make signoff` has not been run as one command from a clean checkout. Its parts were run one after the other
-  in the build folder of run `closure`.
+- `barbtail_row:parasitics` ('tool:'): the command reads the 180 chain nets between abutted strips as unrouted,
+  though their pins meet and need no wire (`runs/row_closure.rst` quotes one). Run again with version 1.6d of the
+  command, with the same result. `make check-row` stands in (12 of 12). The row's release run fails on this item
+  alone.
+- `make signoff` as one command from a clean checkout was started on commit `9908764`; the verdicts of that run
+  are not in this README. Its macro stages reproduced run `closure` (below, `runs/release_1_0.rst`). Its row is
+  that commit's, without the repeaters on `scan_en` and `test_mode` that `88bd52c` added after the whole run of
+  run `row_feed` found `scan_en` at 3.13 ns of slew.
+- Thin margins: macro setup +0.008 ns at slow on a counter of the boundary link after 40 logic levels; row setup
+  +0.023 ns at slow on `depth_ready[0]`, which the row times from its own clock pin, and row hold +0.028 ns at
+  fast on `east_res_ready`.
 - The core Metal5 straps are cut around the other supply's via stacks by the patch stage after routing. Placing
   them between the rails in the grid stage would need no cuts and waits for the next rebuild
   (`runs/closure.rst`).
-- The setup slack at the slow corner is +0.008 ns, on a counter of the boundary link after 40 logic levels.
 - The macro bench starts its reset as the row bench did before it was fixed; its gate-level runs pass, but it was
   not checked from random starts beyond the sign-off command's own.
 - The weakness that the boundary link carries no frame identity (doc/spec.rst), and a restart record that
   reaches the first frame after reset while it waits for its first row, which the RTL counts as a lost link
   and the functional model cannot place in time.
+- The release run's DRC notes that the kit's extra rules were not run, "this is a release of over 10,000 cells";
+  the whole run of `closure` ran them with no violation. No stricter antenna deck was run on the row's
+  GDS.
 
 ## Building and testing
 
@@ -111,11 +126,11 @@ The test command is `make test`, which runs `.ci/run`:
 `make signoff` rebuilds both levels from the checkout through their GDS and views, runs `signoff` whole on
 `signoff/barbtail.toml` and `signoff/barbtail_row.toml`, and then the project's own checks: the scan shift,
 the clock figures at three corners (`make clock-check`), the flat row timing (`make row-timing`), the
-four-state simulation and the throughput, with the damaged inputs that each must refuse. It has not yet been run
-as one command from a clean checkout. In run `closure` its parts took, on 8 threads: synthesis 3 minutes,
-floorplan to placement 22, the clock tree stages 21, global route 9, detailed route 54, the ECO 40, the patch and
-final stages 7, the views 12, the row 20, the macro's sign-off run 93 minutes and the row's 40, so about six
-hours one after the other.
+four-state simulation and the throughput, and the row check, with the damaged inputs that each must refuse. From
+a clean checkout of commit `9908764` the macro's stages took, on 8 threads: synthesis 2 minutes, floorplan to
+placement 18, the clock tree stages 22, global route 11, detailed route 64, the ECO 45, the patch and final
+stages 6, then the views and the row; the macro's sign-off run took 93 minutes in run `closure`, and the row's 40
+to 58. `make release` then runs the command's release bars at both levels on what `make signoff` built.
 
 ## Hand-off
 
