@@ -31,7 +31,8 @@ After scan, the clock tree and repair the cells and memories cover 68.8% of the 
 The figures come from run `closure`, which rebuilt the macro from the frozen RTL through every stage with the flow
 of commit `74ef1dd`, and from the whole sign-off run of that database. Timing is extracted, at the slow
 (1.08 V, 125 C), typical and fast (1.32 V, -40 C) corners with 5% derates and the specification's uncertainties,
-each corner in a session of its own. `runs/closure.rst` and `runs/clock_balance.rst` give the stages.
+each corner in a session of its own. `runs/closure.rst` and `runs/clock_balance.rst` give the stages. The test
+row's figures come from run `row_final`, the row built on the committed views of `closure` (`runs/row_feed.rst`).
 
 | target | required | measured | run | state |
 |---|---|---|---|---|
