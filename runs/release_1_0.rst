@@ -29,8 +29,20 @@ these are the first 16 hex digits of their SHA-256:
 
 The abstract, the netlist and the three Liberty views it wrote are equal to the committed ones. The GDS differs
 only in its time stamps (KLayout's layout comparison finds the two equal), and each SPEF only in its date line.
-The row of that commit lacks the repeaters on ``scan_en`` and ``test_mode`` (``runs/row_feed.rst``), so its row
-is not the released row; the verdicts of that run are not part of this record.
+The whole sign-off run of the macro in that clean clone (85 minutes on 8 jobs) gave:
+
+.. code-block:: text
+
+   PASS  rebuilt      4 of 4 items passed
+   PASS  record       16 of 16 items passed
+   SIGNOFF PASS barbtail: 30 passed; not applicable: lock, frozen, levels, faults
+
+with every recorded figure as in run ``closure`` (setup WNS +0.007879 ns, hold WNS +0.036953 ns, 61.764 mW).
+``lock`` was not applicable there, because the clone had no copy of the locked limits beside it to compare with;
+the runs in the project's own folder passed it. The row of that commit lacks the repeaters on ``scan_en`` and
+``test_mode`` (``runs/row_feed.rst``), so its row is not the released row.
+
+The row's run and the project's own checks of that ``make signoff`` had not ended when this record was written.
 
 Verdicts
 --------

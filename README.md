@@ -86,10 +86,11 @@ Open:
   though their pins meet and need no wire (`runs/row_closure.rst` quotes one). Run again with version 1.6d of the
   command, with the same result. `make check-row` stands in (12 of 12). The row's release run fails on this item
   alone.
-- `make signoff` as one command from a clean checkout was started on commit `9908764`; the verdicts of that run
-  are not in this README. Its macro stages reproduced run `closure` (below, `runs/release_1_0.rst`). Its row is
-  that commit's, without the repeaters on `scan_en` and `test_mode` that `88bd52c` added after the whole run of
-  run `row_feed` found `scan_en` at 3.13 ns of slew.
+- `make signoff` as one command from a clean checkout of commit `9908764`: the macro's sign-off run gave SIGNOFF
+  PASS (30 passed, `lock` not applicable in a clone without the locked files beside it) on databases equal to
+  those of run `closure` (`runs/release_1_0.rst`). The row's run and the own checks of that command had not ended
+  when this was written. Its row is that commit's, without the repeaters on `scan_en` and `test_mode` that
+  `88bd52c` added after the whole run of run `row_feed` found `scan_en` at 3.13 ns of slew.
 - Thin margins: macro setup +0.008 ns at slow on a counter of the boundary link after 40 logic levels; row setup
   +0.023 ns at slow on `depth_ready[0]`, which the row times from its own clock pin, and row hold +0.028 ns at
   fast on `east_res_ready`.
