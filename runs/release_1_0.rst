@@ -42,7 +42,13 @@ with every recorded figure as in run ``closure`` (setup WNS +0.007879 ns, hold W
 the runs in the project's own folder passed it. The row of that commit lacks the repeaters on ``scan_en`` and
 ``test_mode`` (``runs/row_feed.rst``), so its row is not the released row.
 
-The row's run and the project's own checks of that ``make signoff`` had not ended when this record was written.
+The row's whole run in that clone, on the row of ``9908764``, gave SIGNOFF FAIL with 27 passed: ``electrical``
+failed on the slew of ``scan_en`` that ``88bd52c`` repaired, and ``parasitics`` stayed open ('tool:'). The project's
+own checks that followed all passed on the rebuilt databases: the clock tree at three corners (port registers
+2.338 to 2.623 ns at slow, skew 0.362 ns), the scan shift of all eight chains of the routed netlist, the flat row
+timing (0 of 360 chain paths over 50 ps at slow and fast), the row check (12 of 12), the four-state simulation at
+both levels and the throughput (5.99, 4.18 and 3.94 cycles a point at 6, 8 and 12 multipliers); each damaged input
+was refused. The command took 6 h 0 min (21644 s) from 19:49 UTC, with other runs beside it.
 
 Verdicts
 --------
@@ -95,4 +101,21 @@ The committed views (``views/``) are those of run ``closure``, written by ``make
    0e963a10648d3142e502e6922659be4cf0d54c296f445afe99b86c53ece5fd03  views/barbtail_fast.lib
 
 ``make handoff`` gathers the views of the released database under ``build/handoff/`` with their
-``MANIFEST.sha256``; the netlist, the SPEF and the GDS are built, never committed.
+``MANIFEST.sha256``; the netlist, the SPEF and the GDS are built, never committed. Run in the clean clone after its
+``make signoff`` and brought to commit ``96d06f6``, it rebuilt nothing and listed 17 files; the design files were:
+
+.. code-block:: text
+
+   44e7181ccea71ef2534db3fdcf28210c6457cd9342485598fff768dd94a95076  gds/barbtail.gds
+   1d8571ecb67e5bb52e4277827e9c0a1a6cc821401ef138640396a29015ba32f8  lef/barbtail.lef
+   0e963a10648d3142e502e6922659be4cf0d54c296f445afe99b86c53ece5fd03  lib/barbtail_fast.lib
+   2876b031f5c2dd889a18c8442de6a00db51384ab33dee65ed16365b12a06ec03  lib/barbtail_slow.lib
+   639c496955d2cdad760b9302a6d03cdee44548dcb2f1c3aa4d0118bc9e9f3ac2  lib/barbtail_typ.lib
+   ede1fade69d6134e6d9d4e6a477ed4a48adeed399e4e0fad95295af28a71814e  sdc/barbtail_func.sdc
+   f3ac307f8646952a6d80966014fb9ad9d097f81a207362909f42decbb9d76c43  sdc/barbtail_shift.sdc
+   18822dc6bfcc38d0534e6cae9de801e0f4143bb2ba9700defbfd7d5fd607395e  spef/barbtail_fast.spef
+   4a2db8d6d6b00502b3b148792e878eec16b6287494fffb48bf946f29474efcbe  spef/barbtail_slow.spef
+   283ba251b9cd23bfe4815c902c34cb4ff3726e23b23cf8cfce63e199b5827345  spef/barbtail_typ.spef
+   cb59dc87687732547a43a2545f7651646d44e7cd94fc135e43e50df30142dbf1  verilog/barbtail.v
+
+The GDS and the SPEF carry the time of their build, so their checksums belong to that build alone.

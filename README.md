@@ -86,11 +86,11 @@ Open:
   though their pins meet and need no wire (`runs/row_closure.rst` quotes one). Run again with version 1.6d of the
   command, with the same result. `make check-row` stands in (12 of 12). The row's release run fails on this item
   alone.
-- `make signoff` as one command from a clean checkout of commit `9908764`: the macro's sign-off run gave SIGNOFF
-  PASS (30 passed, `lock` not applicable in a clone without the locked files beside it) on databases equal to
-  those of run `closure` (`runs/release_1_0.rst`). The row's run and the own checks of that command had not ended
-  when this was written. Its row is that commit's, without the repeaters on `scan_en` and `test_mode` that
-  `88bd52c` added after the whole run of run `row_feed` found `scan_en` at 3.13 ns of slew.
+- `make signoff` as one command from a clean checkout ran on commit `9908764`, not on the release commit, in
+  6 h 0 min (21644 s): the macro SIGNOFF PASS (30 passed, `lock` not applicable in a clone without the locked files beside it)
+  on databases equal to those of run `closure`, every own check passed, and the row SIGNOFF FAIL on `electrical`
+  (the `scan_en` slew that `88bd52c` repaired) with `parasitics` open (`runs/release_1_0.rst`). The row of the
+  release commit passed that item in run `row_final`; one command at the release commit has not been run.
 - Thin margins: macro setup +0.008 ns at slow on a counter of the boundary link after 40 logic levels; row setup
   +0.023 ns at slow on `depth_ready[0]`, which the row times from its own clock pin, and row hold +0.028 ns at
   fast on `east_res_ready`.
@@ -131,8 +131,8 @@ the clock figures at three corners (`make clock-check`), the flat row timing (`m
 four-state simulation and the throughput, and the row check, with the damaged inputs that each must refuse. From
 a clean checkout of commit `9908764` the macro's stages took, on 8 threads: synthesis 2 minutes, floorplan to
 placement 18, the clock tree stages 22, global route 11, detailed route 64, the ECO 45, the patch and final
-stages 6, then the views and the row; the macro's sign-off run took 93 minutes in run `closure`, and the row's 40
-to 58. `make release` then runs the command's release bars at both levels on what `make signoff` built.
+stages 6, then the views and the row; the macro's sign-off run took 85 minutes and the row's about 50, and the
+whole command 6 h 0 min (21644 s) beside other runs. `make release` then runs the command's release bars at both levels on what `make signoff` built.
 
 ## Hand-off
 
