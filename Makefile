@@ -12,7 +12,7 @@ export QT_QPA_PLATFORM := offscreen
 BARBTAIL_RTL = rtl/barbtail_pkg.sv $(filter-out rtl/barbtail_pkg.sv rtl/barbtail_row.sv,$(sort $(wildcard rtl/*.sv)))
 ROW_RTL = $(BARBTAIL_RTL) rtl/barbtail_row.sv
 
-.PHONY: all synth synth-row floorplan global-place place clock-tree clock-check clock-check-bad signoff release picture mutants four-state throughput bench early check-floorplan check-floorplan-bad ci test clean FORCE
+.PHONY: all synth synth-row floorplan global-place place clock-tree clock-check clock-check-bad signoff release picture clock-picture mutants four-state throughput bench early check-floorplan check-floorplan-bad ci test clean FORCE
 .DELETE_ON_ERROR:
 all: place
 
@@ -34,7 +34,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(PROJECT_DIR)
 synth: $(BUILD)/barbtail/1_synth.v
 
 $(BUILD)/barbtail/synth.stamp: FORCE
-	$(call stamp,$(BARBTAIL_RTL) flow/barbtail/config.mk flow/srams.mk constraints/barbtail_func.sdc,$(BARBTAIL_RTL))
+	$(call stamp,$(BARBTAIL_RTL) flow/barbtail/config.mk flow/barbtail/synth.tcl flow/srams.mk constraints/barbtail_func.sdc,$(BARBTAIL_RTL))
 
 $(BUILD)/barbtail/1_synth.v: $(BUILD)/barbtail/synth.stamp
 	@mkdir -p $(BUILD)/barbtail/reports
@@ -102,16 +102,24 @@ clock-tree: $(BUILD)/barbtail/4_3_repair.odb
 include $(sort $(wildcard flow/make/*.mk))
 
 # picture of the routed macro for the README
-# The picture is drawn at 3 um a pixel, where the cells still show, with the clock nets and without the supply and
-# signal nets that would cover them, and then scaled to 560 pixels in 16 colours with ImageMagick (Debian package
-# imagemagick) to stay small.
+# The picture shows the floorplan of the routed macro, the cells and memories without any net, at 2.5 um a pixel,
+# with a box round each pin group drawn by ImageMagick (Debian package imagemagick) in 32 colours.
 picture: doc/images/barbtail_routed.png
 
-doc/images/barbtail_routed.png: $(BUILD)/barbtail/6_final.odb flow/picture.tcl
+doc/images/barbtail_routed.png: $(BUILD)/barbtail/6_final.odb flow/picture.tcl flow/picture_pins.py
 	mkdir -p $(@D)
-	PICTURE_DATABASE=$< PICTURE_FILE=$(BUILD)/barbtail/reports/picture.png QT_QPA_PLATFORM=offscreen \
-		$(OPENROAD) flow/picture.tcl
-	convert $(BUILD)/barbtail/reports/picture.png -resize 560x -colors 16 $@
+	PICTURE_DATABASE=$< PICTURE_FILE=$(BUILD)/barbtail/reports/picture.png PICTURE_SCALE=2.5 \
+		PICTURE_PINS=$(BUILD)/barbtail/reports/picture_pins.txt QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl
+	python3 flow/picture_pins.py $(BUILD)/barbtail/reports/picture.png $(BUILD)/barbtail/reports/picture_pins.txt $@
+
+# picture of the clock nets for the specification, at 3 um a pixel, scaled to 560 pixels in 16 colours
+clock-picture: doc/images/barbtail_clock.png
+
+doc/images/barbtail_clock.png: $(BUILD)/barbtail/6_final.odb flow/clock_picture.tcl
+	mkdir -p $(@D)
+	PICTURE_DATABASE=$< PICTURE_FILE=$(BUILD)/barbtail/reports/clock_picture.png QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) flow/clock_picture.tcl
+	convert $(BUILD)/barbtail/reports/clock_picture.png -resize 560x -colors 16 $@
 
 # floorplan and scan targets
 PLACED_DATABASE := $(BUILD)/barbtail/3_2_place.odb

@@ -3,7 +3,8 @@ Barbtail-DPU design review
 
 The plan was worked through concrete cases before design work began, and the refined plan was worked through
 again before the reference model and the RTL. Each row is a case that failed, with the change made and the run
-that covers it. R1 to R12 come from the first review, S1 to S6 from the second, and D1 from the design work since. Macro bench runs are named
+that covers it. R1 to R12 come from the first review, S1 to S6 from the second, and D1 from the design work since.
+The clock gating plan of release 1.1 and the findings on release 1.0 follow in tables of their own. Macro bench runs are named
 ``macro +test=...`` and row bench runs ``row +test=...``.
 
 .. list-table::
@@ -165,3 +166,112 @@ that covers it. R1 to R12 come from the first review, S1 to S6 from the second, 
        ends pairing for that frame and counts the loss. The link still carries no frame identity, which the
        specification lists as a weakness.
      - ``macro +test=chain`` (a restart held until frame 1 has begun), passes
+
+Clock gating of release 1.1
+---------------------------
+
+The gating plan (the specification's sections on scan and clock gating and on the clock tree) was worked through
+the cases below before the layout, from the plan alone. No case showed a functional fault, since every gate takes
+its register's own load condition as the enable and the latch of ``sg13g2_slgcp_1`` carries it for half a cycle
+only. The review found four gaps, G6 to G9, which the runs named close.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 30 25
+
+   * - ID
+     - Case
+     - Finding
+     - Covered by
+   * - G1
+     - A gate closed while a transfer arrives on a chain or depth port, and a stall release at a gated port
+       register.
+     - No fault. The register loads at the edge of the transfer, as it did behind its multiplexer. The enable
+       now ends at a gate that sees the clock 0.4 to 0.85 ns before its flip-flops.
+     - ``macro +test=stalls`` and ``+test=chain`` at gate level (``gatesim``), setup in ``func`` at the slow
+       corner in the whole sign-off run
+   * - G2
+     - A core or fabric reset asserted and released with the gates closed.
+     - No fault. The resets are asynchronous and reach the flip-flops without a clock. The ``hresetn`` removal
+       check is tighter by the gate delay.
+     - ``macro +test=core_reset`` and ``+test=fabric_reset`` at gate level, recovery and removal in the whole
+       sign-off run
+   * - G3
+     - A configuration copy arriving while the gate of the copy registers is closed.
+     - No fault. The load condition is formed in ``clk`` after the synchronizer, so the copy loads at the same
+       edge. The held data path keeps its maximum delay, which ignores clock latency.
+     - ``macro +test=config`` at gate level, ``crossings`` in the whole sign-off run
+   * - G4
+     - A frame start after a long idle with every gate of the frame logic closed.
+     - No fault. The latch is transparent in every low phase, so a gate opens in the first cycle whose enable is
+       high and no cycle is added.
+     - throughput at 6, 8 and 12 multipliers (``make throughput``), ``macro +test=workload`` at gate level
+   * - G5
+     - Records passing west to east while the local units are idle.
+     - No fault. The pass-through stages load on the chain handshakes alone.
+     - ``row +test=workload`` at gate level in the row's sign-off run
+   * - G6
+     - Insertion and skew with gates in front of small register groups, and a gate in front of each SRAM.
+     - The SRAM gates cut the memory lead by their own delay, while the SRAM Liberty draws no energy for an edge
+       with ``A_MEN`` low. The SRAM gates were taken out before the layout.
+     - ``make clock-check`` (port registers, skew and memory lead at three corners)
+   * - G7
+     - Scan with the synthesized gates, whose test enable synthesis ties low.
+     - The plan did not say how their test enables reach ``scan_en``. The scan stage moves every one of them
+       and fails on any gate whose test enable is not on ``scan_en``.
+     - ``make scan-shift`` on the routed netlist, the scan stage's own check
+   * - G8
+     - The synthesized gates do not exist in the RTL, so the locked bench on RTL cannot show a wrong enable,
+       such as a synchronous clear that a gate on the enable alone would skip.
+     - Gap in the plan's verification.
+     - the bench on the final netlist (``gatesim``) and the equivalence of RTL and netlist in the whole
+       sign-off run
+   * - G9
+     - The idle figure of 1.0 was not measured, and the plan's idle list named flip-flops only, leaving out the
+       tree above the gates, the gates themselves and delay cells ahead of them.
+     - Gap in the plan. The idle power is measured on both releases by one script.
+     - ``make idle-power`` and ``runs/power_1_1.rst``
+
+Findings on release 1.0
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 30 25
+
+   * - ID
+     - Finding
+     - Change
+     - Covered by
+   * - F1
+     - The patch stage cut the core Metal5 straps after routing, because the grid stage placed them over the
+       other supply's via landings at 387 crossings.
+     - The straps lie midway between two rails, and the grid stage fails on any Metal5 shape of one supply too
+       close to the other's or on a strap without its vias. The patch stage edits no supply shape.
+     - ``runs/grid_between_rails.rst``, the grid stage's check (seen to fail at the old offset)
+   * - F2
+     - The ECO split 14 gated clock nets that the tree stages had left with more than eight sinks.
+     - The tree stage splits such nets, and the balancing stage and the ECO fail on any clock net over the limit.
+     - the balancing stage's check (seen to fail on seven nets of a tree built without the split)
+   * - F3
+     - The worst setup path ran through about 40 logic levels from ``own_read`` to ``pair_count``.
+     - The chain boundary keeps a registered copy of the head record with its depth bounds, and ``pair_count``
+       trails by one pair, so the unit's deepest endpoint has 26 levels.
+     - ``flow/logic_depth.tcl`` and ``runs/power_1_1.rst``
+   * - F4
+     - The one-command run of 1.0 was not at the release commit.
+     - Release 1.1 is signed off by one ``make signoff`` at its own release commit.
+     - ``runs/release_1_1.rst``
+   * - F5
+     - The README's picture drew the clock nets over the whole core.
+     - The README shows the floorplan with the pin groups, and the clock picture moved to the specification.
+     - ``make picture``, ``make clock-picture``
+   * - F6
+     - The abstract carried no antenna data.
+     - The abstract gives the gate area behind each input, the driver's diffusion at each output and the inside
+       metal by layer, and the integration notes ask for repair with that data.
+     - ``flow/views_antenna.tcl``, seen to fail on a port net that reaches no cell
+   * - F7
+     - The equivalence row claimed proofs where nine compare points rest on random simulation.
+     - The README and the verification notes say which points rest on simulation.
+     - the whole sign-off run's ``equiv`` item

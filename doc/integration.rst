@@ -298,17 +298,46 @@ below come from the views of run ``closure`` in the row of run ``row_final`` bui
 Antennas at the edge
 --------------------
 
-The abstract gives no antenna areas, so the chip's antenna check cannot see a chip wire that ends on a macro
-input, or on a gate of the chip that a macro output drives. Inside the macro every data port has a buffer beside
-its pin (run ``closure``: 124 input and 101 output buffers placed in the placement stage, and the sign-off's
-electrical check finds no port without one). The chip must place an antenna diode
-(``sg13g2_antennanp``) beside each macro input that its wires reach, on its own side of the edge, and beside
-each of its gates that a macro output drives, before global routing. The test row places one 6 um outside each
-strip input and one beside each gate that a strip drives, and its 679 diodes include those of its own antenna
-repair (run ``row_final``). The abutted chain pins carry no chip wire and need none.
+The abstract gives the antenna areas of every signal pin of the routed macro (run ``closure``). An input carries
+the gate area of the cells that its net reaches inside, mostly one buffer or hold delay cell, and an output the
+diffusion area of its driver. The three inputs with antenna diodes inside carry the diodes' diffusion area as well.
+Gate and diffusion areas are given at the top layer of the inside wire, because the cells may join the pin only
+through that layer. Every pin also carries the area of its inside wire on each metal and via layer. The six inputs
+that reach no cell, ``ahb_haddr[1:0]``, ``ahb_hsize[2:0]`` and ``ahb_htrans[0]``, carry none.
 
-The kit's antenna deck counts a driver that only a higher metal joins, so a clean DRC of the chip's GDS does not
-prove that these nets keep the antenna rule. No stricter antenna check has been run on the test row.
+OpenROAD's ``check_antennas`` and ``repair_antennas`` read the gate and diffusion areas but not their layer, and
+leave the inside wire out. So the inside wire of an input takes an unseen share of the kit's limit of 200 for the
+cumulative metal area against the gate area (rule Ant.b of the kit's layout rules, section Antenna Rules). That
+share, the sum of the pin's ``ANTENNAPARTIALMETALAREA`` over its ``ANTENNAGATEAREA``, is at most 60 at 94 of the
+135 inputs without a diode inside, and largest at ``ahb_hwdata[1]`` with 186.5. The sum counts every inside layer
+as joined to the gate from the start and so bounds the share from above; OpenROAD's own check of the macro, which
+adds a layer's wire only once it reaches the gate, gives 182.8 at that pin. ``ahb_hwdata[11]``, ``[12]`` and
+``[13]`` have diodes inside and fall under the limit of 20,000 with a diode (Ant.e). The inside vias take at most
+2.0 of the limit of 20 for the via area (Ant.d), at ``west_res_data[21]``.
+
+The chip runs ``repair_antennas`` on the abstract with a ratio margin of at least 30, as the test row does, which
+holds its own wire on a macro input under a ratio of 140 and leaves 60 for the inside wire. A margin of M percent
+covers the inputs up to 2M. The inputs above 60 still get an antenna diode (``sg13g2_antennanp``) beside the pin on
+the chip's side of the edge, before global routing. These are ``ahb_hwdata[1]``, ``[3]``, ``[6]``, ``[8]`` and
+``[15]`` (145.0 to 186.5) and 36 of the 58 west chain inputs (60.8 to 102.3), which carry a chip wire only at the
+west end of the row.
+
+A chip gate that a macro output drives is protected by the driver's diffusion, which OpenROAD counts at every
+layer. At 36 outputs the driver joins the pin on the pin's own layer, and the gates they drive need no diode. At
+the other 67, whose ``ANTENNADIFFAREA`` names a layer above the pin's, a gate sees its own wire on the lower layers
+and up to 9.2 square microns of the macro's wire without the driver. OpenROAD cannot tell these apart, so each chip
+gate that one of them drives keeps a diode beside it. The abutted chain pins carry no chip wire and need none:
+before the driver joins, the receiving gate of a link sees at most a ratio of 157 from the wires of both instances
+(``west_res_data[24]``).
+
+The test row was built before the abstract had these areas. It places a diode 6 um outside each strip input and one
+beside each gate that a strip drives, and its 679 diodes include those of its own antenna repair (run
+``row_final``). In a copy without its 620 strip diodes, ``check_antennas`` on its routed wires with the new
+abstract sees the gates of the 372 routed strip inputs, where the old abstract showed none, and finds no violation.
+The row's own wire takes at most 27% of the limit at any strip input. With the inside shares added, five strip
+inputs come out over the limit, by up to 5% at ``ahb_hwdata[3]`` of ``u_strip0``, and all of them are among the
+inputs that keep their diode. The kit's antenna deck counts a driver that only a higher metal joins, so a clean DRC
+of the chip's GDS does not prove that these nets keep the antenna rule.
 
 Scan
 ----

@@ -587,6 +587,25 @@ Register groups of 32 bits or more that load on a shared enable, idle most cycle
 ``clock_gate`` (``sg13g2_slgcp_1``), with the load condition as the enable and ``scan_en`` as the test enable.
 The stage registers of the normal datapath, which advance once a point, are the main example.
 
+Every other group of eight or more flip-flops that loads on one enable is gated in synthesis. Before the flip-flops
+are mapped, each such group loses its enable multiplexer and takes a ``sg13g2_slgcp_1`` whose enable is the
+group's own load condition, so the gated register loads in exactly the cycles in which it loaded before. Synthesis
+ties the test enable of these gates low, and the scan stage of the flow moves every one of them to ``scan_en``
+before the chains are stitched. Configuration copies, status counters, handshake registers and packet stores are
+gated this way.
+
+The SRAM clocks are not gated. A macro clocked with ``A_MEN`` low draws no internal energy in its Liberty view,
+so a gate would add its own clock pin and delay on the memory branch for nothing. A macro output changes only
+after an access, so the registers that capture read data (the integral banks' read words, the region statistics
+record and the row buffer and equivalence table outputs) load only in the cycle after an access of their macro,
+and are gated with the other groups.
+
+A gate opens only for the cycles in which its flip-flops change, and nothing else waits on it, so a closed gate
+delays no transfer, stall release, reset or configuration copy. The asynchronous resets reach the flip-flops
+without a clock. In ``shift`` mode ``scan_en`` opens every gate. Between frames, with every port quiet, the
+flip-flops that still see the clock are the synchronizers, the reset synchronizers, the handshake state and the
+groups of fewer than eight flip-flops.
+
 Floorplan
 ---------
 
@@ -670,8 +689,10 @@ TopMetal1 straps, which the chip joins from TopMetal2. The Metal4 supply pins of
 and are joined from the straps above them. The unrotated SRAMs are joined by Metal5 straps across their Metal4
 pins. The core rails join the TopMetal1 straps directly by via stacks, and the core Metal5 straps (2 um every
 75.6 um) form a grid of their own that joins TopMetal1 only, because pdngen refuses horizontal straps in the grid
-of the rails. Each core Metal5 strap is cut 0.5 um clear of the other supply's via stacks after routing, since the
-two grids are built apart. The static drop is 0.07% on ``VDD`` in run ``closure``. The SRAM array supply pin
+of the rails. Each core Metal5 strap lies midway between two rails (offset 20.79 um, five and a half rows), 0.58 um
+clear of the Metal5 landings of both supplies' via stacks, and the grid stage fails on any Metal5 shape of one
+supply closer than the spacing rule to one of the other and on any strap without its vias to TopMetal1. No supply
+shape is changed after routing. The static drop is 0.07% on ``VDD`` in run ``closure``. The SRAM array supply pin
 joins ``VDD``. Signals use Metal1 to Metal5 only, and not TopMetal1 or TopMetal2.
 
 The static drop limit of 2% per rail is shared out between the levels, because their drops add. The macro takes
@@ -694,9 +715,11 @@ the register file and the fabric side of the crossing.
 
 As built, the trunk is five ``sg13g2_buf_16`` from the north pin to the core centre, one every 350 um or less.
 At the centre it splits into four branches, each behind a pair of inverters: the ungated flip-flops, the clock
-gates of 200 flip-flops or more (whose trees below are the deepest), the other clock gates, and the memories. The
-tree builder buffers each branch and each gated net with clusters of at most eight sinks, the fanout limit of the
-library.
+gates of 200 flip-flops or more (whose trees below are the deepest), the other clock gates, and the memories. The tree builder buffers each branch and each gated net with clusters of at most eight
+sinks, the fanout limit of the library. A leaf is a ``sg13g2_buf_4`` and the levels above it ``sg13g2_buf_8`` or
+``sg13g2_buf_16``. The builder adds no dummy loads. A net that the builder leaves with more than eight sinks is
+split into groups of eight behind a ``sg13g2_buf_8`` each in the same stage, and the balancing stage fails on any
+clock net over the limit.
 
 The builder balances each net on its own, so the ungated flip-flops arrive about 0.4 ns before those behind the
 clock gates, whose own delay into the root buffer of their net adds to the depth of the tree below. Balancing

@@ -75,6 +75,10 @@ proc input_pin {cell} {
   return [get_pins -of_objects $cell -filter "direction == input"]
 }
 
+proc is_tree_cell {cell} {
+  regexp {^sg13g2_(buf|inv|dlygate|slgcp|lgcp)} [get_property $cell ref_name]
+}
+
 proc is_tree_root {cell} {
   set name [get_full_name $cell]
   expr {[is_gate $cell] || [string match clk_trunk* $name] || [string match *_inverter_* $name]}
@@ -142,26 +146,119 @@ proc delay_cells {delay} {
 
 # Puts delay cells ahead of the driver of each group that arrives more than the tolerance before the target, and
 # returns the number of groups delayed.
+# Returns the latest flip-flop arrival below every cell of the tree. A delay ahead of a driver moves every flip-flop
+# below it, and the tree is not of even depth, so a group is judged by its whole subtree, not only by the flip-flops
+# that lie the given number of levels below the driver.
+proc subtree_latest {clock} {
+  set latest [dict create]
+  foreach cell [lindex [clock_sinks $clock] 0] {
+    set pin [clock_pin $cell]
+    set arrival [pin_arrival $pin]
+    set driver [driver_cell $pin]
+    while {[llength $driver]} {
+      set name [get_full_name $driver]
+      if {[dict exists $latest $name] && [dict get $latest $name] >= $arrival} {
+        break
+      }
+      dict set latest $name $arrival
+      if {[string match clk_trunk* $name]} {
+        break
+      }
+      set driver [driver_cell [input_pin $driver]]
+    }
+  }
+  return $latest
+}
+
 proc delay_groups {clock level target} {
   global clock_delay_cell clock_tolerance clock_delays
   set groups [flop_groups $clock $level]
+  set below [subtree_latest $clock]
   set count 0
   dict for {driver arrivals} $groups {
-    set latest [expr {$level eq "leaf" ? [mean $arrivals] : [tcl::mathfunc::max {*}$arrivals]}]
-    if {$target - $latest < $clock_tolerance} {
+    set subtree [dict get $below $driver]
+    set latest [expr {$level eq "leaf" ? [mean $arrivals] : $subtree}]
+    set delay [expr {min($target - $latest, $target + $clock_tolerance - $subtree)}]
+    if {$delay < $clock_tolerance} {
       continue
     }
-    set cells [delay_cells [expr {$target - $latest}]]
+    set cells [delay_cells $delay]
     if {![llength $cells]} {
       set cells [list $clock_delay_cell]
     }
-    set pin [input_pin [get_cells $driver]]
-    lassign [pin_location $pin] x y
+    # A leaf driver that also feeds buffers below it would delay them too, so its own flip-flops take the delay
+    # on their pins alone.
+    if {$level eq "leaf" && $subtree > [tcl::mathfunc::max {*}$arrivals] + 0.001} {
+      set output [get_pins -of_objects [get_cells $driver] -filter "direction == output"]
+      set pins [lmap load [load_pins [get_nets -of_objects $output]] {
+        expr {[is_tree_cell [get_cells -of_objects $load]] ? [continue] : $load}
+      }]
+      set net [get_full_name [get_nets -of_objects $output]]
+      lassign [pin_location [lindex $pins 0]] x y
+    } else {
+      set pins [input_pin [get_cells $driver]]
+      set net [get_full_name [get_nets -of_objects $pins]]
+      lassign [pin_location $pins] x y
+    }
     foreach cell $cells {
-      insert_stage [get_full_name [get_nets -of_objects $pin]] $pin $cell $x $y clk_delay_$clock_delays
+      set net [insert_stage $net $pins $cell $x $y clk_delay_$clock_delays]
+      set pins {}
       incr clock_delays
     }
     incr count
   }
   return $count
+}
+
+# clock fanout
+# The tree builder leaves a few small gated nets of more than eight sinks on one buffer. Their loads are split into
+# groups of eight, in order of position, each behind a buffer of its own. Nets and cells need names of their own,
+# because a Verilog netlist cannot give both one name.
+proc crowded_clock_nets {} {
+  set crowded {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] > 8} {
+      lappend crowded [$net getName]
+    }
+  }
+  return $crowded
+}
+
+proc split_clock_fanout {} {
+  set block [ord::get_db_block]
+  set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
+  set split 0
+  foreach name [crowded_clock_nets] {
+    set net [$block findNet $name]
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set keyed [lmap iterm $loads {list [lindex [$iterm getAvgXY] 1] $iterm}]
+    set ordered [lmap entry [lsort -integer -index 0 $keyed] {lindex $entry 1}]
+    for {set first 0} {$first < [llength $ordered]} {incr first 8} {
+      set group [lrange $ordered $first [expr {$first + 7}]]
+      set x 0
+      set y 0
+      foreach iterm $group {
+        lassign [$iterm getAvgXY] ok pin_x pin_y
+        incr x $pin_x
+        incr y $pin_y
+      }
+      set buffer [odb::dbInst_create $block $buffer_master clk_split_$split]
+      set output [odb::dbNet_create $block clk_split_net_$split]
+      $output setSigType CLOCK
+      $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+      $buffer setPlacementStatus PLACED
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $output
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $output
+      incr split
+    }
+  }
+  return $split
 }

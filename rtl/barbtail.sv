@@ -349,6 +349,7 @@ module barbtail
     .cfg_valid(cfg_valid),
     .pair_en(grow_frame_begin ? cfg_front.pair_en : cfg_back.pair_en),
     .depth_step(cfg_back.depth_step),
+    .next_depth_step(cfg_front.depth_step),
     .frame_begin(grow_frame_begin),
     .frame_number(grow_frame_number),
     .frame_end(grow_frame_end),

@@ -9,7 +9,11 @@ module chain_boundary
   input  logic cfg_valid,
   // verilator lint_on UNUSEDSIGNAL
   input  logic pair_en,
+  // depth_step takes next_depth_step after frame_begin, and the pair test uses their 16 mm units only
+  // verilator lint_off UNUSEDSIGNAL
   input  logic [14:0] depth_step,
+  input  logic [14:0] next_depth_step,
+  // verilator lint_on UNUSEDSIGNAL
   input  logic frame_begin,
   input  logic [5:0] frame_number,
   input  logic frame_end,
@@ -145,7 +149,14 @@ module chain_boundary
   logic [2:0] own_write;
   logic [2:0] own_read;
   logic [3:0] own_count;
+  // only the row and label of the head, and the class and depth of the record after it, are read here
+  // verilator lint_off UNUSEDSIGNAL
   own_entry_t own_head;
+  own_entry_t head_after;
+  // verilator lint_on UNUSEDSIGNAL
+  own_entry_t own_entry_in;
+  logic [3:0] count_kept;
+  logic [3:0] count_taken;
   logic own_keep;
   logic own_push;
   logic own_pop;
@@ -158,6 +169,10 @@ module chain_boundary
   assign own_first_ready = !own_keep || (own_count != 4'(OWN_FIFO_DEPTH));
   assign own_push = own_first_valid && own_first_ready && own_keep;
   assign own_head = own_fifo[own_read];
+  assign head_after = own_fifo[own_read + 3'd1];
+  assign own_entry_in = {own_first_row, own_first_record[21:0]};
+  assign count_kept = own_push ? own_count + 4'd1 : own_count;
+  assign count_taken = own_push ? own_count : own_count - 4'd1;
 
   for (genvar k = 0; k < OWN_FIFO_DEPTH; k++) begin : g_own
     logic own_take;
@@ -174,7 +189,7 @@ module chain_boundary
     );
 
     always_ff @(posedge own_clk) begin
-      own_entry <= {own_first_row, own_first_record[21:0]};
+      own_entry <= own_entry_in;
     end
 
     assign own_fifo[k] = own_entry;
@@ -196,20 +211,66 @@ module chain_boundary
       if (own_pop) begin
         own_read <= own_read + 3'd1;
       end
-      own_count <= own_count + 4'(own_push) - 4'(own_pop);
+      own_count <= own_pop ? count_taken : count_kept;
+    end
+  end
+
+  // head copy
+  // The copy of own_fifo[own_read] holds only while own_count is not 0, when the pair test reads it, so a flush
+  // leaves it alone.
+  logic [10:0] head_depth;
+  logic [1:0] head_class;
+  logic head_bypass;
+  logic [12:0] stay_head;
+  logic [12:0] step_head;
+
+  assign head_bypass = own_push && own_write == own_read;
+  assign stay_head = head_bypass ? {own_entry_in.cls, own_entry_in.depth} : {head_class, head_depth};
+  assign step_head = (own_push && own_write == own_read + 3'd1)
+                     ? {own_entry_in.cls, own_entry_in.depth}
+                     : {head_after.cls, head_after.depth};
+
+  always_ff @(posedge clk) begin
+    {head_class, head_depth} <= own_pop ? step_head : stay_head;
+  end
+
+  // head bounds
+  // Register the depth bounds of the head a cycle ahead, for the step of that cycle, so that the pair test is two
+  // compares. A pop leaves the west register empty for a cycle, so the bounds of a new head may come a cycle late.
+  // frame_begin and own_push arrive late, so every candidate is summed ahead of their selects.
+  function automatic logic [21:0] reach(input logic [10:0] depth, input logic [10:0] step);
+    logic [11:0] low;
+    logic [11:0] high;
+    low = {1'b0, depth} - {1'b0, step};
+    high = {1'b0, depth} + {1'b0, step};
+    return {low[11] ? 11'd0 : low[10:0], high[11] ? 11'h7ff : high[10:0]};
+  endfunction
+
+  logic [21:0] reach_kept;
+  logic [21:0] reach_kept_next;
+  logic [21:0] reach_pushed;
+  logic [21:0] reach_pushed_next;
+  logic [10:0] head_low;
+  logic [10:0] head_high;
+
+  assign reach_kept = reach(head_depth, depth_step[14:4]);
+  assign reach_kept_next = reach(head_depth, next_depth_step[14:4]);
+  assign reach_pushed = reach(own_entry_in.depth, depth_step[14:4]);
+  assign reach_pushed_next = reach(own_entry_in.depth, next_depth_step[14:4]);
+
+  always_ff @(posedge clk) begin
+    if (frame_begin) begin
+      {head_low, head_high} <= head_bypass ? reach_pushed_next : reach_kept_next;
+    end else begin
+      {head_low, head_high} <= head_bypass ? reach_pushed : reach_kept;
     end
   end
 
   // pair test
-  logic [10:0] depth_difference;
-  logic [14:0] depth_distance;
   logic match;
 
-  assign depth_difference = (west_depth >= own_head.depth) ? west_depth - own_head.depth
-                                                           : own_head.depth - west_depth;
-  assign depth_distance = {depth_difference, 4'd0};
-  assign match = west_class != CLASS_INVALID && west_class == own_head.cls
-                 && depth_distance <= depth_step;
+  assign match = west_class != CLASS_INVALID && west_class == head_class
+                 && west_depth >= head_low && west_depth <= head_high;
 
   // held pair and pair output
   logic held_valid;
@@ -217,6 +278,8 @@ module chain_boundary
   logic [14:0] held_number;
   logic [5:0] held_frame;
   logic [14:0] pair_count;
+  logic pair_pending;
+  logic [14:0] pair_number;
   logic out_valid;
   pkt_word_t out_word;
   logic out_free;
@@ -231,6 +294,9 @@ module chain_boundary
   assign held_last = held_number[3:0] == 4'd15;
   assign held_move = held_valid && out_free && (held_last || pair_fire || flushing);
 
+  // pair_count trails by the pair in pair_pending, so that no increment follows the pair test
+  assign pair_number = pair_count + 15'(pair_pending);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       held_valid <= 1'b0;
@@ -238,6 +304,7 @@ module chain_boundary
       held_number <= '0;
       held_frame <= '0;
       pair_count <= '0;
+      pair_pending <= 1'b0;
       out_valid <= 1'b0;
       out_word <= '0;
     end else begin
@@ -253,14 +320,16 @@ module chain_boundary
       if (pair_fire) begin
         held_valid <= 1'b1;
         held_data <= {own_head.row, west_label, own_head.label};
-        held_number <= pair_count;
+        held_number <= pair_number;
         held_frame <= frame_number;
-        pair_count <= pair_count + 15'd1;
       end else if (held_move) begin
         held_valid <= 1'b0;
       end
+      pair_count <= pair_number;
+      pair_pending <= pair_fire;
       if (frame_begin) begin
         pair_count <= '0;
+        pair_pending <= 1'b0;
       end
     end
   end

@@ -1,8 +1,6 @@
 module integral_bank (
   input  logic clk,
-  // verilator lint_off UNUSEDSIGNAL
   input  logic rst_n,
-  // verilator lint_on UNUSEDSIGNAL
   input  logic bld_req,
   input  logic bld_write,
   input  logic [8:0] bld_addr,
@@ -27,9 +25,23 @@ module integral_bank (
     .rdata(sram_rdata)
   );
 
-  // read data capture, no logic ahead of it
+  // read data capture
+  // The macro output changes only after a clocked access, so capturing it in the cycle after an access alone gives
+  // the same word as capturing it every cycle, and the capture register can be clock gated.
+  logic accessed;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      accessed <= 1'b0;
+    end else begin
+      accessed <= bld_req || sch_req;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    rdata <= sram_rdata;
+    if (accessed) begin
+      rdata <= sram_rdata;
+    end
   end
 
 endmodule

@@ -299,9 +299,30 @@ module normal_datapath
   side_t side [SIDE_HOPS];
   logic [SIDE_HOPS-1:0][14:0] side_depth;
 
+  // idle window
+  // The stages load on every phase whether or not a point is in them. Their gates close once no point has been
+  // offered for twice the depth of the pipeline, by which time every valid has left, and open again in the cycle
+  // that a point is offered. The phase count keeps running, so a point is taken in the same cycle as before.
+  localparam int DRAIN_CYCLES = 2 * (EDGE_OUT + 2 * PHASES);
+  localparam int DRAIN_BITS = $clog2(DRAIN_CYCLES + 1);
+  logic [DRAIN_BITS-1:0] drain;
+  logic active;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drain <= '0;
+    end else if (win_valid) begin
+      drain <= DRAIN_BITS'(DRAIN_CYCLES);
+    end else if (run && drain != '0) begin
+      drain <= drain - 1'b1;
+    end
+  end
+
+  assign active = win_valid || drain != '0;
+
   for (genvar p = 0; p < PHASES; p++) begin : g_phase
     assign phase_now[p] = phase == 3'(p);
-    assign phase_load[p] = run && phase_now[p];
+    assign phase_load[p] = run && phase_now[p] && active;
 
     clock_gate u_phase_gate (
       .clk(clk),
@@ -325,7 +346,7 @@ module normal_datapath
     end
   end
 
-  assign win_ready = phase_load[PHASE_BOXES];
+  assign win_ready = run && phase_now[PHASE_BOXES];
 
   // box sums and half-window offsets
   logic [3:0][3:0][20:0] corner;
@@ -531,7 +552,7 @@ module normal_datapath
   ) u_multiplier_pool (
     .clk(clk),
     .scan_en(scan_en),
-    .run(run),
+    .run(run && active),
     .phase_now(phase_now),
     .phase_clk(phase_clk),
     .sources(sources),

@@ -226,10 +226,27 @@ module region_grower
     .rdata(eq_rdata)
   );
 
-  // read data is captured every cycle with no logic in front
+  // read data is captured in the cycle after an access, since the macro outputs change only then
+  logic row_accessed;
+  logic eq_accessed;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      row_accessed <= 1'b0;
+      eq_accessed <= 1'b0;
+    end else begin
+      row_accessed <= row_enable;
+      eq_accessed <= eq_enable;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    row_q <= row_rdata[26:0];
-    eq_q <= eq_rdata[8:0];
+    if (row_accessed) begin
+      row_q <= row_rdata[26:0];
+    end
+    if (eq_accessed) begin
+      eq_q <= eq_rdata[8:0];
+    end
   end
 
   // the first point of a frame waits for the previous frame's tables. Only a first point can be
@@ -640,7 +657,7 @@ module region_grower
     end
   end
 
-  // slot data loads whenever the slot is free, since only a decision raises the valid
+  // slot data loads on a decision that finds the slot free, the only cycle that raises its valid
   logic stat_clk;
   logic first_clk;
   logic last_clk;
@@ -652,21 +669,21 @@ module region_grower
 
   clock_gate u_stat_gate (
     .clk(clk),
-    .enable(stat_free),
+    .enable(stat_free && decide),
     .test_enable(scan_en),
     .gated_clk(stat_clk)
   );
 
   clock_gate u_first_gate (
     .clk(clk),
-    .enable(first_free),
+    .enable(first_free && decide),
     .test_enable(scan_en),
     .gated_clk(first_clk)
   );
 
   clock_gate u_last_gate (
     .clk(clk),
-    .enable(last_free),
+    .enable(last_free && decide),
     .test_enable(scan_en),
     .gated_clk(last_clk)
   );

@@ -143,8 +143,21 @@ module region_stats
     .rdata(bank_b_rdata)
   );
 
+  // the bank outputs change only after an access, so the record is captured in the cycle after one
+  logic bank_accessed;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bank_accessed <= 1'b0;
+    end else begin
+      bank_accessed <= bank_enable;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    captured <= {bank_a_rdata[61:0], bank_b_rdata[45:0]};
+    if (bank_accessed) begin
+      captured <= {bank_a_rdata[61:0], bank_b_rdata[45:0]};
+    end
   end
 
   // an operation reads its record when it fires, updates two cycles later and writes one cycle

@@ -121,3 +121,8 @@ reason = "the register file completes every transfer in one cycle with an OKAY r
 what = "unread_input"
 names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize", "ahb_htrans[0]"]
 reason = "every register is a 32-bit word taken whole, so the byte address and the transfer size are not used, and htrans[1] alone tells a NONSEQ or SEQ transfer from IDLE and BUSY"
+
+# release 1.1: power with the bench workload at the typical corner
+[[goal]]
+figure = "power_mw"
+max = 53.0

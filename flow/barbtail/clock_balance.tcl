@@ -12,6 +12,10 @@ set centre_y [expr {([$core yMin] + [$core yMax]) / 2.0 / $dbu}]
 # port registers about 0.1 ns later than this estimate.
 set target_insertion 2.25
 set memory_lead 1.0
+
+# The deepest gated branches can land later than the planned insertion. The others then aim no more than 0.3 ns
+# below the latest, so that the skew stays well inside its 0.5 ns limit after extraction.
+set skew_target 0.3
 set trunk_cell sg13g2_buf_16
 estimate_parasitics -placement
 print_clock_figures [clock_figures clk]
@@ -35,9 +39,9 @@ proc balance {clock level target} {
 foreach clock {clk hclk} {
   set groups [flop_groups $clock leaf]
   set latest [tcl::mathfunc::max {*}[lmap {driver arrivals} $groups {mean $arrivals}]]
-  set target [expr {$clock eq "clk" ? min($latest, $target_insertion + $clock_tolerance) : $latest}]
+  set target [expr {$clock eq "clk" ? max(min($latest, $target_insertion + $clock_tolerance), $latest - $skew_target) : $latest}]
   puts [format "clock tree: %s leaves balanced to %.3f ns, the latest leaf at %.3f ns" $clock $target $latest]
-  foreach level {gate 3 2 1 leaf leaf} {
+  foreach level {gate 3 2 1 leaf leaf leaf} {
     balance $clock $level $target
   }
   print_clock_figures [clock_figures $clock]
@@ -69,6 +73,12 @@ foreach cell [lindex [clock_sinks clk] 1] {
   }
 }
 puts "clock tree: $clock_delays delay buffers in all"
+
+# fanout
+set crowded [crowded_clock_nets]
+if {[llength $crowded]} {
+  error "clock tree: [llength $crowded] clock nets drive more than eight sinks, first [lindex $crowded 0]"
+}
 
 # legal placement
 detailed_placement

@@ -18,3 +18,7 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 export ABC_AREA = 1
 export REMOVE_ABC_BUFFERS = 1
 export SYNTH_HIERARCHICAL = 0
+
+# clock gating of register groups
+export SYNTH_SCRIPT = $(PROJECT_DIR)/flow/barbtail/synth.tcl
+export CLOCK_GATE_MIN_FLOPS = 8

@@ -54,45 +54,11 @@ set delayed [delay_groups clk leaf $target]
 puts [format "eco: %d clk leaves delayed, the latest at %.3f ns" $delayed $latest]
 
 # clock fanout
-# The tree builder leaves a few small gated nets of more than eight sinks on one buffer. Their loads are split into
-# groups of eight, in order of position, each behind a buffer of its own. Nets and cells need names of their own,
-# because a Verilog netlist cannot give both one name.
-set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
-set split 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-  if {[llength $loads] <= 8} {
-    continue
-  }
-  set keyed [lmap iterm $loads {list [lindex [$iterm getAvgXY] 1] $iterm}]
-  set ordered [lmap entry [lsort -integer -index 0 $keyed] {lindex $entry 1}]
-  for {set first 0} {$first < [llength $ordered]} {incr first 8} {
-    set group [lrange $ordered $first [expr {$first + 7}]]
-    set x 0
-    set y 0
-    foreach iterm $group {
-      lassign [$iterm getAvgXY] ok pin_x pin_y
-      incr x $pin_x
-      incr y $pin_y
-    }
-    set buffer [odb::dbInst_create $block $buffer_master clk_split_$split]
-    set output [odb::dbNet_create $block clk_split_net_$split]
-    $output setSigType CLOCK
-    $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
-    $buffer setPlacementStatus PLACED
-    foreach iterm $group {
-      $iterm disconnect
-      $iterm connect $output
-    }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $output
-    incr split
-  }
+# The tree stages leave no clock net over the fanout limit, and the skew delays above move loads without adding any.
+set crowded [crowded_clock_nets]
+if {[llength $crowded]} {
+  error "eco: [llength $crowded] clock nets drive more than eight sinks, first [lindex $crowded 0]"
 }
-puts "eco: $split clock buffers added for fanout"
 
 # memory pins
 # A memory pin over its slew or capacitance limit on the routed parasitics gets a buffer beside the pin, because
@@ -201,7 +167,6 @@ set file [open $reports/5_3_eco.txt w]
 puts $file [format "router_violations %d" $violations]
 puts $file [format "antenna_nets     %d" $antenna_nets]
 puts $file [format "rerouted_nets    %d" [llength $rerouted]]
-puts $file [format "clock_splits     %d" $split]
 puts $file [format "clock_delays     %d" $clock_delays]
 puts $file [format "memory_buffers   %d" $memory_buffers]
 close $file

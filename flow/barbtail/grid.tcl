@@ -20,8 +20,10 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 # core Metal5 straps
 # The Metal5 straps form a grid of their own that joins TopMetal1 only. In the grid of the rails, pdngen takes a
 # horizontal strap over the rails for a gap in their connections and refuses the grid (PDN-0179).
+# pdngen checks this grid against none of the rails' stacks, whose Metal5 landings reach 0.31 um either side of a
+# rail. The offset of five and a half rows sets every strap midway between two rails, 0.58 um clear of both nets.
 define_pdn_grid -name core_metal5 -voltage_domains CORE
-add_pdn_stripe -grid core_metal5 -layer Metal5 -width 2.0 -pitch 75.6 -offset 20.0
+add_pdn_stripe -grid core_metal5 -layer Metal5 -width 2.0 -pitch 75.6 -offset 20.79
 add_pdn_connect -grid core_metal5 -layers {Metal5 TopMetal1}
 
 # upright memories
@@ -44,6 +46,7 @@ add_pdn_connect -grid north_memories -layers {Metal5 TopMetal1}
 
 pdngen
 
+check_supply_metal5
 check_supplies 1
 report_stage 2_4_grid
 write_db $::env(BUILD_DIR)/2_4_grid.odb

@@ -12,7 +12,7 @@ views: $(VIEWS)/barbtail.lef $(VIEWS)/barbtail.v $(VIEWS)/barbtail.sdc \
 
 # abstract, netlist and constraints
 $(VIEWS)/abstract.stamp: $(VIEWS_DATABASE) FORCE
-	$(call stamp,$(VIEWS_DATABASE) flow/views_abstract.tcl,abstract)
+	$(call stamp,$(VIEWS_DATABASE) flow/views_abstract.tcl flow/views_antenna.tcl,abstract)
 
 $(VIEWS)/barbtail.lef $(VIEWS)/barbtail.v &: $(VIEWS)/abstract.stamp
 	@mkdir -p $(VIEWS_LOGS)
