@@ -116,3 +116,51 @@ grower's three output slot gates (117 flops), which loaded whenever the slot was
 
 The full tables are written by ``make clock-power`` (``build/power/clock_power.txt``) and ``make idle-power``
 (``build/power/idle/gate_enables.tsv``).
+
+Changes
+-------
+
+Each change was judged at synthesis and at the clock-tree stages before the whole flow ran. The clock-tree trials
+ran the project's tree and balancing stages on a placed database, with the power of the stage database estimated
+from the workload activity of ``closure`` (placement parasitics, typical corner). That estimate read 62.4 mW and
+29.2 mW of clock network on the database of ``closure``, against the sign-off run's 61.8 and 28.7 mW.
+
+*Leaf buffers.* Trial ``cts_small_buffers`` built the tree of ``closure``'s placement from ``buf_4`` and ``buf_8``
+with ``buf_4`` leaves and no dummy loads. The clock network fell to 15.1 mW in the estimate, but the deep gated
+trees of the region statistics result and hold registers landed at 2.82 ns, 0.2 ns later than before, because
+the stages above the gates had become ``buf_8``. Trial ``cts_leaf_resize`` kept the builder's tree and swapped
+every leaf for a ``buf_4`` afterwards; the leaves of the memories and of long leaf nets then landed up to 0.3 ns
+late (latest flip-flop 2.93 ns, a memory at 1.96 ns), and it was stopped. The change kept is the builder's list
+``buf_8 buf_16`` for the upper levels with ``buf_4`` as the leaf buffer and no dummy loads (trial
+``cts_buf4_leaves``): the flip-flops came out of the builder at 1.80 to 2.62 ns, as in ``closure``.
+
+*Register groups.* 1,790 of the 2,402 ungated flip-flops had a load enable in the netlist. Synthesis now replaces
+the enable multiplexer of every group of eight or more flip-flops on ``clk`` or ``hclk`` that shares an enable
+with a ``sg13g2_slgcp_1``. At synthesis this added 56 gates and left 544 flip-flops ungated, at 0.4% less cell
+area, because the multiplexers go. A first trial also gated flip-flops that already sat behind a gate of the RTL;
+their branch arrived at 3.11 ns after the tree, two gate delays deep, so those keep their enables as logic.
+
+*Read-data capture.* The 306 capture registers of the SRAMs loaded every cycle. An SRAM output changes only after
+an access, so they now load in the cycle after one and are gated with the other groups. The locked bench passed
+unchanged.
+
+*SRAM clocks.* A trial gated each SRAM clock with its ``A_MEN``. The gate's delay took the memory lead from
+0.89 ns to 0.51 ns at the tree stage, with one memory at 2.12 ns, while the SRAM Liberty views draw no internal
+energy for a clock edge with ``A_MEN`` low. The SRAM gates were taken out.
+
+*Idle datapath.* The normal datapath's phase gates opened one cycle in six and its operand gate every cycle,
+whether or not the pipeline held a point, which made most of 1.0's idle power. A count now keeps the stages and the
+operand registers running for twice the pipeline depth after the last point is offered, then closes them, and
+opens them in the cycle a point is offered. The phase count keeps running, so a point is taken in the same cycle
+as before. The region grower's output slots loaded whenever they were free; they now load only on the decision
+that raises their valid.
+
+*Balancing.* With more gates of few flip-flops the tree is of uneven depth. The balancing stage judged a group by
+the flip-flops that lay the given number of levels below its driver, so a delay ahead of a driver also moved deeper
+flip-flops below it (port registers reached 2.74 ns and the skew 0.504 ns in trial ``cts_five_branches``). It now
+judges a group by its whole subtree and gives a leaf driver that also feeds buffers its delay on the flip-flop
+pins alone, which brought the port registers to 2.20 to 2.37 ns (trial ``cts_subtree``). Single flip-flops on
+such drivers still arrived at 2.10 ns, because a ``buf_2`` into one clock pin adds about 0.1 ns where the stage
+counts 0.3 ns, so the skew read 0.590 ns. The stage now aims at most 0.3 ns below the latest flip-flop and ends
+with buffers on the pins of the flip-flops still more than 0.45 ns early, one a round (37 and then 1 in
+``closure_1_1``, whose tree came out at 2.253 to 2.702 ns with a skew of 0.449 ns in the stage's estimate).

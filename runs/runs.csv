@@ -19,3 +19,11 @@ closure,6_final after 5_4_patch with strap cuts,0.008,0.000,0.037,0,0,3114949
 row_closure,6_final (row) on the closure views,-0.149,-0.297,0.032,0,0,13303812
 row_feed,6_final (row) with the inverter clock feed,0.025,0.000,0.014,0,0,13303812
 row_final,6_final (row) with repeaters on nets over 1 mm,0.023,0.000,0.028,0,0,13303812
+grid_between_rails,5_1_global_route,-0.159,-0.403,0.060,0,,3114949
+cts_small_buffers,4_2_clock_balance (closure placement; skew 0.608 ns),,,,,,3114949
+cts_leaf_resize,4_1_clock_tree (closure placement; stopped at latest leaf 2.934 ns),,,,,,3114949
+cts_buf4_leaves,4_2_clock_balance failed (seven clock nets over eight sinks),,,,,,3114949
+gating_first,4_1_clock_tree (SRAM gates; latest leaf 3.115 ns),,,,,,3114949
+gating_second,4_3_repair (four branches; skew 0.461 ns),0.041,0.000,0.043,,,3114949
+cts_five_branches,4_2_clock_balance (skew 0.504 ns),,,,,,3114949
+cts_subtree,4_2_clock_balance (skew 0.590 ns),,,,,,3114949

@@ -47,6 +47,32 @@ foreach clock {clk hclk} {
   print_clock_figures [clock_figures $clock]
 }
 
+# stragglers
+# A single flip-flop on a driver that also feeds deeper branches keeps arriving early, since each pass can only
+# delay it on its own pin and a buf_2 into one clock pin adds about 0.1 ns. Every flip-flop still more than
+# 0.45 ns ahead of the latest takes buffers on its own pin, one a round, until none is left.
+set straggler_margin 0.45
+for {set round 0} {$round < 6} {incr round} {
+  set arrivals {}
+  foreach cell [lindex [clock_sinks clk] 0] {
+    lappend arrivals [list [clock_pin $cell] [pin_arrival [clock_pin $cell]]]
+  }
+  set latest [tcl::mathfunc::max {*}[lmap entry $arrivals {lindex $entry 1}]]
+  set early [lmap entry $arrivals {expr {[lindex $entry 1] < $latest - $straggler_margin ? [lindex $entry 0] : [continue]}}]
+  puts [format "clock tree: %d flip-flops more than %.2f ns ahead of the latest at %.3f ns" [llength $early] \
+    $straggler_margin $latest]
+  if {![llength $early]} {
+    break
+  }
+  foreach pin $early {
+    lassign [pin_location $pin] x y
+    insert_stage [get_full_name [get_nets -of_objects $pin]] $pin $clock_delay_cell $x $y clk_delay_$clock_delays
+    incr clock_delays
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # trunk delay
 # Stages at the end of the trunk bring the port registers of clk up to the planned insertion.
 set trunk_net [get_full_name [get_nets -of_objects [get_pins clk_regs_inverter_0/A]]]
