@@ -713,6 +713,10 @@ SRAM input hold times, up to 1.38 ns at the slow corner and 0.64 ns at the fast 
 delay cells on about 500 SRAM inputs. The offset is reported apart from the skew. The ``hclk`` tree serves only
 the register file and the fabric side of the crossing.
 
+.. figure:: images/barbtail_clock.png
+
+   Clock nets of the routed macro of run ``closure`` (release 1.0), drawn by ``make clock-picture``
+
 As built, the trunk is five ``sg13g2_buf_16`` from the north pin to the core centre, one every 350 um or less.
 At the centre it splits into four branches, each behind a pair of inverters: the ungated flip-flops, the clock
 gates of 200 flip-flops or more (whose trees below are the deepest), the other clock gates, and the memories. The tree builder buffers each branch and each gated net with clusters of at most eight

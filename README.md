@@ -10,13 +10,46 @@ in [doc/interface.rst](doc/interface.rst).
 
 ![routed macro](doc/images/barbtail_routed.png)
 
-The picture shows the routed macro of run `closure` with its clock nets: the four 512 x 64 memories upright
-against the west and east edges with the chain channel between them, the row buffer and the equivalence table
-along the north edge, and the clock trunk from the north pin to the core centre with the tree below it.
+The picture shows the floorplan of the routed macro of run `closure` without its nets: the four 512 x 64 memories
+upright against the west and east edges with the chain channel between them, the row buffer and the equivalence
+table along the north edge, the chain pins in the channel on both edges, the depth input on the south edge and the
+AHB and clock pins on the north edge. The clock nets are drawn in the specification's clock tree section.
+
+## Releases
+
+Release 1.0 is the design of commit `88bd52c` (RTL `a9166a0`), signed off as recorded in `runs/release_1_0.rst`
+and buildable from that commit. Its figures are in the table under *Targets and results* below.
+
+Release 1.1 lowers the power on the same footprint, pins and function and takes up the findings of the review of
+1.0. It is in progress: the design changes are in (RTL frozen again at `c5e8089`), the macro has been rebuilt
+through detailed routing (run `closure_1_1`), and its sign-off, the row on its views and the one-command run at
+its release commit are still to come. The changes, with their causes and the trials behind them, are in
+`runs/power_1_1.rst`:
+
+- register groups of eight or more flip-flops that load on one enable are clock gated in synthesis, with their
+  test enables on `scan_en`, and the read-data capture registers of the SRAMs load only after an access;
+- the normal datapath's stages stop once no point has been offered for twice the pipeline depth, and the region
+  grower's output slots load only on a decision;
+- the clock tree uses `sg13g2_buf_4` leaves and no dummy loads, and the balancing judges each group by its whole
+  subtree;
+- the chain boundary's pair test works from registered head bounds, so its deepest endpoint has 26 logic levels
+  at synthesis instead of 40 (`flow/logic_depth.tcl`);
+- the core Metal5 straps lie between the rails and the grid stage checks them (`runs/grid_between_rails.rst`);
+  the patch stage edits no supply shape;
+- the abstract carries the pins' antenna areas, and the integration notes ask for repair with them;
+- the tree stages leave no clock net over eight sinks.
+
+| release 1.1 target | 1.0 | required | measured on 1.1 | state |
+|---|---|---|---|---|
+| power at the workload, typical corner (`power_mw`) | 61.8 mW (`closure`) | at most 53.0 mW | sign-off of `closure_1_1` not yet run | open |
+| clock network at the workload | 28.7 mW (`closure`) | at most 20.0 mW | not yet measured | open |
+| idle power (`make idle-power`) | 48.041 mW (`idle_1_0`) | at most 14.412 mW (30%) | not yet measured | open |
+| frame average at 30 fps | 53.7 mW (`idle_1_0` with `closure`) | reported | not yet measured | open |
 
 ## RTL freeze
 
-The RTL is frozen at commit `a9166a0`. Its last change registers the early start event of the integral builder
+Release 1.1 reopened the freeze for the power and logic-depth changes above, and its RTL is frozen at commit
+`c5e8089`. Release 1.0's RTL was frozen at commit `a9166a0`. Its last change registers the early start event of the integral builder
 ahead of its 16-bit count, because the depth inputs reached that count in the same cycle and missed setup by
 0.262 ns on the layout of the first freeze (`runs/frozen_partial.rst`). The change before it keeps the binary code
 of one register in synthesis (`runs/first_signoff.rst`). Later RTL changes need a reason from a report, a review
@@ -28,7 +61,7 @@ After scan, the clock tree and repair the cells and memories cover 68.8% of the 
 
 ## Targets and results
 
-The figures come from run `closure`, which rebuilt the macro from the frozen RTL through every stage with the flow
+This table is release 1.0's. The figures come from run `closure`, which rebuilt the macro from the frozen RTL through every stage with the flow
 of commit `74ef1dd`, and from the whole sign-off run of that database. Timing is extracted, at the slow
 (1.08 V, 125 C), typical and fast (1.32 V, -40 C) corners with 5% derates and the specification's uncertainties,
 each corner in a session of its own. `runs/closure.rst` and `runs/clock_balance.rst` give the stages. The test
@@ -55,7 +88,7 @@ row's figures come from run `row_final`, the row built on the committed views of
 | static IR drop | 1.5% of the 2% in the macro | 0.07% on VDD (0.82 mV) and 0.05% on VSS, every TopMetal1 strap fed | `closure` | met |
 | power | reported | 61.8 mW with the bench's workload at the typical corner, 28.7 mW of it in the clock network (69.0 and 35.9 mW in run `second_signoff`) | `closure` | reported |
 | electrical | Liberty slew, capacitance, fanout; a buffer at every port | 19 of 19 items, every port buffered | `closure` | met |
-| RTL and netlist compared | every register | equivalence 6 of 6, RTL 7 of 7 | `closure` | met |
+| RTL and netlist compared | every register | netlist against synthesis 6 of 6 proved; RTL 7 of 7 items, with 9 of 35,460 compare points resting on random simulation, not a proof | `closure` | met |
 | scan | every chain flushes | 8 chains of 1499 (six), 1495 and 824 flip-flops flush in the routed netlist | `checks/scan_shift.sh` | met |
 | four-state | no unknown control output after reset | passes at both levels | `checks/four_state.sh` | met |
 | mutants | 26 of 30 and 14 of 20 (macro), 85% and 70% (row) | macro 90% of the draw and 90% of the control mutants, row 90% and 75% | `closure`, `row_final` | met |
@@ -66,37 +99,33 @@ row's figures come from run `row_final`, the row built on the committed views of
 ## Status
 
 Release 1.0 of the macro is the design of commit `88bd52c` (RTL frozen at `a9166a0`, macro flow unchanged since
-`74ef1dd`); later commits change documents and records only. `runs/release_1_0.rst` is its record.
+`74ef1dd`); later commits of that release changed documents and records only. `runs/release_1_0.rst` is its
+record. The macro was signed off: the whole run of `signoff/barbtail.toml` on the database of run `closure` gave
+SIGNOFF PASS with no pending item, its release run gave SIGNOFF PASS, and the project's own checks passed on the
+same database. One `make signoff` from a clean checkout of `53d14e9` with the locked files beside it, on an idle
+machine, exited 0 after 3 h 11 min with the macro at SIGNOFF PASS (31 passed) and the row at SIGNOFF OPEN on
+`parasitics` alone; the project holds no log of that run beyond this account. The test row's whole run
+(`row_final`) is SIGNOFF OPEN on the same 'tool:' item.
 
-The macro `barbtail` is signed off: the whole run of `signoff/barbtail.toml` on the database of run `closure`
-gave SIGNOFF PASS with no pending item, its release run (`signoff run --release`) gave SIGNOFF PASS with the
-committed views equal to the rebuilt ones, and the project's own checks pass on the same database (clock tree at
-three corners, scan shift through all eight chains, four-state at both levels, throughput at 6, 8 and 12
-multipliers, and the flat timing of the row's chain paths at slow and fast). A rebuild from a clean checkout gave
-the same databases at every stage, the same views and a GDS equal in content (`runs/release_1_0.rst`).
-
-The test row's whole run (`row_final`) is SIGNOFF OPEN: every item passes but the parasitics of the abutted chain
-nets, a fault of the sign-off command, for which `make check-row` stands in. Its depth ports met their budget
-once the row's clock feed was rebuilt with inverters and wide trunks (`runs/row_feed.rst`). `signoff/pending` holds
-that one item.
+Release 1.1 is in progress (section *Releases*). The committed views in `views/` are still those of release 1.0,
+so a sign-off run of the 1.1 macro will find its rebuilt abstract (now with antenna areas) and Liberty views
+different from them until they are committed again.
 
 Open:
 
+- Release 1.1: the whole sign-off run of `closure_1_1`, the power, idle and frame figures, the committed views,
+  the row on those views, and one `make signoff` at the release commit followed by `make release` and
+  `make handoff`.
 - `barbtail_row:parasitics` ('tool:'): the command reads the 180 chain nets between abutted strips as unrouted,
   though their pins meet and need no wire (`runs/row_closure.rst` quotes one). Run again with version 1.6d of the
   command, with the same result. `make check-row` stands in (12 of 12). The row's release run fails on this item
   alone.
-- `make signoff` as one command from a clean checkout ran on commit `9908764`, not on the release commit, in
-  6 h 0 min (21644 s): the macro SIGNOFF PASS (30 passed, `lock` not applicable in a clone without the locked files beside it)
-  on databases equal to those of run `closure`, every own check passed, and the row SIGNOFF FAIL on `electrical`
-  (the `scan_en` slew that `88bd52c` repaired) with `parasitics` open (`runs/release_1_0.rst`). The row of the
-  release commit passed that item in run `row_final`; one command at the release commit has not been run.
-- Thin margins: macro setup +0.008 ns at slow on a counter of the boundary link after 40 logic levels; row setup
-  +0.023 ns at slow on `depth_ready[0]`, which the row times from its own clock pin, and row hold +0.028 ns at
-  fast on `east_res_ready`.
-- The core Metal5 straps are cut around the other supply's via stacks by the patch stage after routing. Placing
-  them between the rails in the grid stage would need no cuts and waits for the next rebuild
-  (`runs/closure.rst`).
+- The ten deepest endpoints of the macro after synthesis lie in the normal datapath's kernel sums, at 43 to 46
+  logic levels against the specification's 25 (`flow/logic_depth.tcl`); they met timing in 1.0 and are not
+  restructured in 1.1.
+- The router's antenna repair hangs diodes on clock nets of the upper tree: in `closure_1_1`,
+  `clknet_1_1_0_clk_large_gates` drives five clock loads and four diodes, which the fanout limit of eight counts.
+  The ECO leaves them to the sign-off's electrical check.
 - The macro bench starts its reset as the row bench did before it was fixed; its gate-level runs pass, but it was
   not checked from random starts beyond the sign-off command's own.
 - The weakness that the boundary link carries no frame identity (doc/spec.rst), and a restart record that
@@ -105,6 +134,9 @@ Open:
 - The release run's DRC notes that the kit's extra rules were not run, "this is a release of over 10,000 cells";
   the whole run of `closure` ran them with no violation. No stricter antenna deck was run on the row's
   GDS.
+- The RTL and netlist comparison of 1.0 (`rtl`, 7 of 7 items) proved 11,326 of 11,335 registers' next states; 9 of
+  35,460 compare points (`u_region_grower.map_roots[18]` and eight more) rest on 64 random runs of 20,000 cycles,
+  not on a proof. The netlist against the synthesized netlist (`equiv`, 6 of 6) is proved in full.
 
 ## Building and testing
 
