@@ -188,49 +188,51 @@ only. The review found four gaps, G6 to G9, which the runs named close.
        register.
      - No fault. The register loads at the edge of the transfer, as it did behind its multiplexer. The enable
        now ends at a gate that sees the clock 0.4 to 0.85 ns before its flip-flops.
-     - ``macro +test=stalls`` and ``+test=chain`` at gate level (``gatesim``), setup in ``func`` at the slow
-       corner in the whole sign-off run
+     - ``macro +test=stalls`` and ``+test=chain`` at gate level (``gatesim``, 22 of 22 in ``closure_1_1``),
+       setup in ``func`` at the slow corner in the same run, pass
    * - G2
      - A core or fabric reset asserted and released with the gates closed.
      - No fault. The resets are asynchronous and reach the flip-flops without a clock. The ``hresetn`` removal
        check is tighter by the gate delay.
      - ``macro +test=core_reset`` and ``+test=fabric_reset`` at gate level, recovery and removal in the whole
-       sign-off run
+       sign-off run of ``closure_1_1``, pass
    * - G3
      - A configuration copy arriving while the gate of the copy registers is closed.
      - No fault. The load condition is formed in ``clk`` after the synchronizer, so the copy loads at the same
        edge. The held data path keeps its maximum delay, which ignores clock latency.
-     - ``macro +test=config`` at gate level, ``crossings`` in the whole sign-off run
+     - ``macro +test=config`` at gate level, ``crossings`` (7 of 7) in the sign-off run of ``closure_1_1``, pass
    * - G4
      - A frame start after a long idle with every gate of the frame logic closed.
      - No fault. The latch is transparent in every low phase, so a gate opens in the first cycle whose enable is
        high and no cycle is added.
-     - throughput at 6, 8 and 12 multipliers (``make throughput``), ``macro +test=workload`` at gate level
+     - throughput at 6, 8 and 12 multipliers (``make throughput``: 5.99, 4.18, 3.94), ``macro +test=workload``
+       at gate level, pass
    * - G5
      - Records passing west to east while the local units are idle.
      - No fault. The pass-through stages load on the chain handshakes alone.
-     - ``row +test=workload`` at gate level in the row's sign-off run
+     - ``row +test=workload`` at gate level in the row's sign-off run, not yet run on the views of 1.1
    * - G6
      - Insertion and skew with gates in front of small register groups, and a gate in front of each SRAM.
      - The SRAM gates cut the memory lead by their own delay, while the SRAM Liberty draws no energy for an edge
        with ``A_MEN`` low. The SRAM gates were taken out before the layout.
-     - ``make clock-check`` (port registers, skew and memory lead at three corners)
+     - ``make clock-check`` on ``closure_1_1``, passes at three corners (slow: port registers 2.322 to
+       2.538 ns, skew 0.477 ns, memory lead 1.164 ns)
    * - G7
      - Scan with the synthesized gates, whose test enable synthesis ties low.
      - The plan did not say how their test enables reach ``scan_en``. The scan stage moves every one of them
        and fails on any gate whose test enable is not on ``scan_en``.
-     - ``make scan-shift`` on the routed netlist, the scan stage's own check
+     - ``make scan-shift`` on the routed netlist of ``closure_1_1`` (8 chains), the scan stage's own check, pass
    * - G8
      - The synthesized gates do not exist in the RTL, so the locked bench on RTL cannot show a wrong enable,
        such as a synchronous clear that a gate on the enable alone would skip.
      - Gap in the plan's verification.
-     - the bench on the final netlist (``gatesim``) and the equivalence of RTL and netlist in the whole
-       sign-off run
+     - the bench on the final netlist (``gatesim``, 22 of 22) and the comparisons of netlist and RTL (``equiv``
+       6 of 6, ``rtl`` 7 of 7) in the sign-off run of ``closure_1_1``, pass
    * - G9
      - The idle figure of 1.0 was not measured, and the plan's idle list named flip-flops only, leaving out the
        tree above the gates, the gates themselves and delay cells ahead of them.
      - Gap in the plan. The idle power is measured on both releases by one script.
-     - ``make idle-power`` and ``runs/power_1_1.rst``
+     - ``make idle-power``: 48.041 mW on 1.0 and 11.415 mW on ``closure_1_1`` (``runs/power_1_1.rst``)
 
 Findings on release 1.0
 -----------------------
@@ -248,11 +250,13 @@ Findings on release 1.0
        other supply's via landings at 387 crossings.
      - The straps lie midway between two rails, and the grid stage fails on any Metal5 shape of one supply too
        close to the other's or on a strap without its vias. The patch stage edits no supply shape.
-     - ``runs/grid_between_rails.rst``, the grid stage's check (seen to fail at the old offset)
+     - ``runs/grid_between_rails.rst``, the grid stage's check (seen to fail at the old offset), LVS 12 of 12 and
+       the patch stage with no patch in ``closure_1_1``
    * - F2
      - The ECO split 14 gated clock nets that the tree stages had left with more than eight sinks.
      - The tree stage splits such nets, and the balancing stage and the ECO fail on any clock net over the limit.
-     - the balancing stage's check (seen to fail on seven nets of a tree built without the split)
+     - the balancing stage's check (seen to fail on seven nets of a tree built without the split); in
+       ``closure_1_1`` the ECO found no clock net over the limit, one net with four antenna diodes beside five loads
    * - F3
      - The worst setup path ran through about 40 logic levels from ``own_read`` to ``pair_count``.
      - The chain boundary keeps a registered copy of the head record with its depth bounds, and ``pair_count``
@@ -261,7 +265,7 @@ Findings on release 1.0
    * - F4
      - The one-command run of 1.0 was not at the release commit.
      - Release 1.1 is signed off by one ``make signoff`` at its own release commit.
-     - ``runs/release_1_1.rst``
+     - ``runs/release_1_1.rst``, not yet run
    * - F5
      - The README's picture drew the clock nets over the whole core.
      - The README shows the floorplan with the pin groups, and the clock picture moved to the specification.

@@ -247,9 +247,13 @@ should cross them at a pitch like the test row's.
      - 0.03% on ``VDD`` (0.37 mV), 0.05% on ``VSS``
      - ``row_final``
 
-The power of one instance is 61.8 mW with the workload of its bench at 8.51 ns and the typical corner, 28.7 mW of
-it in the clock network (run ``closure``). The test row, four instances and its own cells, draws 247.3 mW with the
-row bench's workload (run ``row_final``).
+The committed views are those of release 1.1 (run ``closure_1_1``). One instance of release 1.1 draws 38.2 mW
+with the workload of its bench at 8.51 ns and the typical corner, 13.8 mW of it in the clock network, and
+11.4 mW when idle with both clocks running, its configuration loaded and no transfer on any port (run
+``closure_1_1``, ``make idle-power``). At 30 frames a second a strip computes for 13.7 ms of each 33.3 ms frame,
+so an instance averages 22.4 mW over a frame. Release 1.0 drew 61.8, 28.7 and 48.0 mW and averaged 53.7 mW (run
+``closure``). The test row, four instances of release 1.0 and its own cells, draws 247.3 mW with the row bench's
+workload (run ``row_final``); the row has not yet been rebuilt on the views of 1.1.
 
 Timing views
 ------------

@@ -164,3 +164,87 @@ such drivers still arrived at 2.10 ns, because a ``buf_2`` into one clock pin ad
 counts 0.3 ns, so the skew read 0.590 ns. The stage now aims at most 0.3 ns below the latest flip-flop and ends
 with buffers on the pins of the flip-flops still more than 0.45 ns early, one a round (37 and then 1 in
 ``closure_1_1``, whose tree came out at 2.253 to 2.702 ns with a skew of 0.449 ns in the stage's estimate).
+
+Release 1.1 against 1.0
+-----------------------
+
+Release 1.1 is run ``closure_1_1``. Its workload power is the whole sign-off run's; its idle figure is
+``checks/idle_power.sh`` on its routed database with the sign-off run's typical parasitics, as for 1.0 (run
+``idle_1_1``). The frame average weighs the workload figure by the 13.68 ms that a strip computes in a 33.33 ms
+frame and the idle figure by the remaining 19.66 ms (``checks/frame_power.py``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - 1.0
+     - 1.1
+     - Target of 1.1
+   * - power at the workload, typical corner
+     - 61.8 mW
+     - 38.2 mW
+     - at most 53.0 mW
+   * - clock network at the workload
+     - 28.7 mW
+     - 13.8 mW
+     - at most 20.0 mW
+   * - idle power
+     - 48.041 mW
+     - 11.415 mW (23.8%)
+     - at most 14.412 mW (30%)
+   * - idle clock network and sequential
+     - 27.6 and 18.5 mW
+     - 7.4 and 3.3 mW
+     -
+   * - frame average at 30 fps
+     - 53.7 mW
+     - 22.4 mW
+     - reported
+   * - clock gates, of them open in idle
+     - 138, 12
+     - 194, 3
+     -
+   * - flip-flops behind a gate
+     - 8,911 of 11,313
+     - 10,772 of 11,318
+     -
+   * - clock cells (tree, gates, balancing, dummies)
+     - 4,811
+     - 4,075
+     -
+
+At the workload the ``buf_16`` leaves of 1.0 (18.0 mW) became 1,140 ``buf_4`` and 1,173 ``buf_16`` leaves that
+draw 4.9 mW, the dummy loads (1.8 mW) are gone, and the balancing cells went from 193 to 410 on ``clk``
+(0.58 to 0.85 mW). The leaves that stayed ``buf_16`` sit on the gated nets that the builder does not cluster.
+Idle, the three gates still open are the configuration status and acknowledge groups, which refresh continuously,
+and one synthesized gate of 31 flip-flops whose enable stays high; the remaining 7.4 mW of clock network is mostly
+the trunk, the branches and the upper tree that feed the 194 gates.
+
+Logic depth
+-----------
+
+``flow/logic_depth.tcl`` lists the deepest endpoints of the synthesized netlist of ``closure_1_1`` at the slow
+corner (levels without the synthesis buffers, ideal clocks, no wires). The chain boundary's deepest endpoint has
+26 levels (``own_count[3]``, +2.698 ns), where 1.0's path to ``pair_count`` had 37 to 40. The ten deepest of the
+macro lie in the normal datapath's kernel sums, unchanged in 1.1, and exceed the specification's 25 levels:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 74
+
+   * - Levels
+     - Slack (ns)
+     - Endpoint
+   * - 47
+     - -1.080
+     - ``u_normal_datapath.ku_right[31]``
+   * - 46
+     - -0.913
+     - ``u_normal_datapath.ku_right[30]``
+   * - 44
+     - -0.772 to -0.785
+     - ``u_normal_datapath.level1_ku_left[1]``, ``[2]``, ``[3]``, ``[5]`` to ``[9]`` (eight endpoints)
+
+The slack of a synthesized netlist without wires reads low against placement; these paths met timing after
+routing in both releases.

@@ -5,14 +5,14 @@ barbtail,core_area_um2,3.11495e+06
 barbtail,die_area_um2,3.1695e+06
 barbtail,excepted_endpoints,6504
 barbtail,exceptions,18
-barbtail,hold_slack_ns,0.036953
+barbtail,hold_slack_ns,0.032097
 barbtail,max_delays_ns,28.51
 barbtail,period_ns,8.51
-barbtail,power_mw,61.7643
-barbtail,setup_slack_ns,0.007879
-barbtail,synth_cells,118434
+barbtail,power_mw,38.2494
+barbtail,setup_slack_ns,0.178471
+barbtail,synth_cells,112291
 barbtail,timed_endpoints,51138
-barbtail,wire_length_um,4.44881e+06
+barbtail,wire_length_um,4.44752e+06
 barbtail_row,bench_cycles_per_point,5.93
 barbtail_row,cell_area_um2,35647.5
 barbtail_row,core_area_um2,1.33038e+07

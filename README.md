@@ -10,7 +10,7 @@ in [doc/interface.rst](doc/interface.rst).
 
 ![routed macro](doc/images/barbtail_routed.png)
 
-The picture shows the floorplan of the routed macro of run `closure` without its nets: the four 512 x 64 memories
+The picture shows the floorplan of the routed macro of run `closure_1_1` without its nets: the four 512 x 64 memories
 upright against the west and east edges with the chain channel between them, the row buffer and the equivalence
 table along the north edge, the chain pins in the channel on both edges, the depth input on the south edge and the
 AHB and clock pins on the north edge. The clock nets are drawn in the specification's clock tree section.
@@ -21,9 +21,10 @@ Release 1.0 is the design of commit `88bd52c` (RTL `a9166a0`), signed off as rec
 and buildable from that commit. Its figures are in the table under *Targets and results* below.
 
 Release 1.1 lowers the power on the same footprint, pins and function and takes up the findings of the review of
-1.0. It is in progress: the design changes are in (RTL frozen again at `c5e8089`), the macro has been rebuilt
-through detailed routing (run `closure_1_1`), and its sign-off, the row on its views and the one-command run at
-its release commit are still to come. The changes, with their causes and the trials behind them, are in
+1.0. It is in progress: the design changes are in (RTL frozen again at `c5e8089`), the macro has been rebuilt and
+routed (run `closure_1_1`), its views are committed, and it meets the four power targets below; its whole
+sign-off run still fails on two items, and the row on its views and the one-command run at its release commit are
+still to come. The changes, with their causes and the trials behind them, are in
 `runs/power_1_1.rst`:
 
 - register groups of eight or more flip-flops that load on one enable are clock gated in synthesis, with their
@@ -41,10 +42,13 @@ its release commit are still to come. The changes, with their causes and the tri
 
 | release 1.1 target | 1.0 | required | measured on 1.1 | state |
 |---|---|---|---|---|
-| power at the workload, typical corner (`power_mw`) | 61.8 mW (`closure`) | at most 53.0 mW | sign-off of `closure_1_1` not yet run | open |
-| clock network at the workload | 28.7 mW (`closure`) | at most 20.0 mW | not yet measured | open |
-| idle power (`make idle-power`) | 48.041 mW (`idle_1_0`) | at most 14.412 mW (30%) | not yet measured | open |
-| frame average at 30 fps | 53.7 mW (`idle_1_0` with `closure`) | reported | not yet measured | open |
+| power at the workload, typical corner (`power_mw`) | 61.8 mW (`closure`) | at most 53.0 mW | 38.2 mW | met |
+| clock network at the workload | 28.7 mW (`closure`) | at most 20.0 mW | 13.8 mW (`checks/clock_power.py`) | met |
+| idle power (`make idle-power`) | 48.041 mW (`idle_1_0`) | at most 14.412 mW (30%) | 11.415 mW, 23.8% of 1.0 | met |
+| frame average at 30 fps (`checks/frame_power.py`) | 53.7 mW | reported | 22.4 mW | reported |
+
+The 1.1 figures come from run `closure_1_1` (commit `a107385`, `runs/closure_1_1.rst`) and its whole sign-off
+run, whose verdict and the items it left open are under *Status*. `runs/power_1_1.rst` takes both releases apart.
 
 ## RTL freeze
 
@@ -107,15 +111,31 @@ machine, exited 0 after 3 h 11 min with the macro at SIGNOFF PASS (31 passed) an
 `parasitics` alone; the project holds no log of that run beyond this account. The test row's whole run
 (`row_final`) is SIGNOFF OPEN on the same 'tool:' item.
 
-Release 1.1 is in progress (section *Releases*). The committed views in `views/` are still those of release 1.0,
-so a sign-off run of the 1.1 macro will find its rebuilt abstract (now with antenna areas) and Liberty views
-different from them until they are committed again.
+Release 1.1 is in progress (section *Releases*). The committed views in `views/` are those of run `closure_1_1`
+(abstract with antenna areas, Liberty at three corners); the test row has not been rebuilt on them yet. The whole
+sign-off run of `closure_1_1` (`signoff run signoff/barbtail.toml`, version 1.6d) had, when this was written,
+passed `rebuilt`, `lock`, `design`, `bench` (15 of 15), `placement`, `size`, `grid`, `antenna`, `structure`,
+`electrical` (19 of 19), `corners`, `slack` (39 of 39), `coverage`, `crossings`, `macros`, `equiv` (6 of 6),
+`exceptions`, `constrained`, `sdc`, `gatesim` (22 of 22), `mutants`, `power`, `routing`, `ir`, `rtl` (7 of 7) and
+`lvs` (12 of 12), failed `clocks` and `parasitics`, and was still running the kit's DRC decks. A partial run with
+`--record` wrote its main figures to `runs/signoff.csv`: setup WNS +0.178 ns and hold WNS +0.032 ns over both
+modes and three corners, 38.249 mW at the workload. The own checks passed on the same database: `make clock-check`
+at three corners (slow: port registers 2.322 to 2.538 ns, skew 0.477 ns, memory lead 1.164 ns), `make scan-shift`
+through all eight chains, `make four-state` and `make throughput` (5.99, 4.18, 3.94), and the idle power.
 
 Open:
 
-- Release 1.1: the whole sign-off run of `closure_1_1`, the power, idle and frame figures, the committed views,
-  the row on those views, and one `make signoff` at the release commit followed by `make release` and
-  `make handoff`.
+- `barbtail:clocks`: the clock slew at the typical corner is 189 ps against 150 ps at 4 of 11,361 clock pins
+  (`u_region_grower.eq_write_data[0]` and three more, run `closure_1_1`). They hang on a balancing `sg13g2_buf_2`
+  that the balancing stage put ahead of several flip-flop pins at once; such a delay needs a stronger cell.
+- `barbtail:parasitics`: one of 77,747 nets (`net23671`) is extracted with one pin on a piece of wire that does
+  not join the rest, while the routing check and LVS find it connected (run `closure_1_1`). The net needs a
+  reroute in the ECO, or the cause lies in the extraction.
+- Release 1.1: the DRC of `closure_1_1`, the two items above, `runs/signoff.csv` figures that the partial run did
+  not write (cell area, endpoints, exceptions), the row on the 1.1 views, and one `make signoff` at the release
+  commit followed by `make release` and `make handoff` (`runs/release_1_1.rst`).
+- The antenna figures of the integration notes were computed on the abstract of run `closure` (1.0), not yet on
+  the committed abstract of 1.1.
 - `barbtail_row:parasitics` ('tool:'): the command reads the 180 chain nets between abutted strips as unrouted,
   though their pins meet and need no wire (`runs/row_closure.rst` quotes one). Run again with version 1.6d of the
   command, with the same result. `make check-row` stands in (12 of 12). The row's release run fails on this item
@@ -160,7 +180,9 @@ The test command is `make test`, which runs `.ci/run`:
 `make signoff` rebuilds both levels from the checkout through their GDS and views, runs `signoff` whole on
 `signoff/barbtail.toml` and `signoff/barbtail_row.toml`, and then the project's own checks: the scan shift,
 the clock figures at three corners (`make clock-check`), the flat row timing (`make row-timing`), the
-four-state simulation and the throughput, and the row check, with the damaged inputs that each must refuse. From
+four-state simulation and the throughput, the row check, the clock network's power against its 20 mW
+(`make clock-power`) and the idle power and frame average (`make idle-power`), with the damaged inputs that each
+must refuse. From
 a clean checkout of commit `9908764` the macro's stages took, on 8 threads: synthesis 2 minutes, floorplan to
 placement 18, the clock tree stages 22, global route 11, detailed route 64, the ECO 45, the patch and final
 stages 6, then the views and the row; the macro's sign-off run took 85 minutes and the row's about 50, and the
