@@ -28,5 +28,5 @@ gating_second,4_3_repair (four branches; skew 0.461 ns),0.041,0.000,0.043,,,3114
 cts_five_branches,4_2_clock_balance (skew 0.504 ns),,,,,,3114949
 cts_subtree,4_2_clock_balance (skew 0.590 ns),,,,,,3114949
 idle_1_0,idle power on the routed database of closure (48.041 mW),,,,,,3114949
-closure_1_1,6_final (sign-off run without DRC at the time of the record),0.178,0.000,0.032,0,,3114949
+closure_1_1,6_final (sign-off FAIL on clocks parasitics and record),0.178,0.000,0.032,0,0,3114949
 idle_1_1,idle power on the routed database of closure_1_1 (11.415 mW),,,,,,3114949

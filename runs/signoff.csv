@@ -1,9 +1,9 @@
 name,figure,value
 barbtail,bench_cycles_per_point,5.99
-barbtail,cell_area_um2,1.45437e+06
+barbtail,cell_area_um2,1.39353e+06
 barbtail,core_area_um2,3.11495e+06
 barbtail,die_area_um2,3.1695e+06
-barbtail,excepted_endpoints,6504
+barbtail,excepted_endpoints,6512
 barbtail,exceptions,18
 barbtail,hold_slack_ns,0.032097
 barbtail,max_delays_ns,28.51
@@ -11,7 +11,7 @@ barbtail,period_ns,8.51
 barbtail,power_mw,38.2494
 barbtail,setup_slack_ns,0.178471
 barbtail,synth_cells,112291
-barbtail,timed_endpoints,51138
+barbtail,timed_endpoints,51453
 barbtail,wire_length_um,4.44752e+06
 barbtail_row,bench_cycles_per_point,5.93
 barbtail_row,cell_area_um2,35647.5

@@ -48,7 +48,7 @@ still to come. The changes, with their causes and the trials behind them, are in
 | frame average at 30 fps (`checks/frame_power.py`) | 53.7 mW | reported | 22.4 mW | reported |
 
 The 1.1 figures come from run `closure_1_1` (commit `a107385`, `runs/closure_1_1.rst`) and its whole sign-off
-run, whose verdict and the items it left open are under *Status*. `runs/power_1_1.rst` takes both releases apart.
+run (SIGNOFF FAIL on two items in `signoff/pending` and on the record of 1.0's figures, under *Status*). `runs/power_1_1.rst` takes both releases apart.
 
 ## RTL freeze
 
@@ -113,15 +113,18 @@ machine, exited 0 after 3 h 11 min with the macro at SIGNOFF PASS (31 passed) an
 
 Release 1.1 is in progress (section *Releases*). The committed views in `views/` are those of run `closure_1_1`
 (abstract with antenna areas, Liberty at three corners); the test row has not been rebuilt on them yet. The whole
-sign-off run of `closure_1_1` (`signoff run signoff/barbtail.toml`, version 1.6d) had, when this was written,
-passed `rebuilt`, `lock`, `design`, `bench` (15 of 15), `placement`, `size`, `grid`, `antenna`, `structure`,
-`electrical` (19 of 19), `corners`, `slack` (39 of 39), `coverage`, `crossings`, `macros`, `equiv` (6 of 6),
-`exceptions`, `constrained`, `sdc`, `gatesim` (22 of 22), `mutants`, `power`, `routing`, `ir`, `rtl` (7 of 7) and
-`lvs` (12 of 12), failed `clocks` and `parasitics`, and was still running the kit's DRC decks. A partial run with
-`--record` wrote its main figures to `runs/signoff.csv`: setup WNS +0.178 ns and hold WNS +0.032 ns over both
-modes and three corners, 38.249 mW at the workload. The own checks passed on the same database: `make clock-check`
-at three corners (slow: port registers 2.322 to 2.538 ns, skew 0.477 ns, memory lead 1.164 ns), `make scan-shift`
-through all eight chains, `make four-state` and `make throughput` (5.99, 4.18, 3.94), and the idle power.
+sign-off run of `closure_1_1` (`signoff run signoff/barbtail.toml`, version 1.6d, 85 minutes) gave SIGNOFF FAIL
+with 28 checks passed, among them `bench` (15 of 15), `gatesim` (22 of 22), `equiv` (6 of 6), `rtl` (7 of 7),
+`slack` (39 of 39), `electrical` (19 of 19), `power`, `ir`, `routing`, `antenna`, `drc` (no violation, the kit's
+extra rules included), `lvs` (12 of 12), `mutants` (90% and 90%), `coverage` and `goals` (power 38.2 mW against
+53.0 mW), and three failed: `clocks` and `parasitics` (below, now in `signoff/pending`), and `record`, because
+`runs/signoff.csv` still held 1.0's cell area and excepted endpoints, which a later `--record` run has rewritten.
+Its timing: setup WNS `func` +0.178 ns slow, +2.366 typical, +2.947 fast; `shift` +7.224, +7.764, +8.056; hold WNS
+`func` +0.179 ns slow, +0.102 typical, +0.032 fast; `shift` +0.179, +0.102, +0.048; clock skew 0.454 ns; IR drop
+0.054% (0.65 mV); 77,813 placed cells, 67.1% of the core. The own checks passed on the same database:
+`make clock-check` at three corners (slow: port registers 2.322 to 2.538 ns, skew 0.477 ns over the flip-flops,
+memory lead 1.164 ns), `make scan-shift` through all eight chains, `make four-state`, `make throughput` (5.99,
+4.18, 3.94), `make clock-power` (13.771 mW) and the idle power with the frame average (`make idle-power`).
 
 Open:
 
@@ -131,9 +134,8 @@ Open:
 - `barbtail:parasitics`: one of 77,747 nets (`net23671`) is extracted with one pin on a piece of wire that does
   not join the rest, while the routing check and LVS find it connected (run `closure_1_1`). The net needs a
   reroute in the ECO, or the cause lies in the extraction.
-- Release 1.1: the DRC of `closure_1_1`, the two items above, `runs/signoff.csv` figures that the partial run did
-  not write (cell area, endpoints, exceptions), the row on the 1.1 views, and one `make signoff` at the release
-  commit followed by `make release` and `make handoff` (`runs/release_1_1.rst`).
+- Release 1.1: the two items above, the row on the 1.1 views, and one `make signoff` at the release commit
+  followed by `make release` and `make handoff` (`runs/release_1_1.rst`).
 - The antenna figures of the integration notes were computed on the abstract of run `closure` (1.0), not yet on
   the committed abstract of 1.1.
 - `barbtail_row:parasitics` ('tool:'): the command reads the 180 chain nets between abutted strips as unrouted,
