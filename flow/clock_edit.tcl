@@ -125,6 +125,7 @@ proc flop_groups {clock level} {
 set clock_delay_gate sg13g2_dlygate4sd3_1
 set clock_gate_delay 0.80
 set clock_delay_cell sg13g2_buf_2
+set clock_pins_cell sg13g2_buf_4
 set clock_stage_delay 0.30
 set clock_tolerance 0.1
 set clock_delays 0
@@ -171,7 +172,7 @@ proc subtree_latest {clock} {
 }
 
 proc delay_groups {clock level target} {
-  global clock_delay_cell clock_tolerance clock_delays
+  global clock_delay_cell clock_pins_cell clock_tolerance clock_delays
   set groups [flop_groups $clock $level]
   set below [subtree_latest $clock]
   set count 0
@@ -200,10 +201,24 @@ proc delay_groups {clock level target} {
       set net [get_full_name [get_nets -of_objects $pins]]
       lassign [pin_location $pins] x y
     }
+    set flops $pins
     foreach cell $cells {
       set net [insert_stage $net $pins $cell $x $y clk_delay_$clock_delays]
       set pins {}
       incr clock_delays
+    }
+    # A buf_2 that drives four flip-flop pins of a mixed leaf gave 189 ps of clock slew at the typical corner (run
+    # closure_1_1). Where the cell next to several flip-flop pins is a buf_2 it becomes a buf_4, and where it is a
+    # delay gate a buf_4 goes after it.
+    if {[llength $flops] > 1} {
+      set last [driver_cell [lindex $flops 0]]
+      if {[get_property $last ref_name] eq $clock_delay_cell} {
+        replace_cell $last $clock_pins_cell
+      } elseif {![string match sg13g2_buf_4 [get_property $last ref_name]]} {
+        insert_stage [get_full_name [get_nets -of_objects [lindex $flops 0]]] {} $clock_pins_cell $x $y \
+          clk_delay_$clock_delays
+        incr clock_delays
+      }
     }
     incr count
   }
