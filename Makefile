@@ -184,8 +184,10 @@ early: $(EARLY_DATABASE) $(BUILD)/barbtail_row/1_synth.v
 signoff: $(BUILD)/barbtail/6_final.gds views $(BUILD)/barbtail_row/6_final.gds
 	-$(SIGNOFF_RUN) signoff/barbtail.toml
 	-$(SIGNOFF_RUN) signoff/barbtail_row.toml
-	$(MAKE) --no-print-directory scan-shift clock-check row-timing check-row four-state throughput clock-power idle-power
-	$(MAKE) --no-print-directory scan-shift-bad clock-check-bad row-timing-bad check-row-bad clock-power-bad idle-power-bad
+	$(MAKE) --no-print-directory scan-shift clock-check row-timing check-row four-state throughput clock-power idle-power \
+		antenna-share
+	$(MAKE) --no-print-directory scan-shift-bad clock-check-bad row-timing-bad check-row-bad clock-power-bad idle-power-bad \
+		antenna-share-bad
 	for level in barbtail barbtail_row; do \
 		python3 -c 'import json, sys; print(sys.argv[1], json.load(open(sys.argv[2]))["verdict"])' \
 			$$level $(BUILD)/signoff/$$level/report.json; \

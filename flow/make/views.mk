@@ -41,3 +41,17 @@ $(VIEWS)/barbtail_$(1).lib: $(VIEWS)/liberty_$(1).stamp
 endef
 
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call view_corner,$(corner))))
+
+# inside antenna shares of the committed abstract, quoted in the integration notes
+# The damaged copy loses the gate area of one input that has inside wire, and the script must refuse it.
+.PHONY: antenna-share antenna-share-bad
+antenna-share: views/barbtail.lef
+	python3 checks/antenna_share.py $<
+
+antenna-share-bad: views/barbtail.lef
+	@mkdir -p $(BUILD)/antenna
+	perl -0pe 's/(PIN ahb_hwdata\[1\]\n(?:(?!  END).*\n)*?)\s*ANTENNAGATEAREA [^\n]*\n/$$1\n/' $< > $(BUILD)/antenna/damaged.lef
+	! cmp -s $< $(BUILD)/antenna/damaged.lef
+	! python3 checks/antenna_share.py $(BUILD)/antenna/damaged.lef 2> $(BUILD)/antenna/damaged.log
+	cat $(BUILD)/antenna/damaged.log
+	grep -q 'ahb_hwdata\[1\] has wire but no gate area' $(BUILD)/antenna/damaged.log
