@@ -274,7 +274,8 @@ Findings on release 1.0
      - The abstract carried no antenna data.
      - The abstract gives the gate area behind each input, the driver's diffusion at each output and the inside
        metal by layer, and the integration notes ask for repair with that data.
-     - ``flow/views_antenna.tcl``, seen to fail on a port net that reaches no cell
+     - ``flow/views_antenna.tcl``, seen to fail on a port net that reaches no cell; ``make antenna-share``, which
+       computes the integration notes' figures from the committed abstract and refuses one without a gate area
    * - F7
      - The equivalence row claimed proofs where nine compare points rest on random simulation.
      - The README and the verification notes say which points rest on simulation.

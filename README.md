@@ -136,8 +136,12 @@ Open:
   reroute in the ECO, or the cause lies in the extraction.
 - Release 1.1: the two items above, the row on the 1.1 views, and one `make signoff` at the release commit
   followed by `make release` and `make handoff` (`runs/release_1_1.rst`).
-- The antenna figures of the integration notes were computed on the abstract of run `closure` (1.0), not yet on
-  the committed abstract of 1.1.
+- The antenna figures of the integration notes come from the committed abstract of 1.1 (`make antenna-share`). By
+  their upper bound, which takes every inside layer as joined at once, four AHB data inputs exceed the kit's ratio
+  of 200 with their inside wire alone once the top inside layer joins the pin, and rely on the diode that the
+  integration notes ask the chip to place beside them; and the receiving gate of the abutted link
+  `west_res_data[24]` sees up to 201.5 before the driver joins (157 on 1.0's abstract). No stricter antenna deck
+  was run on the row's GDS to read the real ratios.
 - `barbtail_row:parasitics` ('tool:'): the command reads the 180 chain nets between abutted strips as unrouted,
   though their pins meet and need no wire (`runs/row_closure.rst` quotes one). Run again with version 1.6d of the
   command, with the same result. `make check-row` stands in (12 of 12). The row's release run fails on this item
