@@ -62,3 +62,38 @@ check-row: $(ROW_BUILD)/3_1_place.odb
 check-row-bad: $(ROW_BUILD)/3_1_place.odb
 	ROW_DATABASE=$< DAMAGED_DATABASE=$(ROW_BUILD)/damaged.odb $(ROW_OPENROAD) flow/barbtail_row/damage.tcl
 	! ROW_DATABASE=$(ROW_BUILD)/damaged.odb $(ROW_OPENROAD) flow/check_row.tcl
+
+# strict antenna deck on the row's GDS
+# The kit's antenna deck takes a net as protected if a diode or driver joins it on any layer, so a gate that sees
+# a long wire before its driver joins passes. The strict copy, made at run time, zeroes a layer's ratio only where
+# a diffusion joins the gate by that layer. The bad input is a small GDS of checks/antenna_case.py with a gate on a
+# 60 um2 plate whose diffusion joins only through Metal2: the kit's deck passes that gate, the strict one must not.
+# KLayout writes a relative report path beside the input, so the reports are given absolute paths.
+ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+STRICT_ANTENNA := $(BUILD)/antenna/strict_antenna.drc
+ANTENNA_GDS ?= $(ROW_BUILD)/6_final.gds
+ANTENNA_TOP ?= barbtail_row
+
+.PHONY: antenna-strict antenna-strict-bad
+$(STRICT_ANTENNA): $(ANTENNA_DECKS)/antenna.drc
+	@mkdir -p $(@D)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+		-e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $< > $@
+	test $$(diff $< $@ | grep -c '^>') -eq 4
+
+antenna-strict: $(STRICT_ANTENNA) $(ANTENNA_GDS)
+	klayout -b -r $(STRICT_ANTENNA) -rd input=$(ANTENNA_GDS) -rd topcell=$(ANTENNA_TOP) \
+		-rd report=$(abspath $(BUILD))/antenna/$(ANTENNA_TOP)_strict.lyrdb > $(BUILD)/antenna/$(ANTENNA_TOP)_strict.log 2>&1
+	python3 checks/antenna_strict.py $(BUILD)/antenna/$(ANTENNA_TOP)_strict.lyrdb
+
+antenna-strict-bad: $(STRICT_ANTENNA)
+	python3 checks/antenna_case.py $(BUILD)/antenna/case.gds
+	klayout -b -r $(ANTENNA_DECKS)/antenna.drc -rd input=$(BUILD)/antenna/case.gds -rd topcell=antenna_case \
+		-rd report=$(abspath $(BUILD))/antenna/case_kit.lyrdb > $(BUILD)/antenna/case_kit.log 2>&1
+	klayout -b -r $(STRICT_ANTENNA) -rd input=$(BUILD)/antenna/case.gds -rd topcell=antenna_case \
+		-rd report=$(abspath $(BUILD))/antenna/case_strict.lyrdb > $(BUILD)/antenna/case_strict.log 2>&1
+	python3 checks/antenna_strict.py $(BUILD)/antenna/case_kit.lyrdb > $(BUILD)/antenna/case_kit.txt; test $$? -eq 1
+	python3 checks/antenna_strict.py $(BUILD)/antenna/case_strict.lyrdb > $(BUILD)/antenna/case_strict.txt; test $$? -eq 1
+	cat $(BUILD)/antenna/case_strict.txt
+	grep -q '^  Ant.b_Metal1: 1$$' $(BUILD)/antenna/case_kit.txt
+	grep -q '^  Ant.b_Metal1: 2$$' $(BUILD)/antenna/case_strict.txt
