@@ -188,19 +188,20 @@ only. The review found four gaps, G6 to G9, which the runs named close.
        register.
      - No fault. The register loads at the edge of the transfer, as it did behind its multiplexer. The enable
        now ends at a gate that sees the clock 0.4 to 0.85 ns before its flip-flops.
-     - ``macro +test=stalls`` and ``+test=chain`` at gate level (``gatesim``, 22 of 22 in ``closure_1_1``),
-       setup in ``func`` at the slow corner in the same run, pass
+     - ``macro +test=stalls`` and ``+test=chain`` at gate level (``gatesim``, 22 of 22 in ``closure_1_1`` and in
+       ``release_1_1``), setup in ``func`` at the slow corner in the same runs, pass
    * - G2
      - A core or fabric reset asserted and released with the gates closed.
      - No fault. The resets are asynchronous and reach the flip-flops without a clock. The ``hresetn`` removal
        check is tighter by the gate delay.
      - ``macro +test=core_reset`` and ``+test=fabric_reset`` at gate level, recovery and removal in the whole
-       sign-off run of ``closure_1_1``, pass
+       sign-off runs of ``closure_1_1`` and ``release_1_1``, pass
    * - G3
      - A configuration copy arriving while the gate of the copy registers is closed.
      - No fault. The load condition is formed in ``clk`` after the synchronizer, so the copy loads at the same
        edge. The held data path keeps its maximum delay, which ignores clock latency.
-     - ``macro +test=config`` at gate level, ``crossings`` (7 of 7) in the sign-off run of ``closure_1_1``, pass
+     - ``macro +test=config`` at gate level, ``crossings`` (7 of 7) in the sign-off runs of ``closure_1_1``
+       and ``release_1_1``, pass
    * - G4
      - A frame start after a long idle with every gate of the frame logic closed.
      - No fault. The latch is transparent in every low phase, so a gate opens in the first cycle whose enable is
@@ -210,29 +211,32 @@ only. The review found four gaps, G6 to G9, which the runs named close.
    * - G5
      - Records passing west to east while the local units are idle.
      - No fault. The pass-through stages load on the chain handshakes alone.
-     - ``row +test=workload`` at gate level in the row's sign-off run, not yet run on the views of 1.1
+     - ``row +test=workload`` at gate level in the row's sign-off run on the views of 1.1 (``gatesim``, 18 of 18 in
+       ``release_1_1``), pass
    * - G6
      - Insertion and skew with gates in front of small register groups, and a gate in front of each SRAM.
      - The SRAM gates cut the memory lead by their own delay, while the SRAM Liberty draws no energy for an edge
        with ``A_MEN`` low. The SRAM gates were taken out before the layout.
-     - ``make clock-check`` on ``closure_1_1``, passes at three corners (slow: port registers 2.322 to
-       2.538 ns, skew 0.477 ns, memory lead 1.164 ns)
+     - ``make clock-check`` on ``release_1_1``, passes at three corners (slow: port registers 2.339 to
+       2.553 ns, skew 0.462 ns, memory lead 1.177 ns)
    * - G7
      - Scan with the synthesized gates, whose test enable synthesis ties low.
      - The plan did not say how their test enables reach ``scan_en``. The scan stage moves every one of them
        and fails on any gate whose test enable is not on ``scan_en``.
-     - ``make scan-shift`` on the routed netlist of ``closure_1_1`` (8 chains), the scan stage's own check, pass
+     - ``make scan-shift`` on the routed netlists of ``closure_1_1`` and ``release_1_1`` (8 chains), the scan
+       stage's own check, pass
    * - G8
      - The synthesized gates do not exist in the RTL, so the locked bench on RTL cannot show a wrong enable,
        such as a synchronous clear that a gate on the enable alone would skip.
      - Gap in the plan's verification.
      - the bench on the final netlist (``gatesim``, 22 of 22) and the comparisons of netlist and RTL (``equiv``
-       6 of 6, ``rtl`` 7 of 7) in the sign-off run of ``closure_1_1``, pass
+       6 of 6, ``rtl`` 7 of 7) in the sign-off runs of ``closure_1_1`` and ``release_1_1``, pass
    * - G9
      - The idle figure of 1.0 was not measured, and the plan's idle list named flip-flops only, leaving out the
        tree above the gates, the gates themselves and delay cells ahead of them.
      - Gap in the plan. The idle power is measured on both releases by one script.
-     - ``make idle-power``: 48.041 mW on 1.0 and 11.415 mW on ``closure_1_1`` (``runs/power_1_1.rst``)
+     - ``make idle-power``: 48.041 mW on 1.0, 11.415 mW on ``closure_1_1`` and 11.444 mW on ``release_1_1``
+       (``runs/power_1_1.rst``)
 
 Findings on release 1.0
 -----------------------
@@ -251,7 +255,7 @@ Findings on release 1.0
      - The straps lie midway between two rails, and the grid stage fails on any Metal5 shape of one supply too
        close to the other's or on a strap without its vias. The patch stage edits no supply shape.
      - ``runs/grid_between_rails.rst``, the grid stage's check (seen to fail at the old offset), LVS 12 of 12 and
-       the patch stage with no patch in ``closure_1_1``
+       the patch stage with no patch in ``closure_1_1`` and ``release_1_1``
    * - F2
      - The ECO split 14 gated clock nets that the tree stages had left with more than eight sinks.
      - The tree stage splits such nets, and the balancing stage and the ECO fail on any clock net over the limit.
@@ -265,7 +269,8 @@ Findings on release 1.0
    * - F4
      - The one-command run of 1.0 was not at the release commit.
      - Release 1.1 is signed off by one ``make signoff`` at its own release commit.
-     - ``runs/release_1_1.rst``, not yet run
+     - ``runs/release_1_1.rst``: at ``35216db`` the macro passed and the row failed on its stale record alone
+       beside its 'tool:' item; the record was renewed at ``88ff2d7``
    * - F5
      - The README's picture drew the clock nets over the whole core.
      - The README shows the floorplan with the pin groups, and the clock picture moved to the specification.
@@ -275,7 +280,9 @@ Findings on release 1.0
      - The abstract gives the gate area behind each input, the driver's diffusion at each output and the inside
        metal by layer, and the integration notes ask for repair with that data.
      - ``flow/views_antenna.tcl``, seen to fail on a port net that reaches no cell; ``make antenna-share``, which
-       computes the integration notes' figures from the committed abstract and refuses one without a gate area
+       computes the integration notes' figures from the committed abstract and refuses one without a gate area;
+       ``make antenna-strict`` on the row's GDS of ``release_1_1`` (no abutted link over the ratio, ten gate
+       inputs over it listed in the README), with a small case that the kit's deck passes and it refuses
    * - F7
      - The equivalence row claimed proofs where nine compare points rest on random simulation.
      - The README and the verification notes say which points rest on simulation.

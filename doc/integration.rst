@@ -343,14 +343,15 @@ by the same upper bound at most a ratio of 216.0 (``west_res_data[28]``), 8% ove
 release 1.0's abstract. The bound takes every inside layer of both sides as joined at once; the strict antenna deck
 below reads the real ratios in the row's GDS.
 
-The test row was built before the abstract had these areas. It places a diode 6 um outside each strip input and one
-beside each gate that a strip drives, and its 679 diodes include those of its own antenna repair (run
-``row_final``). In a copy without its 620 strip diodes, ``check_antennas`` on its routed wires with the new
-abstract sees the gates of the 372 routed strip inputs, where the old abstract showed none, and finds no violation.
-The row's own wire takes at most 27% of the limit at any strip input. With the inside shares added, five strip
-inputs come out over the limit, by up to 5% at ``ahb_hwdata[3]`` of ``u_strip0``, and all of them are among the
-inputs that keep their diode. The kit's antenna deck counts a driver that only a higher metal joins, so a clean DRC
-of the chip's GDS does not prove that these nets keep the antenna rule.
+The test row of release 1.1 (run ``release_1_1``) is built on the committed abstract. It places a diode 6 um
+outside each strip input and one beside each gate that a strip drives (620 diodes), and its own antenna repair
+added 43 more, 663 in all; the sign-off's antenna check and DRC pass it. The strict copy of the kit's antenna deck
+(``make antenna-strict``), which lets a diffusion protect a gate only from the layer where it joins, read the row's
+GDS and found no gate over the ratio at any abutted chain link or strip input, so the upper bound of 216.0 above is
+not reached. It found ten gate inputs over 200: four on the row's own level, at 200.4 to 203.2, and six inside
+each instance, at 200.6 to 245.5, five of them input pins of the kit's SRAMs on nets whose driver joins only through
+a higher metal. The kit's deck counts such a driver from the lowest layer, so a clean DRC of the chip's GDS does not
+show these; the chip should run the strict reading on its own wires.
 
 Scan
 ----

@@ -168,7 +168,12 @@ with buffers on the pins of the flip-flops still more than 0.45 ns early, one a 
 Release 1.1 against 1.0
 -----------------------
 
-Release 1.1 is run ``closure_1_1``. Its workload power is the whole sign-off run's; its idle figure is
+The table gives run ``closure_1_1``. The release databases (run ``release_1_1``, ``runs/release_1_1.rst``) differ
+from it by the balancing fix at ten mixed leaves and the reroute of one net, and ``make signoff`` measured them at
+38.279 mW at the workload, 13.808 mW in the clock network, 11.444 mW idle (23.8% of 1.0; clock network 7.448 mW)
+and 22.454 mW over a frame, all within 0.03 mW of ``closure_1_1``.
+
+Run ``closure_1_1``'s workload power is the whole sign-off run's; its idle figure is
 ``checks/idle_power.sh`` on its routed database with the sign-off run's typical parasitics, as for 1.0 (run
 ``idle_1_1``). The frame average weighs the workload figure by the 13.68 ms that a strip computes in a 33.33 ms
 frame and the idle figure by the remaining 19.66 ms (``checks/frame_power.py``).

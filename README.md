@@ -134,7 +134,7 @@ Open:
 - By the upper bound of `make antenna-share`, `ahb_hwdata[0]` exceeds the ratio of 200 with the macro's inside wire
   alone (295.7) once the top inside layer joins the pin, and relies on the diode that the integration notes ask
   the chip to place beside it.
-- The ten deepest endpoints of the macro after synthesis lie in the normal datapath's kernel sums, at 43 to 46
+- The ten deepest endpoints of the macro after synthesis lie in the normal datapath's kernel sums, at 44 to 47
   logic levels against the specification's 25 (`flow/logic_depth.tcl`); they met timing in 1.0 and 1.1 and are
   not restructured.
 - The setup margin of 1.1 at slow is +0.021 ns, at an SRAM address pin of the equivalence table, against +0.178 ns
