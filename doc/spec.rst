@@ -715,7 +715,7 @@ the register file and the fabric side of the crossing.
 
 .. figure:: images/barbtail_clock.png
 
-   Clock nets of the routed macro of run ``closure_1_1``, drawn by ``make clock-picture``
+   Clock nets of the routed macro of release 1.1 (run ``release_1_1``), drawn by ``make clock-picture``
 
 As built, the trunk is five ``sg13g2_buf_16`` from the north pin to the core centre, one every 350 um or less.
 At the centre it splits into four branches, each behind a pair of inverters: the ungated flip-flops, the clock
@@ -731,7 +731,9 @@ works from the top of the tree down. Every clock gate whose latest flip-flop arr
 target gets delay cells ahead of it, then every subtree three, two and one level above the leaves, and last every
 leaf buffer by the mean of its flip-flops. A delay high in the tree serves every leaf below it, so about 400 cells
 do what about 2,700 leaf delay buffers did. Long delays take ``sg13g2_dlygate4sd3_1`` (0.6 to 0.7 ns at the slow
-corner) and the remainder ``sg13g2_buf_2``. The memory clocks get delay cells until they lead the flip-flop mean
+corner) and the remainder ``sg13g2_buf_2``; where a leaf buffer also feeds buffers below it, its own flip-flops
+take the delay on their pins, and a delay ahead of several such pins ends in a ``sg13g2_buf_4``, since a
+``buf_2`` there gave 189 ps of clock slew at the typical corner. The memory clocks get delay cells until they lead the flip-flop mean
 by about 1 ns. The target and the margins come from the placement estimate with clock wires on Metal4, whose
 difference from the extracted parasitics is recorded in the run record of the closure. After routing, the ECO
 stage delays only leaves that lie more than 0.46 ns ahead of the latest one on the extracted parasitics.
