@@ -25,7 +25,7 @@ and the locked files beside it, on 8 flow threads:
    ``runs/signoff.csv`` still held the row's figures of 1.0 (power 247.4 mW, now 153.4 mW with the 1.1 macro).
 4. ``signoff run --record`` on both levels, with the checks that write the record's figures, rewrote
    ``runs/signoff.csv`` from those databases (``88ff2d7``).
-5. ``make signoff NUM_CORES=14`` at ``88ff2d7`` in the same clone, the release run below.
+5. ``make signoff NUM_CORES=14`` at ``88ff2d7`` in the same clone, the release run (below).
 
 So the macro was not rebuilt from an empty folder at the release commit itself: its stages were built by
 ``make signoff`` at ``72c5aab`` and ``4f63b90``, whose stage inputs equal those of ``88ff2d7`` (the later commits
@@ -36,8 +36,26 @@ Stage times of the macro (``rebuild_1_1`` and the reroute): synthesis 87 s, floo
 510 s, clock tree 53 s, balancing 656 s, repair 242 s, global route 287 s, detailed route 1,676 s, ECO 1,177 s,
 patch 103 s, reroute 478 s, final 136 s. The row's stages took 541 s, 498 of them in detailed routing.
 
-Run ``release_1_1``: ``make signoff`` at ``35216db``
+Run ``release_1_1``: ``make signoff`` at ``88ff2d7``
 ----------------------------------------------------
+
+.. code-block:: text
+
+   SIGNOFF PASS barbtail: 31 passed; not applicable: frozen, levels, faults
+   SIGNOFF OPEN barbtail_row (not signed off): 29 passed; open: parasitics;
+                not applicable: frozen, rebuilt, goals, faults
+
+The command started at 17:37 UTC and found every stage of both levels current, so it ran the two sign-off runs
+and the own checks on the databases of the earlier runs: the macro's run took 49 minutes on 14 jobs (DRC 2,735 s,
+the kit's extra rules included, no violation) and the row's 25 (DRC 1,497 s). The macro's report equals that of
+the run at ``35216db`` in every figure but the simulation time, and its ``record`` passed 16 of 16; the row's
+``record`` passed against the renewed figures, and the row is open on the 'tool:' item alone. The own checks that followed passed with the figures of the run at
+``35216db`` below, and each damaged input was refused. The command exited 0 after 1 h 39 min (5912 s).
+
+The sections below give the run at ``35216db``, whose figures are those of the release as well.
+
+The run at ``35216db``
+----------------------
 
 .. code-block:: text
 
@@ -128,8 +146,10 @@ joins on any layer as protecting the gate at every layer. They are listed in the
 Release check
 -------------
 
-The two commands of ``make release`` were run by hand in the clone at ``35216db``, the macro's beside the own
-checks of ``make signoff``:
+The two commands of ``make release`` were run by hand in the clone at ``88ff2d7``, each beside the end of
+``make signoff``: RELEASE_R2
+
+At ``35216db`` the same two commands had given:
 
 .. code-block:: text
 
@@ -138,5 +158,39 @@ checks of ``make signoff``:
 
 The macro's release DRC notes that the kit's extra rules were not run, "this is a release of over 10,000 cells";
 the whole run ran them. The row fails the release bars on the 'tool:' item alone, which a release may not leave
-open. The row's release run compared its record with ``runs/signoff.csv`` as rewritten for ``88ff2d7``, since that
+open. That row release run compared its record with ``runs/signoff.csv`` as rewritten for ``88ff2d7``, since that
 file of the clone had been rewritten by then.
+
+Databases and hand-off
+----------------------
+
+The first 16 hex digits of the SHA-256 of the stage databases that both runs used:
+
+.. code-block:: text
+
+   2_1_floorplan.odb      b0241fdd8ab7ea01
+   3_2_place.odb          af11a9af844e0b27
+   4_3_repair.odb         7c126777b9169860
+   5_2_detail_route.odb   9d4325a62904f4ac
+   5_3_eco.odb            917c28efe9faae5e
+   5_5_reroute.odb        d051aacf06ee8a70
+   6_final.odb            d051aacf06ee8a70
+
+``make handoff`` in the clone after ``make signoff`` at ``88ff2d7`` rebuilt nothing and listed 17 files. The
+abstract and the Liberty views equal the committed ones in ``views/``; the design files were:
+
+.. code-block:: text
+
+   a28dd736a711614d357021039ff31f6075f1ddefd58a9ea2292f66746bf8df25  gds/barbtail.gds
+   b3083f1ea9bdc44212d14031e1fa20fd9973f38fef6e0639df52718c354469a3  lef/barbtail.lef
+   86d2418341f111d46aca911ed5c2ed2e452261aa58dc6b6907d3fbbccd420cc2  lib/barbtail_fast.lib
+   e778949640e3177fd88a4359f9b5e5fb3aa7f9f37a6b69d17b0f47d294bfdeac  lib/barbtail_slow.lib
+   a0e4aea4044736a0464b17098e146cc0b85fa6a4a7db52386ca8e55032b66e7c  lib/barbtail_typ.lib
+   ede1fade69d6134e6d9d4e6a477ed4a48adeed399e4e0fad95295af28a71814e  sdc/barbtail_func.sdc
+   f3ac307f8646952a6d80966014fb9ad9d097f81a207362909f42decbb9d76c43  sdc/barbtail_shift.sdc
+   9de470d5e43c5bfd02b25a027cfe40de6af00729ed516093772f41b95974a309  spef/barbtail_fast.spef
+   307847d06ec6f2949453256b07259dc379736a86fc339bd98dbdc57a332c3616  spef/barbtail_slow.spef
+   e2f6201d8c84ede425179dd8da4abaae3b545aa5e220c24dc6ee7ed476865ed5  spef/barbtail_typ.spef
+   7dc5b0a0312be69d2ca1defe5662d988238336c4169cbbc594132560db0c9f96  verilog/barbtail.v
+
+The GDS and the SPEF carry the time of their build, so their checksums belong to that build alone.

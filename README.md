@@ -19,10 +19,11 @@ section.
 ## Releases
 
 Release 1.1 is the design of commit `88ff2d7` (RTL frozen at `c5e8089`): the macro and views of `35216db`, with
-the sign-off record of the release databases. `make signoff` at `35216db` (run `release_1_1`, `runs/release_1_1.rst`)
-signed off the macro; later commits change documents and records only. Release 1.0 is the design of commit
-`88bd52c` (RTL `a9166a0`), recorded in `runs/release_1_0.rst` and buildable from that commit; its figures stand
-beside 1.1's under *Targets and results*.
+the sign-off record of the release databases. `make signoff` at `88ff2d7` (run `release_1_1`,
+`runs/release_1_1.rst`) gave SIGNOFF PASS for the macro and SIGNOFF OPEN for the test row on its 'tool:' item
+alone; later commits change documents and records only. Release 1.0 is the design of commit `88bd52c` (RTL
+`a9166a0`), recorded in `runs/release_1_0.rst` and buildable from that commit; its figures stand beside 1.1's
+under *Targets and results*.
 
 Release 1.1 lowers the power on the same footprint, pins and function and takes up the findings of the review of
 1.0. The changes, with their causes and the trials behind them, are in `runs/power_1_1.rst`, `runs/closure_1_1.rst`
@@ -67,7 +68,7 @@ After scan, the clock tree and repair the cells and memories cover 68.8% of the 
 ## Targets and results
 
 The 1.1 figures come from run `release_1_1`: the release databases (`runs/rebuild_1_1.rst`, reroute stage of
-`4f63b90`) and `make signoff` at `35216db` (`runs/release_1_1.rst`). The 1.0 figures come from run `closure`, the
+`4f63b90`) and `make signoff` at `35216db` and at `88ff2d7`, which gave the same figures (`runs/release_1_1.rst`). The 1.0 figures come from run `closure`, the
 macro of release 1.0 built with the flow of `74ef1dd`, and from its whole sign-off run. Timing is extracted, at the
 slow (1.08 V, 125 C), typical and fast (1.32 V, -40 C) corners with 5% derates and the specification's
 uncertainties, each corner in a session of its own. The test row's 1.0 figures come from run `row_final`.
@@ -98,17 +99,19 @@ uncertainties, each corner in a session of its own. The test row's 1.0 figures c
 | mutants | 26 of 30 and 14 of 20 (macro), 85% and 70% (row) | macro 90% and 90%, row 90% and 75% | the same | met |
 | coverage | line and branch | 98.5% of lines, 98.0% of branches | passed | met |
 | Liberty views | slow, typical, fast; chain slack within 50 ps of flat timing | 0 of 360 chain paths over 50 ps at slow (worst -0.041 ns in setup, +0.048 ns in hold) and at fast (-0.022, +0.020 ns) | 0 of 360 | met |
-| test row | abutted, routed, no opens or shorts at the chain pins | four instances on a 6326.40 x 2113.02 um die, `make check-row` 12 of 12, routed with no violation, DRC 0, LVS 10 of 10; setup WNS +0.023 ns at slow, hold WNS +0.098 ns at fast; open only on the parasitics of abutted nets (a fault of the command) once the record is renewed | `row_final`: the same verdict | requirement met, row open on a 'tool:' item |
+| test row | abutted, routed, no opens or shorts at the chain pins | four instances on a 6326.40 x 2113.02 um die, `make check-row` 12 of 12, routed with no violation, DRC 0, LVS 10 of 10; setup WNS +0.023 ns at slow, hold WNS +0.098 ns at fast; SIGNOFF OPEN, 29 passed, open only on the parasitics of abutted nets (a fault of the command) | `row_final`: the same verdict | requirement met, row open on a 'tool:' item |
 | release check | `signoff run --release` at both levels | macro SIGNOFF PASS (31 passed); row SIGNOFF FAIL on the parasitics item alone | the same | macro met, row open on a 'tool:' item |
 
 ## Status
 
 Closed:
 
-- Release 1.1 of the macro is signed off. The whole run of `signoff/barbtail.toml` in `make signoff` at `35216db`
+- Release 1.1 of the macro is signed off. The whole run of `signoff/barbtail.toml` in `make signoff` at `88ff2d7`
   gave SIGNOFF PASS with 31 checks passed and no pending item (`rebuilt`, `lock`, `drc` with the kit's extra rules,
   `lvs`, `record` and `goals` among them), its release run gave SIGNOFF PASS, and every own check passed on the
   same databases (`runs/release_1_1.rst`). The four power targets of 1.1 are met (*Releases*).
+- The test row, rebuilt on the views of 1.1, is SIGNOFF OPEN in the same `make signoff`, with 29 checks passed and
+  only the 'tool:' item below open; `make check-row` (12 of 12) and the flat row timing pass.
 - The clock slew of `closure_1_1` (189 ps at four pins behind a balancing `buf_2`) is gone: such delays now end in
   a `buf_4`, and the clock slew is at most 105 ps. The split extraction of `net23671` is mended by the reroute
   stage (`runs/rebuild_1_1.rst`).
@@ -117,10 +120,8 @@ Closed:
 
 Open:
 
-- The row at `35216db` gave SIGNOFF FAIL on `record` beside its open 'tool:' item: `runs/signoff.csv` held the
-  row's figures of 1.0, since the row had not been built on the 1.1 views before. They were recorded from the
-  release databases at `88ff2d7`, and `make signoff` at that commit is running as this is written; its verdicts are
-  not yet in this file.
+- At `35216db` the row gave SIGNOFF FAIL on `record` beside its 'tool:' item, because `runs/signoff.csv` held the
+  row's figures of 1.0; they were recorded from the release databases at `88ff2d7`.
 - `barbtail_row:parasitics` ('tool:'): the command reads the 180 chain nets between abutted strips as unrouted,
   though their pins meet and need no wire (`runs/row_closure.rst` quotes one). Run again with version 1.6d of the
   command on the row of 1.1, with the same result. `make check-row` stands in (12 of 12). The row's release run
@@ -184,7 +185,8 @@ committed abstract (`make antenna-share`), with the damaged inputs that each mus
 macro's stages took, on 8 threads: synthesis 1.5 minutes, floorplan to placement 9, the clock tree stages 16,
 global route 5, detailed route 28, the ECO 20, the patch, reroute and final stages 12 (`runs/release_1_1.rst`).
 With those stages current, `make signoff NUM_CORES=14` at `35216db` took 1 h 59 min (7153 s): the row's stages
-9 minutes, the macro's sign-off run 49, the row's 26 and the own checks 35. `make release` then runs the command's
+9 minutes, the macro's sign-off run 49, the row's 26 and the own checks 35; at `88ff2d7`, with the row current as
+well, 1 h 39 min (5912 s). `make release` then runs the command's
 release bars at both levels on what `make signoff` built. `make antenna-strict` runs the strict copy of the kit's
 antenna deck on the row's GDS (29 minutes), outside `make signoff`.
 
