@@ -31,4 +31,4 @@ idle_1_0,idle power on the routed database of closure (48.041 mW),,,,,,3114949
 closure_1_1,6_final (sign-off FAIL on clocks parasitics and record),0.178,0.000,0.032,0,0,3114949
 idle_1_1,idle power on the routed database of closure_1_1 (11.415 mW),,,,,,3114949
 rebuild_1_1,6_final (stopped in sign-off; parasitics split net23671; rebuilt against the views of closure_1_1),0.021,0.000,0.025,0,,3114949
-release_1_1,make signoff at 35216db (macro SIGNOFF PASS; row FAIL on its stale record beside the tool item),0.021,0.000,0.025,0,0,3114949
+release_1_1,make signoff at 35216db and 88ff2d7 (macro SIGNOFF PASS; row OPEN on the tool item alone at 88ff2d7),0.021,0.000,0.025,0,0,3114949

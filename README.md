@@ -197,8 +197,9 @@ typical and fast, netlist, SPEF at each corner, the SDC of both modes, the speci
 integration notes and the reference model) with a `MANIFEST.sha256` of every file. It reuses what `make signoff`
 built and rebuilds whatever is out of date. The abstract and the three Liberty views of the signed-off database
 are also committed in `views/` by `make commit-views`, the test row reads them from there, and every sign-off run
-of the macro compares them with the ones it rebuilds (`[[rebuilt]]` in `signoff/barbtail.toml`). The chip's
-integration is described in [doc/integration.rst](doc/integration.rst).
+of the macro compares them with the ones it rebuilds (`[[rebuilt]]` in `signoff/barbtail.toml`). The manifest of
+release 1.1's hand-off is in `runs/release_1_1.rst`. The chip's integration is described in
+[doc/integration.rst](doc/integration.rst).
 
 Each physical stage saves its database under `build/barbtail/` (`make synth`, `floorplan`, `global-place`,
 `place`, `clock-tree`, `route`, `final`, `gds`, `views`) and reruns only when the content of its inputs changes.
