@@ -147,7 +147,15 @@ Release check
 -------------
 
 The two commands of ``make release`` were run by hand in the clone at ``88ff2d7``, each beside the end of
-``make signoff``: RELEASE_R2
+``make signoff``:
+
+.. code-block:: text
+
+   SIGNOFF PASS barbtail: 31 passed; not applicable: frozen, levels, faults          (1,368 s, 6 jobs)
+   SIGNOFF FAIL barbtail_row (not signed off): 29 passed; failed: parasitics          (1,602 s, 6 jobs)
+
+The row fails the release bars on the 'tool:' item alone, which a release may not leave open; its ``record``
+passed 16 of 16.
 
 At ``35216db`` the same two commands had given:
 
