@@ -12,7 +12,7 @@ export QT_QPA_PLATFORM := offscreen
 BARBTAIL_RTL = rtl/barbtail_pkg.sv $(filter-out rtl/barbtail_pkg.sv rtl/barbtail_row.sv,$(sort $(wildcard rtl/*.sv)))
 ROW_RTL = $(BARBTAIL_RTL) rtl/barbtail_row.sv
 
-.PHONY: all synth synth-row floorplan global-place place clock-tree clock-check clock-check-bad signoff release picture clock-picture mutants four-state throughput bench early check-floorplan check-floorplan-bad ci test clean FORCE
+.PHONY: all synth synth-row floorplan global-place place clock-tree clock-check clock-check-bad signoff release picture clock-picture mutants four-state throughput config-reset bench early check-floorplan check-floorplan-bad ci test clean FORCE
 .DELETE_ON_ERROR:
 all: place
 
@@ -173,6 +173,19 @@ four-state:
 
 throughput:
 	checks/throughput.sh
+
+# configuration crossing through a fabric reset, on config_cdc alone with the kit's model of the clock gate
+CELL_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+CONFIG_RESET_DIR := $(BUILD)/config_reset
+
+config-reset:
+	@mkdir -p $(CONFIG_RESET_DIR)
+	iverilog -g2012 -s config_cdc_reset_tb -o $(CONFIG_RESET_DIR)/bench.vvp rtl/barbtail_pkg.sv rtl/config_cdc.sv \
+		rtl/sync_2ff.sv rtl/reset_sync.sv rtl/clock_gate.sv tb/config_cdc_reset_tb.sv $(CELL_MODELS)/sg13g2_stdcell.v \
+		$(CELL_MODELS)/sg13g2_udp.v 2> $(CONFIG_RESET_DIR)/iverilog.log || \
+		{ grep -v 'ifnone with an edge-sensitive path' $(CONFIG_RESET_DIR)/iverilog.log; exit 1; }
+	vvp -n $(CONFIG_RESET_DIR)/bench.vvp > $(CONFIG_RESET_DIR)/bench.log; status=$$?; cat $(CONFIG_RESET_DIR)/bench.log; \
+		test $$status -eq 0 && grep -qx 'config reset PASS' $(CONFIG_RESET_DIR)/bench.log
 
 early: $(EARLY_DATABASE) $(BUILD)/barbtail_row/1_synth.v
 	$(SIGNOFF_RUN) signoff/barbtail.toml --early $(EARLY_DATABASE) --out $(BUILD)/signoff/barbtail.early
