@@ -610,7 +610,7 @@ class Barbtail:
         self.early_sof_seen = False
         self.link_lost = False
         self.link_state = LINK_IDLE
-        self.west_slot = None
+        self.west_row = 0
         self.west_records = deque()
         self.frames = []
         self.east_bnd = [RESTART_RECORD]
@@ -655,43 +655,49 @@ class Barbtail:
     def offer_west_records(self, records):
         self.west_records.extend(records)
 
+    def next_west_record(self):
+        return self.west_records[0] if self.west_records else None
+
+    def restart_ends_pairing(self):
+        # a restart ahead of the first frame is the power-up one of the west, which came between frames
+        return self.link_state == LINK_LIVE or (self.link_state == LINK_WAIT_FIRST and self.frames)
+
+    def lose_link(self, fifo):
+        self.link_state = LINK_DEAD
+        self.lost_links += 1
+        self.link_lost = True
+        fifo.clear()
+
     def drain_link(self, fifo, pairs, config):
+        """Takes west records while the link can use them, under the PAIR_EN of the running frame."""
+        pair_enable = config.pair_enable
         while True:
-            if self.west_slot is None:
-                if not self.west_records:
-                    return
-                record = self.west_records[0]
-                kind = record >> 22
-                if kind == RECORD_FIRST_ROW:
-                    if self.link_state != LINK_WAIT_FIRST:
-                        return
-                    self.west_records.popleft()
-                    self.link_state = LINK_LIVE
-                    self.west_row = 0
-                    self.west_slot = (0, record)
-                elif kind == RECORD_ROW and self.link_state == LINK_LIVE:
-                    self.west_records.popleft()
-                    self.west_row += 1
-                    self.west_slot = (self.west_row, record)
-                else:
-                    self.west_records.popleft()
-                    # a restart that reaches a frame waiting for its first row, or between frames after the
-                    # first, ends pairing for that frame; one before the first frame since reset is ignored
-                    cut = self.link_state == LINK_LIVE or (self.link_state == LINK_WAIT_FIRST and self.frames)
-                    if kind == RECORD_RESTART and cut:
-                        self.link_state = LINK_DEAD
-                        self.lost_links += 1
-                        self.link_lost = True
-                        fifo.clear()
-                    continue
-            if not fifo:
+            record = self.next_west_record()
+            if record is None:
                 return
+            kind = record >> 22
+            if kind == RECORD_FIRST_ROW:
+                if self.link_state != LINK_WAIT_FIRST or (pair_enable and not fifo):
+                    return
+                self.west_records.popleft()
+                self.link_state = LINK_LIVE
+                self.west_row = 0
+            elif kind == RECORD_ROW and self.link_state == LINK_LIVE and pair_enable:
+                if not fifo:
+                    return
+                self.west_records.popleft()
+                self.west_row += 1
+            else:
+                self.west_records.popleft()
+                if kind == RECORD_RESTART and pair_enable and self.restart_ends_pairing():
+                    self.lose_link(fifo)
+                continue
+            if not pair_enable:
+                continue
             row, own = fifo.popleft()
-            west_row, west = self.west_slot
-            self.west_slot = None
-            if row != west_row:
-                raise RuntimeError("west row %d met own row %d" % (west_row, row))
-            word = pair_word(own, west, row, config.depth_step)
+            if row != self.west_row:
+                raise RuntimeError("west row %d met own row %d" % (self.west_row, row))
+            word = pair_word(own, record, row, config.depth_step)
             if word is not None:
                 pairs.append(word)
 
@@ -699,13 +705,13 @@ class Barbtail:
         pairs = []
         fifo = deque()
         self.link_state = LINK_WAIT_FIRST
-        self.west_slot = None
         for row, own in enumerate(own_records):
-            if self.link_state != LINK_DEAD:
+            if config.pair_enable and self.link_state != LINK_DEAD:
                 fifo.append((row, own))
             self.drain_link(fifo, pairs, config)
-        if self.link_state == LINK_LIVE and (fifo or self.west_slot is not None):
+        if self.link_state == LINK_LIVE and fifo:
             raise RuntimeError("west and own rows of frame %d do not match" % self.frame_number)
+        self.link_state = LINK_IDLE
         return pairs
 
     # frames
@@ -736,11 +742,7 @@ class Barbtail:
             kind = RECORD_FIRST_ROW if y == 0 else RECORD_ROW
             frame.east_records.append(boundary_record(kind, points[y][-1], labels[y][-1]))
             frame.own_records.append(boundary_record(kind, points[y][0], labels[y][0]))
-        if config.pair_enable:
-            frame.pairs = self.pair_frame(frame.own_records, config)
-        else:
-            self.west_records.clear()
-            frame.pairs = []
+        frame.pairs = self.pair_frame(frame.own_records, config)
 
         chain_id = config.chain_id
         number = self.frame_number & 63

@@ -3,8 +3,7 @@
 from collections import deque
 
 from barbtail_model import (Barbtail, LINK_DEAD, LINK_IDLE, LINK_LIVE, LINK_WAIT_FIRST, PACKET_RESTART,
-                            RECORD_FIRST_ROW, RECORD_RESTART, RECORD_ROW, RESTART_RECORD, header, pair_word,
-                            pass_through)
+                            RECORD_RESTART, RESTART_RECORD, header, pass_through)
 
 
 class FrameInput:
@@ -32,14 +31,14 @@ class RowStrip(Barbtail):
     the east neighbour has ended the frame it is in.
 
     A restart record that waits at the head of the west queue when a frame begins reached the instance
-    between frames. Before the first frame since the instance's own reset such a record is ignored, unless
-    late_west_restart says that the west instance left its power-up reset only after this one had begun that
-    frame. In every other case the frame runs without pairs and counts a lost link.
+    between frames and is ignored, so the next first-row record, that of the reset instance's first frame
+    since its reset, pairs with the frame. Only late_west_restart, set when the west instance left its
+    power-up reset after this one had begun that frame, makes the record arrive in WAIT_FIRST, where with
+    PAIR_EN at 1 the frame runs without pairs and counts a lost link.
     """
 
     def __init__(self):
         super().__init__()
-        self.frames_since_reset = 0
         self.late_west_restart = False
 
     def core_reset(self):
@@ -49,80 +48,41 @@ class RowStrip(Barbtail):
         self.dropped_points = 0
         self.early_sofs = 0
         self.link_state = LINK_IDLE
-        self.west_slot = None
-        self.frames_since_reset = 0
         self.late_west_restart = False
         self.east_bnd.append(HeldRestart(RESTART_RECORD))
         self.local_packets.append([header(PACKET_RESTART, self.committed.chain_id, 0, 0, 0)])
 
-    def lose_link(self, fifo):
-        self.link_state = LINK_DEAD
-        self.lost_links += 1
-        self.link_lost = True
-        fifo.clear()
+    def next_west_record(self):
+        if not self.west_records or isinstance(self.west_records[0], HeldRestart):
+            return None
+        return self.west_records[0]
 
-    def drain_link(self, fifo, pairs, config):
-        while True:
-            if self.west_slot is None:
-                if not self.west_records or isinstance(self.west_records[0], HeldRestart):
-                    return
-                record = self.west_records[0]
-                kind = record >> 22
-                if kind == RECORD_FIRST_ROW:
-                    if self.link_state != LINK_WAIT_FIRST:
-                        return
-                    self.west_records.popleft()
-                    self.link_state = LINK_LIVE
-                    self.west_row = 0
-                    self.west_slot = (0, record)
-                elif kind == RECORD_ROW and self.link_state == LINK_LIVE:
-                    self.west_records.popleft()
-                    self.west_row += 1
-                    self.west_slot = (self.west_row, record)
-                else:
-                    self.west_records.popleft()
-                    if kind == RECORD_RESTART and self.link_state in (LINK_WAIT_FIRST, LINK_LIVE):
-                        self.lose_link(fifo)
-                    continue
-            if not fifo:
-                return
-            row, own = fifo.popleft()
-            west_row, west = self.west_slot
-            self.west_slot = None
-            if row != west_row:
-                raise RuntimeError("west row %d met own row %d" % (west_row, row))
-            word = pair_word(own, west, row, config.depth_step)
-            if word is not None:
-                pairs.append(word)
+    def restart_ends_pairing(self):
+        return self.link_state in (LINK_WAIT_FIRST, LINK_LIVE)
 
     def pair_frame(self, own_records, config):
         pairs = []
         fifo = deque()
         self.link_state = LINK_WAIT_FIRST
-        self.west_slot = None
         late = self.late_west_restart
         self.late_west_restart = False
         while self.west_records and self.west_records[0] >> 22 == RECORD_RESTART:
             self.west_records.popleft()
-            if self.frames_since_reset or late:
+            if late and config.pair_enable:
                 self.lose_link(fifo)
                 break
         for row, own in enumerate(own_records):
-            if self.link_state != LINK_DEAD:
+            if config.pair_enable and self.link_state != LINK_DEAD:
                 fifo.append((row, own))
             self.drain_link(fifo, pairs, config)
             # the frame ends once its last own record is paired, so the next west record waits for the
             # next frame
             if row == len(own_records) - 1 and not fifo and self.link_state == LINK_LIVE:
                 break
-        if self.link_state == LINK_LIVE and (fifo or self.west_slot is not None):
+        if self.link_state == LINK_LIVE and fifo:
             raise RuntimeError("west and own rows of frame %d do not match" % self.frame_number)
+        self.link_state = LINK_IDLE
         return pairs
-
-    def run_frame(self, pixels, cut=None):
-        frame = super().run_frame(pixels, cut)
-        self.frames_since_reset += 1
-        return frame
 
 
 class Row:

@@ -690,28 +690,38 @@ def row_lockstep():
 
 
 def row_restart():
-    """Strip 1 is reset between frames 0 and 1, and strips 2 and 3 run one frame more.
+    """Strip 1 is reset between frames 0 and 1, after every strip has ended frame 0.
 
-    Strip 2 takes the restart record between frames, so its frame 1 has no pairs and one link is lost. Strip
-    1's first-row record of frame 1 then waits until strip 2 begins frame 2, which pairs with it.
+    Strip 2 takes the restart record between frames and ignores it, so its frame 1 pairs with strip 1's first
+    frame since the reset, which comes from the same camera frame, and no link is lost.
     """
     case = Case("row_restart", [0, 1, 2, 3], observed_row=True)
     first = 492
     rows = 8
     writes = row_writes(first, rows, 20.0, None)
-    for index in range(3):
-        idle = (0, 1) if index == 2 else ()
-        case.add_frame(case.indoor(20.0, first, rows, 1800 + index), rows, writes if index == 0 else {}, idle=idle)
+    for index in range(2):
+        case.add_frame(case.indoor(20.0, first, rows, 1800 + index), rows, writes if index == 0 else {})
     case.resets = {1: {1}}
-    case.verify = pairs_one_frame_behind
+    case.verify = pairs_as_without_reset
     return case
 
 
-def pairs_one_frame_behind(case):
-    east = case.row.strips[2]
-    pairs = [len(frame.pairs) for frame in east.frames]
-    if east.lost_links != 1 or pairs[1] != 0 or pairs[2] == 0:
-        raise RuntimeError("%s: strip 2 loses %d links with pairs %s" % (case.name, east.lost_links, pairs))
+def pairs_as_without_reset(case):
+    """Every strip pairs its frames as it would without the reset, loses no link and ends with no west record left.
+
+    With PAIR_EN set, the east neighbour of the reset strip also pairs every frame after the reset.
+    """
+    reference = Row(len(case.strips))
+    reference.run(case.frames)
+    for index, (strip, unreset) in enumerate(zip(case.row.strips, reference.strips)):
+        pairs = [frame.pairs for frame in strip.frames]
+        if strip.lost_links or strip.west_records or pairs != [frame.pairs for frame in unreset.frames]:
+            raise RuntimeError("%s: strip %d loses %d links with pairs %s" % (
+                case.name, index, strip.lost_links, [len(words) for words in pairs]))
+    for reset_strip in case.resets:
+        east = case.row.strips[reset_strip + 1]
+        if east.committed.pair_enable and not all(frame.pairs for frame in east.frames[1:]):
+            raise RuntimeError("%s: strip %d has a frame without pairs after the reset" % (case.name, reset_strip + 1))
 
 
 BUILDERS = [workload, basic, stalls, config, core_reset, fabric_reset, labels, depths, chain, early_sof,

@@ -205,6 +205,60 @@ def test_pair_rule_and_a_lost_link():
     assert strip.read(model.ADDRESS_STATUS) == 0x9
 
 
+def plane_frames(rows, count):
+    first = scene.centred_band(rows)
+    frame = scene.render(scene.tilted_plane_scene((0.0, 1.0, 0.2), 2500.0), first, rows, noise=0.0, invalid=0.0,
+                         saturated=0.0)
+    pixels = [scene.strip_pixels(frame, s) for s in range(2)]
+    return first, [list(pixels) for _ in range(count)]
+
+
+def strip_writes(strip, rows, first, control):
+    fields = {"FRAME_ROWS": rows, "CHAIN_ID": strip, "CTRL": control, "KU0": scene.ku0(strip), "KV0": scene.kv0(first)}
+    return [(model.REGISTER_ADDRESS[name], value & model.REGISTER_MASK[name])
+            for name, value in fields.items()] + [(model.ADDRESS_COMMIT, 1)]
+
+
+def test_restart_between_frames_is_ignored():
+    rows = 10
+    first, pixels = plane_frames(rows, 3)
+    writes = {strip: strip_writes(strip, rows, first, model.CTRL_PAIR_EN if strip else 0) for strip in range(2)}
+    frames = [FrameInput(frame, writes if index == 0 else {}) for index, frame in enumerate(pixels)]
+    reference = Row(2)
+    reference.run(frames)
+    row = Row(2)
+    east = row.run(frames, resets={0: {1}})
+    assert [frame.pairs for frame in east.frames] == [frame.pairs for frame in reference.strips[1].frames]
+    assert all(frame.pairs for frame in east.frames)
+    assert east.read(model.ADDRESS_LOST_LINKS) == 0
+    assert east.read(model.ADDRESS_STATUS) == 0x1
+    assert not east.west_records
+    assert row.strips[0].read(model.ADDRESS_FRAME_COUNT) == 2
+
+
+def test_frame_without_pairs_leaves_the_next_first_row():
+    rows = 10
+    first, pixels = plane_frames(rows, 2)
+    writes = {strip: strip_writes(strip, rows, first, 0) for strip in range(2)}
+    paired = {1: strip_writes(1, rows, first, model.CTRL_PAIR_EN)}
+    east = Row(2).run([FrameInput(pixels[0], writes), FrameInput(pixels[1], paired)])
+    assert east.frames[0].pairs == []
+    assert len(east.frames[1].pairs) == rows - 6
+    assert not east.west_records
+
+
+def test_restart_without_pairs_is_not_counted():
+    rows = 8
+    strip = configured(FRAME_ROWS=rows)
+    labeled = (model.RECORD_ROW << 22) | (1 << 11)
+    strip.offer_west_records([model.RECORD_FIRST_ROW << 22] + [labeled] * 4 + [model.RESTART_RECORD]
+                             + [model.RECORD_FIRST_ROW << 22])
+    strip.run_frame(flat_strip(rows, 2000))
+    assert strip.read(model.ADDRESS_LOST_LINKS) == 0
+    assert strip.read(model.ADDRESS_STATUS) == 0x1
+    assert list(strip.west_records) == [model.RECORD_FIRST_ROW << 22]
+
+
 def test_fabric_reset_keeps_the_core_counters():
     rows = 8
     strip = configured(FRAME_ROWS=rows, DEPTH_STEP=60)
