@@ -724,9 +724,38 @@ def pairs_as_without_reset(case):
             raise RuntimeError("%s: strip %d has a frame without pairs after the reset" % (case.name, reset_strip + 1))
 
 
+def row_rejoin(name, reset_strip, pair_strips, seed):
+    """One strip is reset between frames 0 and 1, after every strip has ended frame 0, and all run frames 1 and 2.
+
+    The east neighbour ignores the restart record between frames, so its frames 1 and 2 pair with the reset
+    strip's frames of the same camera frames, whether the strips share one readout or are fed independently.
+    """
+    case = Case(name, [0, 1, 2, 3], observed_row=True)
+    first = 484
+    rows = 16
+    writes = row_writes(first, rows, 20.0, None, pair_strips)
+    for index in range(3):
+        case.add_frame(case.indoor(20.0, first, rows, seed + index), rows, writes if index == 0 else {})
+    case.resets = {reset_strip: {1}}
+    case.verify = pairs_as_without_reset
+    return case
+
+
+def row_rejoin_0():
+    return row_rejoin("row_rejoin_0", 0, (1, 2, 3), 2000)
+
+
+def row_rejoin_1():
+    return row_rejoin("row_rejoin_1", 1, (1, 2, 3), 2100)
+
+
+def row_rejoin_unpaired():
+    return row_rejoin("row_rejoin_unpaired", 2, (), 2200)
+
+
 BUILDERS = [workload, basic, stalls, config, core_reset, fabric_reset, labels, depths, chain, early_sof,
             rotate, invalid_window, row_workload, row_coupled, row_reset, row_stream, row_labels, row_stalls,
-            row_lockstep, row_restart]
+            row_lockstep, row_restart, row_rejoin_0, row_rejoin_1, row_rejoin_unpaired]
 
 
 def main():
