@@ -76,7 +76,10 @@
       "+test=labels",
       "+test=stalls",
       "+test=lockstep",
-      "+test=restart"
+      "+test=restart",
+      "+test=rejoin +case=row_rejoin_0 +strip=0 +feed=shared",
+      "+test=rejoin +case=row_rejoin_1 +strip=1 +feed=independent",
+      "+test=rejoin +case=row_rejoin_unpaired +strip=2 +feed=shared"
     ]
   },
   "spec": "doc/spec.rst",

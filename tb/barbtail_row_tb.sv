@@ -5,6 +5,7 @@ module barbtail_row_tb;
   localparam int STRIPS = 4;
   localparam int COLUMNS = 262;
   localparam int KEYS = 32;
+  localparam logic [11:0] ADDRESS_CTRL = 12'h004;
   localparam logic [11:0] ADDRESS_COMMIT = 12'h008;
   localparam logic [11:0] ADDRESS_STATUS = 12'h00C;
   localparam logic [11:0] ADDRESS_DEPTH_STEP = 12'h020;
@@ -168,6 +169,15 @@ module barbtail_row_tb;
   int first_frame_words[KEYS] = '{default: 0};
   int later_words[KEYS] = '{default: 0};
 
+  // the rejoin run: the east neighbour of the reset strip, and its pair words of frame 1, which are checked
+  // apart from the result monitor because a lost link may take them
+  int neighbour = -1;
+  bit link_counted = 1'b0;
+  logic [31:0] rejoin_pairs[$];
+  logic [31:0] rejoin_pairs_taken[$];
+  bit rejoin_packet = 1'b0;
+  int rejoin_left = 0;
+
   function automatic void report(input string text);
     errors++;
     if (errors <= 10) begin
@@ -267,6 +277,33 @@ module barbtail_row_tb;
       u_east_bnd.report_pending();
       $display("BENCH FAIL watchdog in test %s", test);
       $finish;
+    end
+  end
+
+  function automatic bit rejoin_header(input logic [31:0] word);
+    return word[31] && word[30:28] == 3'd1 && int'(word[27:26]) == neighbour && word[25:20] == 6'd1;
+  endfunction
+
+  // the result monitor is kept from comparing a word of those packets by lowering its checking flag at the
+  // falling edge before the word is taken
+  always @(negedge clk) begin
+    if (neighbour >= 0) begin
+      u_east_res.checking = !(east_res_valid && (east_res_data[31] ? rejoin_header(east_res_data)
+                                                                    : rejoin_packet && rejoin_left > 0));
+    end
+  end
+
+  always @(posedge clk) begin
+    if (neighbour >= 0 && east_res_valid && east_res_ready) begin
+      if (east_res_data[31]) begin
+        rejoin_packet = rejoin_header(east_res_data);
+        rejoin_left = int'(east_res_data[4:0]);
+      end else if (rejoin_left > 0) begin
+        rejoin_left--;
+        if (rejoin_packet) begin
+          rejoin_pairs_taken.push_back(east_res_data);
+        end
+      end
     end
   end
 
@@ -400,7 +437,7 @@ module barbtail_row_tb;
   endtask
 
   // the west neighbour of strip 0: a record after a first-row record may only be taken once strip 0 has
-  // begun that frame, because the first-row record waits in its port register until then
+  // begun that frame, because the first-row record is not taken before then
   task automatic send_west_bnd();
     int first_rows;
     first_rows = 0;
@@ -521,6 +558,12 @@ module barbtail_row_tb;
   // register values as the case gives them, after the resets of reset_strip in mid-frame: its counters
   // restart with each reset, and its east neighbour counts one lost link for each
   function automatic bit expected_register(input int strip, input logic [11:0] address, inout logic [31:0] value);
+    if (link_counted && strip == neighbour && address == ADDRESS_LOST_LINKS) begin
+      value = value + 32'd1;
+    end
+    if (link_counted && strip == neighbour && address == ADDRESS_STATUS) begin
+      value = value | 32'h8;
+    end
     if (reset_strip < 0) begin
       return 1'b1;
     end
@@ -845,8 +888,9 @@ module barbtail_row_tb;
     rst_n <= '1;
   endtask
 
-  // Reset strip 1 between frames 0 and 1, after the row has sent everything of frame 0. Strip 2 then runs
-  // frame 1 without pairs and pairs frame 2 with strip 1's frame 1. The case gives the expected words.
+  // Reset strip 1 between frames 0 and 1, after the row has sent everything of frame 0. Strip 2 ignores the
+  // restart record between frames and pairs frame 1 with strip 1's first frame after the reset. The case gives
+  // the expected words.
   task automatic run_restart();
     int strip;
     strip = 1;
@@ -867,6 +911,163 @@ module barbtail_row_tb;
       end
     join
     drain();
+    check_registers();
+  endtask
+
+  function automatic bit pair_enabled(input int strip);
+    for (int i = 0; i < u_case.setup_count; i++) begin
+      if (u_case.setup_strip(i) == strip && u_case.setup_frame(i) == 0 && u_case.setup_address(i) == ADDRESS_CTRL) begin
+        return u_case.setup_data(i)[1];
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // The neighbour's pairs of frame 1 leave the result monitor, and the words per (strip, type) that come before
+  // the reset are counted: the power-up restart headers and frame 0 of every strip. The reset strip's restart
+  // header is the first restart header of its CHAIN_ID after a packet of its own, because every power-up header
+  // carries 0.
+  task automatic load_rejoin_expectations(input int strip);
+    bit reset_seen;
+    bit packet_seen;
+    bit leading;
+    bit diverted;
+    if (neighbour >= 0) begin
+      u_east_res.expected[neighbour * 8 + 1].delete();
+    end
+    rejoin_pairs.delete();
+    first_frame_words = '{default: 0};
+    later_words = '{default: 0};
+    reset_seen = 1'b0;
+    packet_seen = 1'b0;
+    leading = 1'b1;
+    diverted = 1'b0;
+    for (int i = 0; i < u_case.res_count; i++) begin
+      logic [39:0] entry;
+      int chain;
+      int key;
+      entry = u_case.expect_res[i][39:0];
+      chain = int'(entry[39:36]);
+      key = chain * 8 + int'(entry[35:32]);
+      if (entry[31]) begin
+        diverted = rejoin_header(entry[31:0]);
+        if (entry[30:28] == 3'd3 && chain == strip && packet_seen && !reset_seen) begin
+          reset_seen = 1'b1;
+          leading = 1'b0;
+        end else if (entry[30:28] == 3'd3) begin
+          leading = 1'b1;
+        end else begin
+          leading = entry[25:20] == 6'd0 && !(chain == strip && reset_seen);
+          packet_seen = packet_seen || chain == strip;
+        end
+      end
+      if (diverted) begin
+        if (!entry[31]) begin
+          rejoin_pairs.push_back(entry[31:0]);
+        end
+        continue;
+      end
+      if (chain == neighbour && entry[35:32] == 4'd1) begin
+        u_east_res.expect_word(chain, 1, entry[31:0]);
+      end
+      if (leading) begin
+        first_frame_words[key]++;
+      end else begin
+        later_words[key]++;
+      end
+    end
+  endtask
+
+  task automatic wait_frame_counts(input int frames, input int strip, input int strip_frames);
+    bit short;
+    short = 1'b1;
+    while (short) begin
+      short = 1'b0;
+      for (int s = 0; s < STRIPS; s++) begin
+        logic [31:0] value;
+        strip_read(s, ADDRESS_FRAME_COUNT, value);
+        short = short || value != 32'(s == strip ? strip_frames : frames);
+      end
+      repeat (short ? 100 : 0) begin
+        @(posedge hclk);
+      end
+    end
+  endtask
+
+  // Reset one strip alone between frames 0 and 1, once every strip has ended frame 0, under a shared readout
+  // or with independent feeds. With PAIR_EN set, its east neighbour must pair frames 1 and 2 with the reset
+  // strip's frames of the same camera frames, and every strip must end both without a further frame.
+  task automatic run_rejoin();
+    string feed;
+    int strip;
+    int held;
+    logic [31:0] value;
+    int polls;
+    strip = 1;
+    feed = "shared";
+    void'($value$plusargs("strip=%d", strip));
+    void'($value$plusargs("feed=%s", feed));
+    if (strip < 0 || strip > 2 || u_case.frames != 3 || (feed != "shared" && feed != "independent")) begin
+      report("rejoin needs a case of three frames, +strip=0, 1 or 2 and +feed=shared or independent");
+      return;
+    end
+    neighbour = pair_enabled(strip + 1) ? strip + 1 : -1;
+    coupled = feed == "shared";
+    if (!coupled) begin
+      for (int s = 0; s < STRIPS; s++) begin
+        strip_gaps(s, $urandom_range(40, 0));
+      end
+      pause_at[strip] = u_case.frame_start[1];
+      pause_cycles[strip] = 3000;
+    end
+    load_rejoin_expectations(strip);
+    open_frames = 1;
+    fork
+      play_all();
+      begin
+        wait (first_frame_received());
+        wait_frame_counts(1, strip, 1);
+        held = $urandom_range(30, 1);
+        @(negedge clk);
+        $display("strip %0d reset between frames at cycle %0d for %0d cycles, %s feeds", strip, cycle, held, feed);
+        rst_n[strip] <= 1'b0;
+        repeat (held) begin
+          @(negedge clk);
+        end
+        rst_n[strip] <= 1'b1;
+        value = '0;
+        polls = 0;
+        while (!value[0] && polls < 200) begin
+          strip_read(strip, ADDRESS_STATUS, value);
+          polls++;
+        end
+        if (!value[0]) begin
+          report($sformatf("CORE_CONFIGURED of strip %0d still 0 after its reset", strip));
+        end
+        open_frames = 1 << 30;
+      end
+    join
+    wait_frame_counts(3, strip, 2);
+    drain();
+
+    // a link lost at the reset may take the neighbour's pairs of frame 1, or their tail, and nothing else
+    if (neighbour >= 0) begin
+      strip_read(neighbour, ADDRESS_LOST_LINKS, value);
+      link_counted = value != 32'd0;
+      $display("strip %0d: LOST_LINKS %0d, %0d of %0d pair words of frame 1", neighbour, value,
+               rejoin_pairs_taken.size(), rejoin_pairs.size());
+      if (rejoin_pairs_taken.size() > rejoin_pairs.size()
+          || (!link_counted && rejoin_pairs_taken.size() != rejoin_pairs.size())) begin
+        report($sformatf("strip %0d sends %0d pair words in frame 1, expected %0d", neighbour,
+                         rejoin_pairs_taken.size(), rejoin_pairs.size()));
+      end
+      for (int i = 0; i < rejoin_pairs_taken.size() && i < rejoin_pairs.size(); i++) begin
+        if (rejoin_pairs_taken[i] !== rejoin_pairs[i]) begin
+          report($sformatf("strip %0d pair %0d of frame 1 is %08h, expected %08h", neighbour, i,
+                           rejoin_pairs_taken[i], rejoin_pairs[i]));
+        end
+      end
+    end
     check_registers();
   endtask
 
@@ -896,6 +1097,7 @@ module barbtail_row_tb;
         "stalls": run_stalls();
         "restart": run_restart();
         "lockstep": run_lockstep();
+        "rejoin": run_rejoin();
         default: report({"unknown test ", test});
       endcase
     end
