@@ -107,27 +107,33 @@ module chain_boundary
   assign east_bnd_data = east_data;
 
   // west port register, one record every other cycle at most
+  // A record is taken only once the link can use it in the cycle after, so that a record the link must not use
+  // yet stays at the west neighbour, where a core reset of this instance cannot lose it.
   logic west_valid;
   logic [23:0] west_data;
   logic west_ready;
   logic west_done;
+  logic west_take;
+  logic west_usable;
+
+  assign west_take = west_bnd_valid && west_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       west_valid <= 1'b0;
       west_ready <= 1'b0;
     end else begin
-      if (west_bnd_valid && west_ready) begin
+      if (west_take) begin
         west_valid <= 1'b1;
       end else if (west_done) begin
         west_valid <= 1'b0;
       end
-      west_ready <= !(west_bnd_valid && west_ready) && (!west_valid || west_done);
+      west_ready <= !west_take && (!west_valid || west_done) && west_bnd_valid && west_usable;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (west_bnd_valid && west_ready) begin
+    if (west_take) begin
       west_data <= west_bnd_data;
     end
   end
@@ -162,10 +168,11 @@ module chain_boundary
   logic own_pop;
   logic own_flush;
   link_state_t state;
-  logic next_dead;
+  link_state_t state_next;
+  logic [3:0] count_next;
 
   // records are kept from the frame start on, so the first one is never lost to the state change
-  assign own_keep = pair_en && (state == WAIT_FIRST || state == LIVE || (frame_begin && !next_dead));
+  assign own_keep = pair_en && (state == WAIT_FIRST || state == LIVE || frame_begin);
   assign own_first_ready = !own_keep || (own_count != 4'(OWN_FIFO_DEPTH));
   assign own_push = own_first_valid && own_first_ready && own_keep;
   assign own_head = own_fifo[own_read];
@@ -195,6 +202,8 @@ module chain_boundary
     assign own_fifo[k] = own_entry;
   end
 
+  assign count_next = own_flush ? 4'd0 : own_pop ? count_taken : count_kept;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       own_write <= '0;
@@ -211,7 +220,7 @@ module chain_boundary
       if (own_pop) begin
         own_read <= own_read + 3'd1;
       end
-      own_count <= own_pop ? count_taken : count_kept;
+      own_count <= count_next;
     end
   end
 
@@ -339,25 +348,26 @@ module chain_boundary
 
   // link state and west records
   logic ending;
+  logic ending_next;
   logic closing;
   logic pairing;
+  logic first_dropped;
   logic restart_in_live;
-  logic restart_between;
-  logic frame_seen;
 
-  // first-row records wait in the port register outside WAIT_FIRST
   always_comb begin
     west_done = 1'b0;
     pairing = 1'b0;
+    first_dropped = 1'b0;
     restart_in_live = 1'b0;
-    restart_between = 1'b0;
     if (west_valid) begin
       case (west_type)
         BND_FIRST_ROW: begin
+          // a frame end in the cycle of the take closes the frame without this record
           if (state == WAIT_FIRST) begin
-            if (!pair_en) begin
+            if (ending || !pair_en) begin
               west_done = 1'b1;
-            end else if (own_count != 4'd0 && !ending) begin
+              first_dropped = 1'b1;
+            end else if (own_count != 4'd0) begin
               pairing = 1'b1;
               west_done = !match || pair_space;
             end
@@ -375,8 +385,7 @@ module chain_boundary
         end
         BND_RESTART: begin
           west_done = 1'b1;
-          restart_in_live = state == LIVE || state == WAIT_FIRST;
-          restart_between = state == IDLE && frame_seen;
+          restart_in_live = pair_en && (state == LIVE || state == WAIT_FIRST);
         end
         default: begin
           west_done = 1'b1;
@@ -392,42 +401,41 @@ module chain_boundary
   assign flushing = ending && (state != LIVE || own_count == 4'd0);
   assign closing = flushing && !held_valid && !out_valid;
   assign own_flush = restart_in_live || (ending && state != LIVE);
+  assign ending_next = frame_end || (ending && !closing);
+
+  always_comb begin
+    state_next = state;
+    if (frame_begin) begin
+      state_next = WAIT_FIRST;
+    end else if (closing) begin
+      state_next = IDLE;
+    end else if (restart_in_live) begin
+      state_next = DEAD;
+    end else if (state == WAIT_FIRST && ((pairing && west_done) || (first_dropped && !ending))) begin
+      state_next = LIVE;
+    end
+  end
+
+  // whether the record at the port can be used once taken, judged on the state of the next cycle
+  always_comb begin
+    case (west_bnd_data[23:22])
+      BND_FIRST_ROW: west_usable = state_next == WAIT_FIRST && !ending_next && (!pair_en || count_next != 4'd0);
+      BND_ROW: west_usable = state_next != LIVE || !pair_en || count_next != 4'd0;
+      default: west_usable = 1'b1;
+    endcase
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
-      next_dead <= 1'b0;
-      frame_seen <= 1'b0;
       ending <= 1'b0;
       link_done <= 1'b0;
       lost_links <= '0;
     end else begin
       link_done <= closing;
-      if (frame_end) begin
-        ending <= 1'b1;
-      end else if (closing) begin
-        ending <= 1'b0;
-      end
-      if (frame_begin && next_dead) begin
-        state <= DEAD;
-        frame_seen <= 1'b1;
-      end else if (frame_begin) begin
-        state <= WAIT_FIRST;
-        frame_seen <= 1'b1;
-      end else if (closing) begin
-        state <= IDLE;
-      end else if (restart_in_live) begin
-        state <= DEAD;
-      end else if (pairing && west_done && state == WAIT_FIRST) begin
-        state <= LIVE;
-      end
-      // a west neighbour that restarted between frames cannot be matched to the next frame
-      if (frame_begin) begin
-        next_dead <= 1'b0;
-      end else if (restart_between) begin
-        next_dead <= 1'b1;
-      end
-      if ((restart_in_live || restart_between) && lost_links != 16'hFFFF) begin
+      ending <= ending_next;
+      state <= state_next;
+      if (restart_in_live && lost_links != 16'hFFFF) begin
         lost_links <= lost_links + 16'd1;
       end
     end
