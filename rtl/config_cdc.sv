@@ -19,7 +19,7 @@ module config_cdc
 
   // crossings, each held data word is taken only after its toggle has passed a sync_2ff
   // send_toggle: hclk to clk through u_send_sync
-  // holding: hclk to clk, stable from the send toggle until the acknowledgement returns
+  // holding: hclk to clk, stable from the send toggle until the next transfer starts
   // ack_toggle: clk to hclk through u_ack_sync
   // copy_wanted: clk to hclk through u_wanted_sync, a level
   // status_toggle: clk to hclk through u_status_sync
@@ -88,21 +88,23 @@ module config_cdc
   // falls with the acknowledgement but may arrive one cycle after it
   assign start_copy = wanted_synced && !busy && !was_busy && !start_commit;
 
+  // holding has no reset, so that a fabric reset never changes a word the core may be taking. It loads only as a
+  // transfer starts, the reset set for a copy before the first commit since the fabric reset.
+  logic holding_set;
+  logic holding_load;
   logic holding_clk;
+
+  assign holding_load = start_commit || (start_copy && !holding_set);
 
   clock_gate u_holding_gate (
     .clk(hclk),
-    .enable(start_commit),
+    .enable(holding_load),
     .test_enable(scan_en),
     .gated_clk(holding_clk)
   );
 
-  always_ff @(posedge holding_clk or negedge hresetn) begin
-    if (!hresetn) begin
-      holding <= CFG_RESET;
-    end else begin
-      holding <= cfg_staged;
-    end
+  always_ff @(posedge holding_clk) begin
+    holding <= start_commit ? cfg_staged : CFG_RESET;
   end
 
   always_ff @(posedge hclk or negedge hresetn) begin
@@ -111,8 +113,12 @@ module config_cdc
       was_busy <= 1'b0;
       commit_waiting <= 1'b0;
       commit_in_flight <= 1'b0;
+      holding_set <= 1'b0;
     end else begin
       was_busy <= busy;
+      if (holding_load) begin
+        holding_set <= 1'b1;
+      end
       if (start_commit || start_copy) begin
         send_toggle <= !send_toggle;
       end
@@ -132,16 +138,25 @@ module config_cdc
   assign commit_pending = commit_waiting || commit_in_flight;
 
   // core side of the configuration transfer
+  // The fabric reset clears send_synced, ack_toggle and toggle_seen with some skew, which can make them differ
+  // for one edge. A word is therefore taken only once its toggle has differed on two edges in a row.
+  logic toggle_differs;
+  logic toggle_seen;
   logic capture;
 
-  assign capture = send_synced != ack_toggle;
+  assign toggle_differs = send_synced != ack_toggle;
+  assign capture = toggle_differs && toggle_seen;
 
   // the handshake end follows the fabric reset, so that a core reset alone keeps it in step
   always_ff @(posedge clk or negedge fabric_rst_core_n) begin
     if (!fabric_rst_core_n) begin
       ack_toggle <= 1'b0;
+      toggle_seen <= 1'b0;
     end else begin
-      ack_toggle <= send_synced;
+      toggle_seen <= toggle_differs && !capture;
+      if (capture) begin
+        ack_toggle <= send_synced;
+      end
     end
   end
 
