@@ -178,20 +178,26 @@ early: $(EARLY_DATABASE) $(BUILD)/barbtail_row/1_synth.v
 	$(SIGNOFF_RUN) signoff/barbtail.toml --early $(EARLY_DATABASE) --out $(BUILD)/signoff/barbtail.early
 	$(SIGNOFF_RUN) signoff/barbtail_row.toml --early $(BUILD)/barbtail_row/1_synth.v --out $(BUILD)/signoff/barbtail_row.early
 
+# verdict of a sign-off report
+VERDICT = python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])'
+
 # whole sign-off
 # Every level is rebuilt from the RTL through its GDS and views, each configuration is run whole, and then the
 # project's own checks run on the final databases. The row's run reads the macro's verdict under build/signoff.
 signoff: $(BUILD)/barbtail/6_final.gds views $(BUILD)/barbtail_row/6_final.gds
 	-$(SIGNOFF_RUN) signoff/barbtail.toml
 	-$(SIGNOFF_RUN) signoff/barbtail_row.toml
-	$(MAKE) --no-print-directory scan-shift clock-check row-timing check-row four-state throughput clock-power idle-power \
-		antenna-share
-	$(MAKE) --no-print-directory scan-shift-bad clock-check-bad row-timing-bad check-row-bad clock-power-bad idle-power-bad \
-		antenna-share-bad
+	status=0; \
+	$(MAKE) --no-print-directory -k scan-shift clock-check row-timing check-row four-state throughput clock-power \
+		idle-power antenna-share || status=1; \
+	$(MAKE) --no-print-directory -k scan-shift-bad clock-check-bad row-timing-bad check-row-bad clock-power-bad \
+		idle-power-bad antenna-share-bad || status=1; \
 	for level in barbtail barbtail_row; do \
-		python3 -c 'import json, sys; print(sys.argv[1], json.load(open(sys.argv[2]))["verdict"])' \
-			$$level $(BUILD)/signoff/$$level/report.json; \
-	done
+		verdict=$$($(VERDICT) $(BUILD)/signoff/$$level/report.json) || verdict=missing; \
+		echo "$$level $$verdict"; \
+		case "$$verdict" in PASS|OPEN) ;; *) status=1 ;; esac; \
+	done; \
+	exit $$status
 
 # release check
 # The sign-off command's release bars, under which nothing may be open, on the databases that make signoff built.
@@ -199,10 +205,13 @@ signoff: $(BUILD)/barbtail/6_final.gds views $(BUILD)/barbtail_row/6_final.gds
 release:
 	-$(SIGNOFF_RUN) signoff/barbtail.toml --release --out $(BUILD)/signoff/barbtail.release
 	-$(SIGNOFF_RUN) signoff/barbtail_row.toml --release --out $(BUILD)/signoff/barbtail_row.release
+	status=0; \
 	for level in barbtail barbtail_row; do \
-		python3 -c 'import json, sys; print(sys.argv[1], "release", json.load(open(sys.argv[2]))["verdict"])' \
-			$$level $(BUILD)/signoff/$$level.release/report.json; \
-	done
+		verdict=$$($(VERDICT) $(BUILD)/signoff/$$level.release/report.json) || verdict=missing; \
+		echo "$$level release $$verdict"; \
+		[ "$$verdict" = PASS ] || status=1; \
+	done; \
+	exit $$status
 
 ci:
 	bash .ci/run
