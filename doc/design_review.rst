@@ -159,7 +159,7 @@ The clock gating plan of release 1.1 and the findings on release 1.0 follow in t
    * - D1
      - Found while the link states were specified: a west instance reset before its neighbour has taken its
        first-row record leaves the east in ``WAIT_FIRST``, because the reset instance discards the rest of
-       that frame. The east stalls after eight rows, and under a shared readout the record it waits for
+       that frame. The east stalls after nine rows, and under a shared readout the record it waits for
        cannot come.
      - high
      - A restart record that reaches a frame in ``WAIT_FIRST``, or arrives between frames after the first,

@@ -184,7 +184,7 @@ configures the four instances in this sequence:
      - ``s``, so that every packet on the result chain names its strip
    * - ``CTRL.PAIR_EN``
      - 0 on strip 0, which has no west neighbour and would otherwise wait for a first-row record that does not
-       come and stall after eight rows. 1 on strips 1 to 3 when cross-strip pairs are wanted.
+       come and stall after nine rows. 1 on strips 1 to 3 when cross-strip pairs are wanted.
    * - ``CTRL.POINT_STREAM_EN``
      - 1 on at most one instance of the row, because four point streams would overload the last link
    * - ``KU0``
@@ -204,7 +204,7 @@ Depth stream
 Strip ``s`` receives frame columns ``256 s - 3`` to ``256 s + 258`` of each row, 262 pixels, so each halo pixel
 reaches two instances. Halo pixels outside the frame are sent as 0. All instances must run all frames with the
 same ``FRAME_ROWS``. With ``PAIR_EN`` set, an instance whose west neighbour does not run a frame stalls after
-eight rows until the neighbour begins one. One camera readout may feed the four streams together, stalling all
+nine rows until the neighbour begins one. One camera readout may feed the four streams together, stalling all
 four when any one is not ready, or the streams may be fed independently. While all instances run all frames,
 the boundary link is free of deadlock either way.
 

@@ -189,7 +189,7 @@ Ports
      - ``clk``
      - result chain word taken
 
-The parameter ``NUM_MULTIPLIERS`` (6 to 12, default 8) changes the timing of the ports and not their data.
+The parameter ``NUM_MULTIPLIERS`` (6 to 12, default 6) changes the timing of the ports and not their data.
 
 Valid and ready
 ---------------
@@ -212,9 +212,9 @@ AHB-Lite slave
 
 A transfer is taken when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are 1 in an address phase. Write
 data are taken and read data given in the following data phase, with no wait states. A read in the transfer
-directly after a write to the same register returns the written value. All accesses are 32-bit word accesses,
-whatever ``ahb_hsize`` says. Unmapped addresses read 0 and ignore writes. Writes to read-only registers are
-ignored. Bits above a field read 0 and ignore writes.
+directly after a write to the same register returns the register as that write left it. All accesses are 32-bit
+word accesses, whatever ``ahb_hsize`` says. Unmapped addresses read 0 and ignore writes. Writes to read-only
+registers are ignored. Bits above a field read 0 and ignore writes.
 
 Registers
 ---------
@@ -312,7 +312,8 @@ Registers
      - ``FRAME_COUNT``
      - RO
      - 0
-     - [15:0] frames whose region table has been sent
+     - [15:0] frames whose region table has been handed to the result chain (its last words may still wait at
+       the east port)
    * - 0x084
      - ``LOST_LINKS``
      - RO
@@ -515,7 +516,8 @@ two-stage synchronizer, so the core ports stay as in reset for two ``clk`` cycle
        set or the reset values if none was committed
    * - status
      - the counters may show old or cleared values
-     - the counters and ``CORE_CONFIGURED`` read 0 until they change again, and the sticky bits keep
+     - from 16 ``hclk`` cycles after ``rst_n`` falls, the counters read 0 until they change again,
+       ``CORE_CONFIGURED`` reads 1 again once the configuration copy has arrived, and the sticky bits keep
        their values
 
 A set committed during the core reset reaches the core after the reset, possibly after one older set, and the

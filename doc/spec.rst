@@ -263,7 +263,7 @@ The height of a point in units of 2 mm uses the world row of the matrix. It is c
      - 31
 
 All operands fit a 17 x 17 signed multiplier, so each product takes one pass. The pool has
-``NUM_MULTIPLIERS`` multipliers (6 to 12, default 8), and the pipeline takes one point every
+``NUM_MULTIPLIERS`` multipliers (6 to 12, default 6), and the pipeline takes one point every
 ``ceil(31 / NUM_MULTIPLIERS)`` cycles. The parameter changes only the schedule and not the results.
 
 .. list-table:: Rescaling summary
@@ -473,8 +473,8 @@ A ``depth_sof`` with ``depth_valid`` asks for a new frame. ``depth_ready`` stays
 configuration and the last point of the previous frame has left the classifier. Frames never overlap inside an
 instance, because row 0 of the next frame would otherwise overwrite ring slot 0 while the previous frame still
 reads it. At admission the committed configuration loads into the front shadow registers, the ring restarts at
-slot 0, the frame number increments and the sof pixel is accepted. The frame number is a 6-bit count of admitted
-frames since core reset, starting at 0. ``FRAME_ROWS`` is clamped to 8 to 1024 at admission.
+slot 0 and the sof pixel is accepted. The frame number is 6 bits wide. The first frame after a core reset has
+number 0, and each later admission adds one. ``FRAME_ROWS`` is clamped to 8 to 1024 at admission.
 
 The drain costs the fill of the next frame. The builder needs four rows (1,048 pixels) before the first point
 can read, which is under 0.1% of a 1024-row frame at 6 cycles a point.
