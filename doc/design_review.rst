@@ -162,9 +162,9 @@ The clock gating plan of release 1.1 and the findings on release 1.0 follow in t
        that frame. The east stalls after nine rows, and under a shared readout the record it waits for
        cannot come.
      - high
-     - A restart record that reaches a frame in ``WAIT_FIRST``, or arrives between frames after the first,
-       ends pairing for that frame and counts the loss. The link still carries no frame identity, which the
-       specification lists as a weakness.
+     - A restart record that reaches a frame with ``PAIR_EN`` set in ``WAIT_FIRST`` or ``LIVE`` ends pairing
+       for that frame and counts the loss. One that arrives between frames ends nothing. The link still
+       carries no frame identity, which the specification lists as a weakness.
      - ``macro +test=chain`` (a restart held until frame 1 has begun), passes
 
 Clock gating of release 1.1

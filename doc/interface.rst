@@ -318,7 +318,8 @@ Registers
      - ``LOST_LINKS``
      - RO
      - 0
-     - [15:0] restart records that ended pairing of a frame
+     - [15:0] restart records that ended pairing of a frame (taken in ``WAIT_FIRST`` or ``LIVE`` with
+       ``PAIR_EN`` at 1)
    * - 0x088
      - ``DROPPED_POINTS``
      - RO
@@ -532,8 +533,9 @@ first frame uses whichever set has arrived at its admission. The frame number re
      - After the reset
    * - ``ahb_*``
      - ``ahb_hreadyout`` 1, ``ahb_hresp`` 0, the bus is ignored
-     - staged and holding registers at their reset values, ``COMMIT_PENDING`` 0, status mirror 0 until the
-       next status update, sticky bits 0 until a mirrored counter is seen not 0
+     - staged registers at their reset values, a later copy sends the reset values until the next
+       ``COMMIT``, ``COMMIT_PENDING`` 0, status mirror 0 until the next status update, sticky bits 0 until a
+       mirrored counter is seen not 0
    * - depth and chain ports
      - unaffected
      - unaffected, and the core keeps its configuration
@@ -569,19 +571,21 @@ neighbours, by the state of the east instance at that moment.
        lost, and the first frames of both pair.
    * - in its first frame since its reset, waiting for the first row (the west instance left reset after
        the neighbour had begun that frame)
-     - The frame has no pairs, ``LOST_LINKS`` counts one and ``LINK_LOST`` is set. The first-row record of
-       the west instance's first frame waits until the neighbour begins its next frame.
+     - With ``PAIR_EN`` at 1, the frame has no pairs, ``LOST_LINKS`` counts one and ``LINK_LOST`` is set,
+       and the first-row record of the west instance's first frame waits until the neighbour begins its next
+       frame. With ``PAIR_EN`` at 0 the record is ignored.
    * - between two frames (a core reset of the west instance after the neighbour has ended the frame that
        both ran)
-     - The neighbour's next frame has no pairs, ``LOST_LINKS`` counts one and ``LINK_LOST`` is set. The
-       west instance's next first-row record waits until the neighbour begins the frame after.
+     - The record is ignored and no link is lost. The west instance's first frame after the reset pairs with
+       the neighbour's next frame, provided the west instance had not admitted that frame before its reset
+       (specification, Boundary link).
    * - pairing a frame that the west instance had begun (a core reset of the west instance in mid-frame)
-     - The rest of the frame has no pairs and ``LOST_LINKS`` counts one. The west instance takes up the next
-       frame at its ``depth_sof``, and the frames that follow pair as before.
+     - With ``PAIR_EN`` at 1, the rest of the frame has no pairs and ``LOST_LINKS`` counts one. The west
+       instance takes up the next frame at its ``depth_sof``, and the frames that follow pair as before.
 
-The link carries no frame identity. After the second and third rows the neighbour pairs each of its frames
-with the previous frame of the west instance, and the last frame of the west instance ends only once the
-neighbour has begun one frame more. The east instance of the row has no east neighbour, and its restart
+The link carries no frame identity. After the second row the neighbour pairs each of its frames with the
+previous frame of the west instance, and the last frame of the west instance ends only once the neighbour has
+begun one frame more. The east instance of the row has no east neighbour, and its restart
 record leaves at ``east_bnd``.
 
 Every core reset of a row must therefore be released before any instance is given its first

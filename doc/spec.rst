@@ -388,12 +388,15 @@ unlabeled point gives class 0, label 0 and depth 0. The depth travels in 16 mm u
 
 The receiving instance keeps a FIFO of eight of its local first-column records (``o = 0``), tagged with their
 rows, and pairs them by row with the records from the west. A pair is emitted (local label, west label, row)
-when both records are labeled, of the same class, and ``16 * |dw16 - do16| <= DEPTH_STEP``. With ``PAIR_EN`` at
-0, west records are accepted and dropped and no local records are kept.
+when both records are labeled, of the same class, and ``16 * |dw16 - do16| <= DEPTH_STEP``. A west record is
+handled under the ``PAIR_EN`` of the frame that the grower runs when the record is taken. With ``PAIR_EN`` at 0,
+no local records are kept and west records are taken and dropped, except that a first-row record of the next
+frame waits for that frame as below.
 
 The link state follows the frame at the region grower. It is ``WAIT_FIRST`` at the grower's frame start and
 returns to ``IDLE`` once the frame end has been handled. It is also ``IDLE`` after a core reset until the grower
-begins a frame.
+begins a frame. A west record is taken (``west_bnd_ready`` 1) only when the link can use it in the next cycle.
+A held record stays at the west neighbour, so a core reset of the receiving instance loses none.
 
 .. list-table:: Link states
    :header-rows: 1
@@ -405,20 +408,20 @@ begins a frame.
      - ``DEAD``
      - ``IDLE``
    * - first row
-     - accepted, state ``LIVE``, west row 0
+     - taken once a local record waits, west row 0 (``PAIR_EN`` 0: dropped), state ``LIVE``
      - held (``west_bnd_ready`` 0)
      - held
      - held
    * - row
      - dropped
-     - paired with the oldest local record, held while no local record waits
+     - taken once a local record waits and paired with the oldest one (``PAIR_EN`` 0: dropped)
      - dropped
      - dropped
    * - restart
-     - state ``DEAD``, ``LOST_LINKS`` + 1, local FIFO flushed
-     - state ``DEAD``, ``LOST_LINKS`` + 1, local FIFO flushed
+     - state ``DEAD``, ``LOST_LINKS`` + 1, local FIFO flushed (``PAIR_EN`` 0: ignored)
+     - state ``DEAD``, ``LOST_LINKS`` + 1, local FIFO flushed (``PAIR_EN`` 0: ignored)
      - ignored
-     - next frame starts ``DEAD``, ``LOST_LINKS`` + 1 (ignored before the first frame since reset)
+     - ignored
 
 While the state is ``WAIT_FIRST`` or ``LIVE`` and ``PAIR_EN`` is 1, a full local FIFO stalls the grower, and no
 record is dropped. In ``DEAD`` and ``IDLE`` the local records are dropped. At the grower's frame end in ``LIVE``,
@@ -443,13 +446,18 @@ leaves its current frame once its local records are paired, which needs only wes
 first-row record on the link, so the frame edge adds no cycle either.
 
 The argument assumes that both neighbours run all frames. A west neighbour that is reset discards the rest of
-its own frame, so the east must not wait for that frame's first-row record. A restart record that reaches the
-east in ``WAIT_FIRST``, or between frames, therefore ends pairing for that frame or for the next one.
+its frame, so the east must not wait for its records. A restart record that reaches the east in ``WAIT_FIRST``
+or ``LIVE`` therefore ends pairing for the rest of that frame, and the first-row record that the west sends next
+waits for the east's next frame. A restart record that reaches the east between frames ends nothing, because the
+west's first frame after the reset is then the east's next frame.
 
-A weakness remains. The link carries no frame identity, so after a west reset the east pairs its next live
-frame with the next first-row record that the west sends. Under a shared readout both come from the same camera
-frame. With independent feeds that are more than a frame apart, the pairs of that frame can join the wrong
-camera frames until both strips have passed a frame in step.
+A weakness remains. The link carries no frame identity, so the east pairs its next frame with the next
+first-row record that the west sends. This is the same camera frame unless the west is reset after admitting a
+frame whose first-row record the east has not yet taken. The west's first frame after such a reset is one
+further on, so the east then pairs each frame with the west's next one. With ``PAIR_EN`` at 1 under a shared
+readout, the east's FIFO then fills in the first frame after the reset and stops the readout before the west's
+first-row record can come. A core reset of one instance alone must therefore fall between its frames, before it
+is given the next ``depth_sof``, or in mid-frame once its east neighbour has taken that frame's first-row record.
 
 Restart rules
 -------------
@@ -461,10 +469,10 @@ the east neighbour, and the instances downstream then find the next packet bound
 payload words until the first west header. Until its grower begins a frame, it drops west row records and holds
 a west first-row record.
 
-An east neighbour that receives the restart record in ``WAIT_FIRST`` or ``LIVE`` stops pairing for the rest of
-that frame (``DEAD``) and counts the loss in ``LOST_LINKS``. One that receives it between frames starts its next
-frame in ``DEAD`` and counts the loss. The frame after that starts again in ``WAIT_FIRST``. Before the first
-frame since its own reset, an instance ignores restart records, since every instance sends one after power-up.
+An east neighbour that receives the restart record in ``WAIT_FIRST`` or ``LIVE`` of a frame with ``PAIR_EN`` at 1
+stops pairing for the rest of that frame (``DEAD``) and counts the loss in ``LOST_LINKS``. It ignores a restart
+record between frames, in ``DEAD`` and in a frame with ``PAIR_EN`` at 0. Every instance sends one after power-up,
+which its neighbour receives between frames.
 
 Frame control
 -------------

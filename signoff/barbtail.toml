@@ -95,7 +95,7 @@ reason = "held words, taken only once their toggle has passed its synchronizer"
 [[crossing]]
 scheme = "other"
 from = ["hresetn"]
-to = ["u_ahb_regs.*", "u_config_cdc.holding*", "u_config_cdc.send_toggle", "u_config_cdc.was_busy", "u_config_cdc.commit_*", "u_config_cdc.status_seen", "u_config_cdc.status_fabric*"]
+to = ["u_ahb_regs.*", "u_config_cdc.holding_set", "u_config_cdc.send_toggle", "u_config_cdc.was_busy", "u_config_cdc.commit_*", "u_config_cdc.status_seen", "u_config_cdc.status_fabric*"]
 modes = ["func"]
 reason = "the fabric releases hresetn on an hclk edge, and the slave times it as recovery and removal against hclk"
 
@@ -103,7 +103,7 @@ reason = "the fabric releases hresetn on an hclk edge, and the slave times it as
 scheme = "reset"
 from = ["rst_n", "hresetn"]
 modes = ["func"]
-reason = "both resets reach the core registers through reset_sync"
+reason = "both resets reach the core registers through reset_sync. The fabric reset clears u_send_sync, ack_toggle and toggle_seen of the configuration transfer in any order; the core takes the held word only after the toggles have differed on two clk edges in a row, so a skewed clear, which lasts one edge, loads nothing, and the held word has no reset and changes only as a transfer starts"
 
 [[crossing]]
 scheme = "other"
