@@ -77,7 +77,8 @@
       "+test=chain",
       "+test=early_sof",
       "+test=rotate",
-      "+test=invalid_window"
+      "+test=invalid_window",
+      "+test=link +case=basic"
     ]
   },
   "spec": "doc/spec.rst",

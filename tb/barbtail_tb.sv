@@ -8,6 +8,9 @@ module barbtail_tb;
   localparam logic [11:0] ADDRESS_FRAME_ROWS = 12'h010;
   localparam logic [11:0] ADDRESS_CHAIN_ID = 12'h014;
   localparam logic [11:0] ADDRESS_DEPTH_STEP = 12'h020;
+  localparam logic [11:0] ADDRESS_CTRL = 12'h004;
+  localparam logic [11:0] ADDRESS_FRAME_COUNT = 12'h080;
+  localparam logic [11:0] ADDRESS_LOST_LINKS = 12'h084;
   localparam logic [31:0] ID_VALUE = 32'hBA7B0001;
   localparam logic [31:0] RESTART_HEADER = 32'hB0000000;
   localparam logic [23:0] RESTART_RECORD = 24'hC00000;
@@ -828,6 +831,428 @@ module barbtail_tb;
     end
   endtask
 
+  // boundary link run
+  bit link_checking = 1'b0;
+  int link_sofs = 0;
+  int east_frames = 0;
+  int east_rows = 0;
+  int east_ended = 0;
+  int west_frames = 0;
+  int west_row = 0;
+  bit west_row_reported = 1'b0;
+  int west_offer_frame[$];
+  bit west_offer_pairing[$];
+  int west_taken = 0;
+  bit link_go = 1'b0;
+  process link_agents[$];
+
+  function automatic void link_error(input string text);
+    errors++;
+    $display("ERROR %0t cycle %0d: %s", $realtime, cycle, text);
+  endfunction
+
+  // the grower begins a frame after its sof and after the east record of the last row of the frame before, and
+  // the local record of row y follows the east record of row y-1 in raster order, so both bounds show at the ports.
+  always @(posedge clk) begin
+    if (link_checking && rst_n) begin
+      if (depth_valid && depth_ready && depth_word[16]) begin
+        link_sofs++;
+      end
+
+      if (east_bnd_valid && east_bnd_ready) begin
+        if (east_bnd_data[23:22] == 2'd2) begin
+          east_frames++;
+          east_rows = 1;
+        end else if (east_bnd_data[23:22] == 2'd1) begin
+          east_rows++;
+        end
+        if (east_bnd_data[23:22] != 2'd3 && east_rows == u_case.frame_rows[0]) begin
+          east_ended++;
+        end
+      end
+
+      if (west_bnd_valid && west_bnd_ready && west_offer_frame.size() > 0) begin
+        int frame;
+        bit pairing;
+        frame = west_offer_frame.pop_front();
+        pairing = west_offer_pairing.pop_front();
+        if (west_bnd_data[23:22] == 2'd2) begin
+          west_frames++;
+          west_row = 0;
+          west_row_reported = 1'b0;
+          if (link_sofs < frame + 1 || east_ended < frame) begin
+            link_error($sformatf("first-row record of frame %0d taken before the grower can begin that frame (%0d frames admitted, %0d whose last east record has left)",
+                                 frame, link_sofs, east_ended));
+          end
+        end else if (west_bnd_data[23:22] == 2'd1) begin
+          west_row++;
+          if (pairing && !west_row_reported
+              && !(east_frames > west_frames || (east_frames == west_frames && east_rows >= west_row))) begin
+            west_row_reported = 1'b1;
+            link_error($sformatf("west record of row %0d of frame %0d taken before the local record of that row (east_bnd has sent %0d first-row records and %0d rows since the last)",
+                                 west_row, frame, east_frames, east_rows));
+          end
+        end
+      end
+    end
+  end
+
+  // frame is counted from the start of the scenario, across a core reset inside it
+  task automatic west_record(input logic [23:0] record, input int frame, input bit pairing);
+    west_offer_frame.push_back(frame);
+    west_offer_pairing.push_back(pairing);
+    u_west_bnd.send(record, 1'b1);
+    west_taken++;
+  endtask
+
+  function automatic int west_first(input int case_frame);
+    int seen;
+    seen = -1;
+    for (int i = 0; i < u_case.west_bnd_count; i++) begin
+      if (u_case.west_bnd[i][23:22] == 2'd2) begin
+        seen++;
+        if (seen == case_frame) begin
+          return i;
+        end
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic west_rows(input int case_frame, input int frame, input bit pairing, input int first, input int last);
+    for (int row = first; row <= last; row++) begin
+      west_record(u_case.west_bnd[west_first(case_frame) + row][23:0], frame, pairing);
+    end
+  endtask
+
+  task automatic feed_frame(input int case_frame);
+    for (int i = 0; i < COLUMNS * u_case.frame_rows[case_frame]; i++) begin
+      u_depth.send({i == 0, u_case.pixel(0, u_case.frame_start[case_frame] + i)}, 1'b1);
+    end
+  endtask
+
+  // words of our strip for one frame of the case, numbered as the given frame since the last core reset
+  task automatic expect_frame(input int case_frame, input int frame, input bit pairs);
+    bit keep;
+    int seen;
+    keep = 1'b0;
+    for (int i = 0; i < u_case.res_count; i++) begin
+      logic [39:0] entry;
+      entry = u_case.expect_res[i][39:0];
+      if (entry[31]) begin
+        keep = int'(entry[39:36]) == int'(holding_chain) && entry[30:28] != 3'd3 && int'(entry[25:20]) == case_frame
+               && (pairs || entry[30:28] != 3'd1);
+        entry[25:20] = 6'(frame);
+      end
+      if (keep) begin
+        u_east_res.expect_word(int'(entry[39:36]), int'(entry[35:32]), entry[31:0]);
+      end
+    end
+    seen = -1;
+    for (int i = 0; i < u_case.bnd_count; i++) begin
+      logic [23:0] record;
+      record = u_case.expect_bnd[i][23:0];
+      if (record[23:22] == 2'd2) begin
+        seen++;
+      end
+      if (record[23:22] != 2'd3 && seen == case_frame) begin
+        u_east_bnd.expect_record(record);
+      end
+    end
+  endtask
+
+  function automatic logic [31:0] link_ctrl(input bit pairing);
+    logic [31:0] value;
+    value = '0;
+    for (int i = 0; i < u_case.setup_count; i++) begin
+      if (u_case.setup_frame(i) == 0 && u_case.setup_strip(i) == 0 && u_case.setup_address(i) == ADDRESS_CTRL) begin
+        value = u_case.setup_data(i);
+      end
+    end
+    value[1] = pairing;
+    return value;
+  endfunction
+
+  task automatic link_configure(input bit pairing);
+    for (int i = 0; i < u_case.setup_count; i++) begin
+      if (u_case.setup_frame(i) == 0 && u_case.setup_strip(i) == 0) begin
+        logic [31:0] value;
+        value = u_case.setup_data(i);
+        if (u_case.setup_address(i) == ADDRESS_CTRL) begin
+          value = link_ctrl(pairing);
+        end
+        register_write(u_case.setup_address(i), value);
+      end
+    end
+    wait_commit_done();
+  endtask
+
+  task automatic link_begin(input string title);
+    $display("link: %s", title);
+    u_east_res.clear();
+    u_east_bnd.clear();
+    link_sofs = 0;
+    east_frames = 0;
+    east_rows = 0;
+    east_ended = 0;
+    west_frames = 0;
+    west_row = 0;
+    west_offer_frame.delete();
+    west_offer_pairing.delete();
+    west_taken = 0;
+    link_go = 1'b0;
+    link_checking = 1'b1;
+  endtask
+
+  task automatic link_end();
+    longint start;
+    start = cycle;
+    while ((u_east_res.pending() > 0 || u_east_bnd.pending() > 0) && cycle - start < 2000) begin
+      @(posedge clk);
+    end
+    u_east_res.report_pending();
+    u_east_bnd.report_pending();
+    u_east_res.clear();
+    u_east_bnd.clear();
+    link_checking = 1'b0;
+  endtask
+
+  // bounded waits, which give up well inside the watchdog so that the later scenarios still run
+  function automatic int link_count(input int which);
+    case (which)
+      0: return link_sofs;
+      1: return west_taken;
+      default: return east_frames;
+    endcase
+  endfunction
+
+  // which: 0 frames admitted, 1 west records taken, 2 east first-row records
+  task automatic await_count(input string what, input int which, input int count);
+    while (link_count(which) < count && cycle - last_activity < 20000) begin
+      @(posedge clk);
+    end
+    if (link_count(which) < count) begin
+      link_error($sformatf("%s: stuck at %0d of %0d, no port moved for 20000 cycles", what, link_count(which), count));
+    end
+  endtask
+
+  task automatic await_frame_count(input int sofs, input int count, input string what);
+    logic [31:0] value;
+    await_count({what, ", frames admitted"}, 0, sofs);
+    value = '0;
+    while (int'(value[15:0]) < count && cycle - last_activity < 20000) begin
+      u_ahb.read(ADDRESS_FRAME_COUNT, value);
+    end
+    if (int'(value[15:0]) < count) begin
+      link_error($sformatf("%s: FRAME_COUNT reads %0d, expected %0d, and no port moved for 20000 cycles", what,
+                           value[15:0], count));
+    end
+  endtask
+
+  task automatic expect_register(input logic [11:0] address, input logic [31:0] expected, input string name);
+    logic [31:0] value;
+    repeat (20) begin
+      @(posedge hclk);
+    end
+    u_ahb.read(address, value);
+    if (value !== expected) begin
+      link_error($sformatf("%s reads %0d, expected %0d", name, value, expected));
+    end
+  endtask
+
+  task automatic await_configured();
+    logic [31:0] value;
+    repeat (20) begin
+      @(posedge hclk);
+    end
+    value = '0;
+    for (int poll = 0; poll < 200 && !value[0]; poll++) begin
+      u_ahb.read(ADDRESS_STATUS, value);
+    end
+    if (!value[0]) begin
+      link_error("CORE_CONFIGURED not set after the core reset");
+    end
+  endtask
+
+  task automatic pulse_core_reset(input int low_cycles);
+    @(negedge clk);
+    rst_n <= 1'b0;
+    repeat (low_cycles) begin
+      @(negedge clk);
+    end
+    u_east_res.restart_due = 1'b1;
+    u_east_res.restart_chain = holding_chain;
+    u_east_bnd.restart_due = 1'b1;
+    rst_n <= 1'b1;
+  endtask
+
+  // agents left blocked by a failed scenario are ended in the reset and their words withdrawn, so that the next
+  // scenario starts clean
+  task automatic link_restart();
+    @(negedge clk);
+    rst_n <= 1'b0;
+    foreach (link_agents[k]) begin
+      if (link_agents[k].status() != process::FINISHED) begin
+        link_agents[k].kill();
+      end
+    end
+    link_agents.delete();
+    u_depth.offered = 1'b0;
+    u_west_bnd.offered = 1'b0;
+    pulse_core_reset(8);
+    await_configured();
+  endtask
+
+  // first-row record of frame 1 offered while frame 0 runs, then a core reset between the frames
+  task automatic link_first_row_across_reset();
+    int rows;
+    int low_cycles;
+    link_begin("first-row record of the next frame across a core reset, PAIR_EN 1");
+    link_configure(1'b1);
+    expect_frame(0, 0, 1'b1);
+    rows = u_case.frame_rows[0];
+    fork
+      begin
+        link_agents.push_back(process::self());
+        repeat (100) begin
+          @(posedge clk);
+        end
+        feed_frame(0);
+      end
+      begin
+        // every record is offered as soon as the one before is taken, the first before the sof
+        link_agents.push_back(process::self());
+        west_rows(0, 0, 1'b1, 0, rows - 1);
+        west_record(u_case.west_bnd[west_first(1)][23:0], 1, 1'b1);
+        wait (link_sofs >= 2);
+        west_rows(1, 1, 1'b1, 1, u_case.frame_rows[1] - 1);
+      end
+    join_none
+    await_frame_count(1, 1, "frame 0");
+
+    low_cycles = $urandom_range(30, 1);
+    $display("link: core reset of %0d cycles at cycle %0d, %0d west records taken", low_cycles, cycle, west_taken);
+    pulse_core_reset(low_cycles);
+    expect_frame(1, 0, 1'b1);
+    await_configured();
+    fork
+      begin
+        link_agents.push_back(process::self());
+        feed_frame(1);
+      end
+    join_none
+    await_frame_count(2, 1, "frame 1 after the core reset");
+    if (west_taken != rows + u_case.frame_rows[1]) begin
+      link_error($sformatf("%0d west records taken over both frames, expected %0d", west_taken,
+                           rows + u_case.frame_rows[1]));
+    end
+    expect_register(ADDRESS_LOST_LINKS, 32'd0, "LOST_LINKS");
+    link_end();
+  endtask
+
+  // frame 0 with PAIR_EN 0, frame 1 with PAIR_EN 1, and frame 1's west records offered during frame 0
+  task automatic link_pairing_from_frame_one();
+    int rows;
+    link_begin("PAIR_EN 0 in frame 0 and 1 in frame 1");
+    link_configure(1'b0);
+    expect_frame(0, 0, 1'b0);
+    expect_frame(1, 1, 1'b1);
+    rows = u_case.frame_rows[0];
+    fork
+      begin
+        link_agents.push_back(process::self());
+        feed_frame(0);
+        wait (link_go);
+        feed_frame(1);
+      end
+      begin
+        link_agents.push_back(process::self());
+        wait (link_sofs >= 1);
+        west_rows(0, 0, 1'b0, 0, rows - 1);
+        while (east_frames < 1 || east_rows < u_case.frame_rows[0] - 2) begin
+          @(posedge clk);
+        end
+        $display("link: frame 1 west records offered at cycle %0d", cycle);
+        west_rows(1, 1, 1'b1, 0, u_case.frame_rows[1] - 1);
+      end
+    join_none
+    await_count("frame 0 admitted", 0, 1);
+    register_write(ADDRESS_CTRL, link_ctrl(1'b1));
+    register_write(ADDRESS_COMMIT, 32'd0);
+    wait_commit_done();
+    link_go = 1'b1;
+    await_frame_count(2, 2, "frame 1");
+    if (west_taken != rows + u_case.frame_rows[1]) begin
+      link_error($sformatf("%0d west records taken over both frames, expected %0d", west_taken,
+                           rows + u_case.frame_rows[1]));
+    end
+    expect_register(ADDRESS_LOST_LINKS, 32'd0, "LOST_LINKS");
+    link_end();
+  endtask
+
+  // PAIR_EN 0 in both frames, a restart record between them and another before frame 1's records
+  task automatic link_restarts_without_pairing();
+    int rows;
+    int offered;
+    int taken;
+    link_begin("restart records with PAIR_EN 0");
+    link_configure(1'b0);
+    expect_frame(0, 0, 1'b0);
+    expect_frame(1, 1, 1'b0);
+    rows = u_case.frame_rows[0];
+    fork
+      begin
+        link_agents.push_back(process::self());
+        feed_frame(0);
+        wait (link_go);
+        feed_frame(1);
+      end
+      begin
+        link_agents.push_back(process::self());
+        wait (link_sofs >= 1);
+        west_rows(0, 0, 1'b0, 0, rows - 1);
+      end
+    join_none
+    await_frame_count(1, 1, "frame 0");
+    await_count("west records of frame 0", 1, rows);
+
+    fork
+      begin
+        link_agents.push_back(process::self());
+        west_record(RESTART_RECORD, 1, 1'b0);
+        link_go = 1'b1;
+      end
+    join_none
+    await_count("restart record between frames", 1, rows + 1);
+
+    // frame 1's records once the grower is in frame 1, so that none is due to wait
+    await_count("east first-row record of frame 1", 2, 2);
+    offered = 1 + u_case.frame_rows[1];
+    fork
+      begin
+        link_agents.push_back(process::self());
+        west_record(RESTART_RECORD, 1, 1'b0);
+        west_rows(1, 1, 1'b0, 0, u_case.frame_rows[1] - 1);
+      end
+    join_none
+    await_frame_count(2, 2, "frame 1");
+    taken = west_taken - rows - 1;
+    if (taken != offered) begin
+      link_error($sformatf("%0d of the %0d west records offered in frame 1 still untaken when it ended",
+                           offered - taken, offered));
+    end
+    expect_register(ADDRESS_LOST_LINKS, 32'd0, "LOST_LINKS");
+    link_end();
+  endtask
+
+  task automatic run_link();
+    link_first_row_across_reset();
+    link_restart();
+    link_pairing_from_frame_one();
+    link_restart();
+    link_restarts_without_pairing();
+  endtask
+
   initial begin
     int seed;
     void'($value$plusargs("test=%s", test));
@@ -852,6 +1277,7 @@ module barbtail_tb;
         "fabric_reset": run_fabric_reset();
         "chain": run_chain();
         "early_sof": run_early_sof();
+        "link": run_link();
         "labels", "depths", "rotate", "invalid_window": run_frames();
         default: report({"unknown test ", test});
       endcase
