@@ -817,7 +817,7 @@ module barbtail_tb;
     probe_pass_through();
     run_frames();
 
-    // a first-row record of a later frame waits in the port register for that frame, so the next record
+    // a first-row record of a later frame waits untaken at the west port for that frame, so the next record
     // cannot be taken before the frame is admitted
     for (int k = 1; k < first_row_index.size(); k++) begin
       int next;
@@ -1004,7 +1004,7 @@ module barbtail_tb;
     link_checking = 1'b1;
   endtask
 
-  task automatic link_end();
+  task automatic drain_expected();
     longint start;
     start = cycle;
     while ((u_east_res.pending() > 0 || u_east_bnd.pending() > 0) && cycle - start < 2000) begin
@@ -1014,6 +1014,10 @@ module barbtail_tb;
     u_east_bnd.report_pending();
     u_east_res.clear();
     u_east_bnd.clear();
+  endtask
+
+  task automatic link_end();
+    drain_expected();
     link_checking = 1'b0;
   endtask
 
@@ -1130,6 +1134,8 @@ module barbtail_tb;
     join_none
     await_frame_count(1, 1, "frame 0");
 
+    // FRAME_COUNT moves before the last region table packet has left, which the reset would cut
+    drain_expected();
     low_cycles = $urandom_range(30, 1);
     $display("link: core reset of %0d cycles at cycle %0d, %0d west records taken", low_cycles, cycle, west_taken);
     pulse_core_reset(low_cycles);
