@@ -189,7 +189,7 @@ Ports
      - ``clk``
      - result chain word taken
 
-The parameter ``NUM_MULTIPLIERS`` (6 to 12, default 8) changes the timing of the ports and not their data.
+The parameter ``NUM_MULTIPLIERS`` (6 to 12, default 6) changes the timing of the ports and not their data.
 
 Valid and ready
 ---------------
@@ -212,9 +212,9 @@ AHB-Lite slave
 
 A transfer is taken when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are 1 in an address phase. Write
 data are taken and read data given in the following data phase, with no wait states. A read in the transfer
-directly after a write to the same register returns the written value. All accesses are 32-bit word accesses,
-whatever ``ahb_hsize`` says. Unmapped addresses read 0 and ignore writes. Writes to read-only registers are
-ignored. Bits above a field read 0 and ignore writes.
+directly after a write to the same register returns the register as that write left it. All accesses are 32-bit
+word accesses, whatever ``ahb_hsize`` says. Unmapped addresses read 0 and ignore writes. Writes to read-only
+registers are ignored. Bits above a field read 0 and ignore writes.
 
 Registers
 ---------
@@ -312,12 +312,14 @@ Registers
      - ``FRAME_COUNT``
      - RO
      - 0
-     - [15:0] frames whose region table has been sent
+     - [15:0] frames whose region table has been handed to the result chain (its last words may still wait at
+       the east port)
    * - 0x084
      - ``LOST_LINKS``
      - RO
      - 0
-     - [15:0] restart records that ended pairing of a frame
+     - [15:0] restart records that ended pairing of a frame (taken in ``WAIT_FIRST`` or ``LIVE`` with
+       ``PAIR_EN`` at 1)
    * - 0x088
      - ``DROPPED_POINTS``
      - RO
@@ -515,7 +517,8 @@ two-stage synchronizer, so the core ports stay as in reset for two ``clk`` cycle
        set or the reset values if none was committed
    * - status
      - the counters may show old or cleared values
-     - the counters and ``CORE_CONFIGURED`` read 0 until they change again, and the sticky bits keep
+     - from 16 ``hclk`` cycles after ``rst_n`` falls, the counters read 0 until they change again,
+       ``CORE_CONFIGURED`` reads 1 again once the configuration copy has arrived, and the sticky bits keep
        their values
 
 A set committed during the core reset reaches the core after the reset, possibly after one older set, and the
@@ -530,8 +533,9 @@ first frame uses whichever set has arrived at its admission. The frame number re
      - After the reset
    * - ``ahb_*``
      - ``ahb_hreadyout`` 1, ``ahb_hresp`` 0, the bus is ignored
-     - staged and holding registers at their reset values, ``COMMIT_PENDING`` 0, status mirror 0 until the
-       next status update, sticky bits 0 until a mirrored counter is seen not 0
+     - staged registers at their reset values, a later copy sends the reset values until the next
+       ``COMMIT``, ``COMMIT_PENDING`` 0, status mirror 0 until the next status update, sticky bits 0 until a
+       mirrored counter is seen not 0
    * - depth and chain ports
      - unaffected
      - unaffected, and the core keeps its configuration
@@ -567,19 +571,21 @@ neighbours, by the state of the east instance at that moment.
        lost, and the first frames of both pair.
    * - in its first frame since its reset, waiting for the first row (the west instance left reset after
        the neighbour had begun that frame)
-     - The frame has no pairs, ``LOST_LINKS`` counts one and ``LINK_LOST`` is set. The first-row record of
-       the west instance's first frame waits until the neighbour begins its next frame.
+     - With ``PAIR_EN`` at 1, the frame has no pairs, ``LOST_LINKS`` counts one and ``LINK_LOST`` is set,
+       and the first-row record of the west instance's first frame waits until the neighbour begins its next
+       frame. With ``PAIR_EN`` at 0 the record is ignored.
    * - between two frames (a core reset of the west instance after the neighbour has ended the frame that
        both ran)
-     - The neighbour's next frame has no pairs, ``LOST_LINKS`` counts one and ``LINK_LOST`` is set. The
-       west instance's next first-row record waits until the neighbour begins the frame after.
+     - The record is ignored and no link is lost. The west instance's first frame after the reset pairs with
+       the neighbour's next frame, provided the west instance had not admitted that frame before its reset
+       (specification, Boundary link).
    * - pairing a frame that the west instance had begun (a core reset of the west instance in mid-frame)
-     - The rest of the frame has no pairs and ``LOST_LINKS`` counts one. The west instance takes up the next
-       frame at its ``depth_sof``, and the frames that follow pair as before.
+     - With ``PAIR_EN`` at 1, the rest of the frame has no pairs and ``LOST_LINKS`` counts one. The west
+       instance takes up the next frame at its ``depth_sof``, and the frames that follow pair as before.
 
-The link carries no frame identity. After the second and third rows the neighbour pairs each of its frames
-with the previous frame of the west instance, and the last frame of the west instance ends only once the
-neighbour has begun one frame more. The east instance of the row has no east neighbour, and its restart
+The link carries no frame identity. After the second row the neighbour pairs each of its frames with the
+previous frame of the west instance, and the last frame of the west instance ends only once the neighbour has
+begun one frame more. The east instance of the row has no east neighbour, and its restart
 record leaves at ``east_bnd``.
 
 Every core reset of a row must therefore be released before any instance is given its first
