@@ -583,9 +583,9 @@ neighbours, by the state of the east instance at that moment.
      - With ``PAIR_EN`` at 1, the rest of the frame has no pairs and ``LOST_LINKS`` counts one. The west
        instance takes up the next frame at its ``depth_sof``, and the frames that follow pair as before.
 
-The link carries no frame identity. After the second row the neighbour pairs each of its frames with the
-previous frame of the west instance, and the last frame of the west instance ends only once the neighbour has
-begun one frame more. The east instance of the row has no east neighbour, and its restart
+The link carries no frame identity. After the second row with ``PAIR_EN`` at 1 the neighbour pairs each of its
+frames with the previous frame of the west instance, and the last frame of the west instance ends only once the
+neighbour has begun one frame more. The east instance of the row has no east neighbour, and its restart
 record leaves at ``east_bnd``.
 
 Every core reset of a row must therefore be released before any instance is given its first

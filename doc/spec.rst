@@ -451,13 +451,17 @@ or ``LIVE`` therefore ends pairing for the rest of that frame, and the first-row
 waits for the east's next frame. A restart record that reaches the east between frames ends nothing, because the
 west's first frame after the reset is then the east's next frame.
 
-A weakness remains. The link carries no frame identity, so the east pairs its next frame with the next
-first-row record that the west sends. This is the same camera frame unless the west is reset after admitting a
-frame whose first-row record the east has not yet taken. The west's first frame after such a reset is one
-further on, so the east then pairs each frame with the west's next one. With ``PAIR_EN`` at 1 under a shared
-readout, the east's FIFO then fills in the first frame after the reset and stops the readout before the west's
-first-row record can come. A core reset of one instance alone must therefore fall between its frames, before it
-is given the next ``depth_sof``, or in mid-frame once its east neighbour has taken that frame's first-row record.
+A weakness remains. The link carries no frame identity, so after a restart the east pairs its next frame with
+the west's first frame after the reset, which is the frame after the last one that the west admitted. The two
+come from the same camera frame only when the last frame that the west admitted is the one that the east runs
+when the restart record arrives, or the one that it ran last if the record arrives between frames. A reset of
+the west while it is a frame ahead of the east makes the east pair each later frame with the west's next one.
+With ``PAIR_EN`` at 1 under a shared readout, the east's FIFO then fills in its next frame and stops the readout
+before the west's first-row record can come. A reset while the west is a frame behind makes the east pair each
+later frame with the west's previous one, and the west's last frame then ends only once the east has begun one
+frame more. With a shared readout, a core reset of one instance alone keeps the link in step when it falls
+between frames before the next ``depth_sof``, or in mid-frame after its east neighbour has taken that frame's
+first-row record.
 
 Restart rules
 -------------
