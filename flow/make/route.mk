@@ -8,7 +8,9 @@ $(eval $(call physical_stage,5_1_global_route,$(BUILD)/barbtail/4_3_repair.odb,g
 $(eval $(call physical_stage,5_2_detail_route,$(BUILD)/barbtail/5_1_global_route.odb,detail_route))
 $(eval $(call physical_stage,5_3_eco,$(BUILD)/barbtail/5_2_detail_route.odb,eco,flow/views_parasitics.tcl $(CLOCK_PROCS)))
 $(eval $(call physical_stage,5_4_patch,$(BUILD)/barbtail/5_3_eco.odb,patch))
-$(eval $(call physical_stage,6_final,$(BUILD)/barbtail/5_4_patch.odb,finish,$(STREAM_INPUTS)))
+# output port registers that the placer left far from their pins get a stronger drive
+$(eval $(call physical_stage,5_5_ports,$(BUILD)/barbtail/5_4_patch.odb,ports))
+$(eval $(call physical_stage,6_final,$(BUILD)/barbtail/5_5_ports.odb,finish,$(STREAM_INPUTS)))
 
 # The GDS is written with 6_final.odb, so a GDS that has gone missing is made again by removing the database and
 # running the stage once more.
