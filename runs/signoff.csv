@@ -3,7 +3,7 @@ barbtail,bench_cycles_per_point,5.99
 barbtail,cell_area_um2,1.39329e+06
 barbtail,core_area_um2,3.11495e+06
 barbtail,die_area_um2,3.1695e+06
-barbtail,excepted_endpoints,6512
+barbtail,excepted_endpoints,5838
 barbtail,exceptions,18
 barbtail,hold_slack_ns,0.025044
 barbtail,max_delays_ns,28.51
