@@ -287,3 +287,53 @@ Findings on release 1.0
      - The equivalence row claimed proofs where nine compare points rest on random simulation.
      - The README and the verification notes say which points rest on simulation.
      - the whole sign-off run's ``equiv`` item
+
+Defects of release 1.1
+----------------------
+
+Simulation of release 1.1 at the ports of both levels with legal input, and a replay of the configuration
+crossing with one reset clear held back, showed the defects below. Each has a test that fails on the RTL of
+release 1.1 and passes on the mended RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 30 25
+
+   * - ID
+     - Case
+     - Change
+     - Covered by
+   * - L1
+     - The west port register took any offered record as soon as it was empty, so a first-row record of the next
+       frame, or a row record ahead of its local record, was taken before the link could use it, and a core reset
+       of the receiving instance lost it. The grower then stalled for good.
+     - A record is taken only when the link can use it in the next cycle, judged from the offered record's type
+       and the next link state.
+     - ``macro +test=link`` (first and every part)
+   * - L2
+     - A frame with ``PAIR_EN`` at 0 stayed in ``WAIT_FIRST`` after dropping its first-row record, so it dropped
+       the next frame's first-row record too, and that frame stalled after nine rows.
+     - The dropped first-row record moves the link to ``LIVE``, so the next one waits for its frame.
+     - ``macro +test=link`` (second part)
+   * - L3
+     - With ``PAIR_EN`` at 0, a restart between frames made the next frame ``DEAD``, which held the west's
+       first-row record for the whole frame and hung a row under a shared readout.
+     - A restart between frames is ignored, and with ``PAIR_EN`` at 0 a restart is ignored and not counted.
+     - ``macro +test=link`` (third part), ``row +test=rejoin +strip=2 +feed=shared``
+   * - L4
+     - After a core reset of one strip between frames, its neighbour's next frame was ``DEAD`` and held the reset
+       strip's first-row record, which shifted pairing by a frame or hung the row.
+     - As L3. The remaining case, a reset while the west is a frame ahead or behind, is a weakness listed in the
+       specification.
+     - ``row +test=rejoin`` with strips 0, 1 and 2, shared readout and independent feeds
+   * - L5
+     - A fabric reset alone could load the reset configuration into the core, when the skewed clears of
+       ``u_send_sync`` and ``ack_toggle`` made them differ at one edge, or when ``holding`` cleared in the cycle
+       of a capture.
+     - The core takes the held word only after the toggles have differed on two edges in a row, and ``holding``
+       has no reset and loads only as a transfer starts.
+     - ``make config-reset`` (222 trials, 18 failed on release 1.1)
+   * - L6
+     - ``make signoff`` and ``make release`` exited 0 after SIGNOFF FAIL.
+     - Both exit 1 on a failing verdict or a missing report after the own checks have run.
+     - seen on reports written by hand: PASS and OPEN gave exit 2 for ``make release``, a missing report exit 2
