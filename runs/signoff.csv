@@ -17,7 +17,7 @@ barbtail_row,bench_cycles_per_point,5.93
 barbtail_row,cell_area_um2,36629.1
 barbtail_row,core_area_um2,1.33038e+07
 barbtail_row,die_area_um2,1.33678e+07
-barbtail_row,excepted_endpoints,88
+barbtail_row,excepted_endpoints,90
 barbtail_row,exceptions,15
 barbtail_row,hold_slack_ns,0.098445
 barbtail_row,max_delays_ns,28.51
