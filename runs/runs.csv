@@ -32,3 +32,5 @@ closure_1_1,6_final (sign-off FAIL on clocks parasitics and record),0.178,0.000,
 idle_1_1,idle power on the routed database of closure_1_1 (11.415 mW),,,,,,3114949
 rebuild_1_1,6_final (stopped in sign-off; parasitics split net23671; rebuilt against the views of closure_1_1),0.021,0.000,0.025,0,,3114949
 release_1_1,make signoff at 35216db and 88ff2d7 (macro SIGNOFF PASS; row OPEN on the tool item alone at 88ff2d7),0.021,0.000,0.025,0,0,3114949
+link_mend_first,make signoff at 1bfeba0 (macro FAIL on record; row FAIL on slack at depth_ready -0.262 ns; stopped before the own checks),0.107,0.000,0.048,0,0,3114949
+link_mend,make signoff at f2b9403 after stage 5_5_ports (macro SIGNOFF PASS; row FAIL on record; clock-check skew 0.515 ns at slow),0.107,0.000,0.048,0,0,3114949
