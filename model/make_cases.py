@@ -753,9 +753,46 @@ def row_rejoin_unpaired():
     return row_rejoin("row_rejoin_unpaired", 2, (), 2200)
 
 
+def row_cut(name, rows, pair_strips, seed):
+    """Four frames of the row without a reset, from which the bench's cut run takes the words it expects.
+
+    The run resets one strip early in frame 1 under a shared readout. No strip may drop a point, so that
+    DROPPED_POINTS of the reset strip reads as in this case, and with PAIR_EN set every paired strip must pair
+    in every frame, so that a lost link shows in frame 1 and the pairs of frames 2 and 3 are compared.
+    """
+    case = Case(name, [0, 1, 2, 3], observed_row=True)
+    first = 484
+    writes = row_writes(first, rows, 20.0, None, pair_strips)
+    for index in range(4):
+        case.add_frame(case.indoor(20.0, first, rows, seed + index), rows, writes if index == 0 else {})
+    case.verify = pairs_and_no_drops
+    return case
+
+
+def pairs_and_no_drops(case):
+    for index, strip in enumerate(case.row.strips):
+        pairs = [len(frame.pairs) for frame in strip.frames]
+        if strip.dropped_points or (strip.committed.pair_enable and not all(pairs)):
+            raise RuntimeError("%s: strip %d drops %d points with pairs %s" % (
+                case.name, index, strip.dropped_points, pairs))
+
+
+def row_cut_paired():
+    return row_cut("row_cut_paired", 16, (1, 2, 3), 2300)
+
+
+def row_cut_short():
+    return row_cut("row_cut_short", 12, (1, 2, 3), 2400)
+
+
+def row_cut_unpaired():
+    return row_cut("row_cut_unpaired", 16, (), 2500)
+
+
 BUILDERS = [workload, basic, stalls, config, core_reset, fabric_reset, labels, depths, chain, early_sof,
             rotate, invalid_window, row_workload, row_coupled, row_reset, row_stream, row_labels, row_stalls,
-            row_lockstep, row_restart, row_rejoin_0, row_rejoin_1, row_rejoin_unpaired]
+            row_lockstep, row_restart, row_rejoin_0, row_rejoin_1, row_rejoin_unpaired, row_cut_paired,
+            row_cut_short, row_cut_unpaired]
 
 
 def main():
