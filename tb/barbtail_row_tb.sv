@@ -155,6 +155,7 @@ module barbtail_row_tb;
   int edges_since_release[STRIPS] = '{default: 0};
   int reset_strip = -1;
   int resets_done = 0;
+  int cut_strip = -1;
   int open_frames = 1 << 30;
   longint pause_at[STRIPS] = '{default: -1};
   int pause_cycles[STRIPS] = '{default: 0};
@@ -563,6 +564,9 @@ module barbtail_row_tb;
     end
     if (link_counted && strip == neighbour && address == ADDRESS_STATUS) begin
       value = value | 32'h8;
+    end
+    if (address == ADDRESS_FRAME_COUNT && strip == cut_strip) begin
+      value = value - 32'd2;
     end
     if (reset_strip < 0) begin
       return 1'b1;
@@ -1071,6 +1075,113 @@ module barbtail_row_tb;
     check_registers();
   endtask
 
+  // The cut strip's packets of frame 1 leave the expected words, its frames 2 and 3 are numbered 0 and 1, and
+  // its restart header is due once more. The neighbour's pairs of frame 1 are kept apart as in the rejoin run.
+  // The power-up restart headers have been taken already, so they are not loaded again.
+  task automatic load_cut_expectations(input int strip);
+    int frame;
+    bit diverted;
+    u_east_res.clear();
+    rejoin_pairs.delete();
+    later_words = '{default: 0};
+    frame = -1;
+    diverted = 1'b0;
+    for (int i = 0; i < u_case.res_count; i++) begin
+      logic [39:0] entry;
+      int chain;
+      entry = u_case.expect_res[i][39:0];
+      chain = int'(entry[39:36]);
+      if (entry[31]) begin
+        frame = entry[30:28] == 3'd3 ? -1 : int'(entry[25:20]);
+        diverted = rejoin_header(entry[31:0]);
+      end
+      if (diverted) begin
+        if (!entry[31]) begin
+          rejoin_pairs.push_back(entry[31:0]);
+        end
+        continue;
+      end
+      if (frame < 0 || (chain == strip && frame == 1)) begin
+        continue;
+      end
+      if (chain == strip && frame > 1 && entry[31]) begin
+        entry[25:20] = 6'(frame - 2);
+      end
+      u_east_res.expect_word(chain, int'(entry[35:32]), entry[31:0]);
+      if (frame > 0) begin
+        later_words[chain * 8 + int'(entry[35:32])]++;
+      end
+    end
+    u_east_res.expect_word(strip, 3, {1'b1, 3'd3, 2'(strip), 6'd0, 15'd0, 5'd0});
+    later_words[strip * 8 + 3]++;
+  endtask
+
+  // Frame 0 ends in every strip, then frames 1 to 3 come from one readout without a pause. The strip's rst_n
+  // falls for 1 to 30 cycles once it has taken +pixels pixels of frame 1, the sof pixel being the first, and
+  // the readout goes on with the rest of the frame. The strip drops frame 1 and runs frames 2 and 3 as its
+  // frames 0 and 1.
+  task automatic run_cut();
+    int strip;
+    int pixels;
+    int held;
+    logic [31:0] value;
+    strip = 1;
+    pixels = 300;
+    held = $urandom_range(30, 1);
+    void'($value$plusargs("strip=%d", strip));
+    void'($value$plusargs("pixels=%d", pixels));
+    void'($value$plusargs("held=%d", held));
+    if (strip < 0 || strip > 2 || u_case.frames != 4 || pixels < 1 || pixels > COLUMNS * u_case.frame_rows[1]
+        || held < 1) begin
+      report("cut needs a case of four frames, +strip=0, 1 or 2, +pixels within frame 1 and +held=1 or more");
+      return;
+    end
+    neighbour = pair_enabled(strip + 1) ? strip + 1 : -1;
+    cut_strip = strip;
+    coupled = 1'b1;
+    load_cut_expectations(strip);
+    open_frames = 1;
+    fork
+      play_all();
+      begin
+        wait (first_frame_received());
+        wait_frame_counts(1, -1, 1);
+        open_frames = 1 << 30;
+        wait (pixels_sent[strip] >= u_case.frame_start[1] + pixels);
+        @(negedge clk);
+        $display("strip %0d reset at cycle %0d for %0d cycles, %0d pixels into frame 1", strip, cycle, held,
+                 pixels);
+        rst_n[strip] <= 1'b0;
+        repeat (held) begin
+          @(negedge clk);
+        end
+        rst_n[strip] <= 1'b1;
+      end
+    join
+    wait_frame_counts(4, strip, 2);
+    drain();
+
+    // the neighbour may lose its pairs of frame 1, or their tail, and nothing else
+    if (neighbour >= 0) begin
+      strip_read(neighbour, ADDRESS_LOST_LINKS, value);
+      link_counted = value != 32'd0;
+      $display("strip %0d: LOST_LINKS %0d, %0d of %0d pair words of frame 1", neighbour, value,
+               rejoin_pairs_taken.size(), rejoin_pairs.size());
+      if (rejoin_pairs_taken.size() > rejoin_pairs.size()
+          || (!link_counted && rejoin_pairs_taken.size() != rejoin_pairs.size())) begin
+        report($sformatf("strip %0d sends %0d pair words in frame 1, expected %0d", neighbour,
+                         rejoin_pairs_taken.size(), rejoin_pairs.size()));
+      end
+      for (int i = 0; i < rejoin_pairs_taken.size() && i < rejoin_pairs.size(); i++) begin
+        if (rejoin_pairs_taken[i] !== rejoin_pairs[i]) begin
+          report($sformatf("strip %0d pair %0d of frame 1 is %08h, expected %08h", neighbour, i,
+                           rejoin_pairs_taken[i], rejoin_pairs[i]));
+        end
+      end
+    end
+    check_registers();
+  endtask
+
   initial begin
     int seed;
     void'($value$plusargs("test=%s", test));
@@ -1098,6 +1209,7 @@ module barbtail_row_tb;
         "restart": run_restart();
         "lockstep": run_lockstep();
         "rejoin": run_rejoin();
+        "cut": run_cut();
         default: report({"unknown test ", test});
       endcase
     end
