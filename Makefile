@@ -12,7 +12,7 @@ export QT_QPA_PLATFORM := offscreen
 BARBTAIL_RTL = rtl/barbtail_pkg.sv $(filter-out rtl/barbtail_pkg.sv rtl/barbtail_row.sv,$(sort $(wildcard rtl/*.sv)))
 ROW_RTL = $(BARBTAIL_RTL) rtl/barbtail_row.sv
 
-.PHONY: all synth synth-row floorplan global-place place clock-tree clock-check clock-check-bad signoff release picture clock-picture mutants four-state throughput config-reset bench early check-floorplan check-floorplan-bad ci test clean FORCE
+.PHONY: all synth synth-row floorplan global-place place clock-tree clock-check clock-check-bad signoff release picture clock-picture mutants four-state throughput row-cut config-reset bench early check-floorplan check-floorplan-bad ci test clean FORCE
 .DELETE_ON_ERROR:
 all: place
 
@@ -173,6 +173,9 @@ four-state:
 
 throughput:
 	checks/throughput.sh
+
+row-cut:
+	checks/row_cut.sh
 
 # configuration crossing through a fabric reset, on config_cdc alone with the kit's model of the clock gate
 CELL_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
