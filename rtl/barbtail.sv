@@ -112,6 +112,7 @@ module barbtail
 
   // front shadow, loaded at frame admission
   logic frame_start;
+  logic pixel_dropped;
   cfg_t cfg_front;
   cfg_t cfg_admitted;
 
@@ -159,6 +160,7 @@ module barbtail
     .frame_rows_admitted(cfg_admitted.frame_rows),
     .frame_left_classifier(frame_left_classifier),
     .frame_start(frame_start),
+    .pixel_dropped(pixel_dropped),
     .frame_number(frame_number),
     .early_sofs(early_sofs),
     .bld_req(bld_req),
@@ -350,6 +352,8 @@ module barbtail
     .pair_en(grow_frame_begin ? cfg_front.pair_en : cfg_back.pair_en),
     .depth_step(cfg_back.depth_step),
     .next_depth_step(cfg_front.depth_step),
+    .frame_admit(frame_start),
+    .pixel_dropped(pixel_dropped),
     .frame_begin(grow_frame_begin),
     .frame_number(grow_frame_number),
     .frame_end(grow_frame_end),

@@ -14,6 +14,8 @@ module chain_boundary
   input  logic [14:0] depth_step,
   input  logic [14:0] next_depth_step,
   // verilator lint_on UNUSEDSIGNAL
+  input  logic frame_admit,
+  input  logic pixel_dropped,
   input  logic frame_begin,
   input  logic [5:0] frame_number,
   input  logic frame_end,
@@ -60,17 +62,19 @@ module chain_boundary
     logic [10:0] depth;
   } own_entry_t;
 
-  // east port: restart record first, then the last-column records
+  // east port: restart record first, then a cut record, then the last-column records
   logic east_valid;
   logic [23:0] east_data;
   logic skid_valid;
   logic [23:0] skid_data;
   logic restart_pending;
+  logic cut_pending;
+  logic cut_start;
   logic east_load;
   logic own_last_take;
 
   assign east_load = !east_valid || east_bnd_ready;
-  assign own_last_ready = !skid_valid && !restart_pending;
+  assign own_last_ready = !skid_valid && !restart_pending && !cut_pending;
   assign own_last_take = own_last_valid && own_last_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -80,12 +84,20 @@ module chain_boundary
       skid_valid <= 1'b0;
       skid_data <= '0;
       restart_pending <= 1'b1;
+      cut_pending <= 1'b0;
     end else begin
+      if (cut_start) begin
+        cut_pending <= 1'b1;
+      end
       if (east_load) begin
         if (restart_pending) begin
           east_valid <= 1'b1;
           east_data <= {BND_RESTART, 22'd0};
           restart_pending <= 1'b0;
+        end else if (cut_pending) begin
+          east_valid <= 1'b1;
+          east_data <= {BND_CUT, 22'd0};
+          cut_pending <= 1'b0;
         end else if (skid_valid) begin
           east_valid <= 1'b1;
           east_data <= skid_data;
@@ -171,8 +183,10 @@ module chain_boundary
   link_state_t state_next;
   logic [3:0] count_next;
 
+  logic skip_now;
+
   // records are kept from the frame start on, so the first one is never lost to the state change
-  assign own_keep = pair_en && (state == WAIT_FIRST || state == LIVE || frame_begin);
+  assign own_keep = pair_en && (state == WAIT_FIRST || state == LIVE || (frame_begin && !skip_now));
   assign own_first_ready = !own_keep || (own_count != 4'(OWN_FIFO_DEPTH));
   assign own_push = own_first_valid && own_first_ready && own_keep;
   assign own_head = own_fifo[own_read];
@@ -346,6 +360,39 @@ module chain_boundary
   assign pair_valid = out_valid;
   assign pair_word = out_word;
 
+  // frames cut by a core reset
+  // A pixel discarded after a core reset and before the next admission shows that the reset cut a frame at the
+  // depth port. The west's first-row records that arrive until that admission belong to frames that this instance
+  // dropped, so they are taken and dropped, and a cut record tells the east neighbour. There the cut frame is the
+  // one it admitted last: it begins DEAD if the grower has not begun it yet, and ends pairing if it runs.
+  logic after_reset;
+  logic after_reset_next;
+  logic frame_cut;
+  logic frame_cut_next;
+  logic frame_waiting;
+  logic skip_frame;
+  logic west_cut;
+
+  assign west_cut = west_valid && west_type == BND_CUT;
+  assign after_reset_next = after_reset && !frame_admit && !(west_valid && west_type == BND_RESTART);
+  assign frame_cut_next = after_reset_next && (frame_cut || pixel_dropped);
+  assign cut_start = frame_cut_next && !frame_cut;
+  assign skip_now = skip_frame || (west_cut && frame_waiting);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      after_reset <= 1'b1;
+      frame_cut <= 1'b0;
+      frame_waiting <= 1'b0;
+      skip_frame <= 1'b0;
+    end else begin
+      after_reset <= after_reset_next;
+      frame_cut <= frame_cut_next;
+      frame_waiting <= frame_admit || (frame_waiting && !frame_begin);
+      skip_frame <= !frame_begin && (skip_now || (west_cut && frame_admit));
+    end
+  end
+
   // link state and west records
   logic ending;
   logic ending_next;
@@ -353,17 +400,21 @@ module chain_boundary
   logic pairing;
   logic first_dropped;
   logic restart_in_live;
+  logic cut_in_frame;
 
   always_comb begin
     west_done = 1'b0;
     pairing = 1'b0;
     first_dropped = 1'b0;
     restart_in_live = 1'b0;
+    cut_in_frame = 1'b0;
     if (west_valid) begin
       case (west_type)
         BND_FIRST_ROW: begin
           // a frame end in the cycle of the take closes the frame without this record
-          if (state == WAIT_FIRST) begin
+          if (frame_cut) begin
+            west_done = 1'b1;
+          end else if (state == WAIT_FIRST) begin
             if (ending || !pair_en) begin
               west_done = 1'b1;
               first_dropped = 1'b1;
@@ -387,8 +438,9 @@ module chain_boundary
           west_done = 1'b1;
           restart_in_live = pair_en && (state == LIVE || state == WAIT_FIRST);
         end
-        default: begin
+        BND_CUT: begin
           west_done = 1'b1;
+          cut_in_frame = !frame_waiting && !frame_admit && (state == LIVE || state == WAIT_FIRST);
         end
       endcase
     end
@@ -400,16 +452,16 @@ module chain_boundary
   // frame end: in LIVE every own record is paired first, otherwise the rest is dropped
   assign flushing = ending && (state != LIVE || own_count == 4'd0);
   assign closing = flushing && !held_valid && !out_valid;
-  assign own_flush = restart_in_live || (ending && state != LIVE);
+  assign own_flush = restart_in_live || cut_in_frame || (ending && state != LIVE);
   assign ending_next = frame_end || (ending && !closing);
 
   always_comb begin
     state_next = state;
     if (frame_begin) begin
-      state_next = WAIT_FIRST;
+      state_next = skip_now ? DEAD : WAIT_FIRST;
     end else if (closing) begin
       state_next = IDLE;
-    end else if (restart_in_live) begin
+    end else if (restart_in_live || cut_in_frame) begin
       state_next = DEAD;
     end else if (state == WAIT_FIRST && ((pairing && west_done) || (first_dropped && !ending))) begin
       state_next = LIVE;
@@ -419,7 +471,8 @@ module chain_boundary
   // whether the record at the port can be used once taken, judged on the state of the next cycle
   always_comb begin
     case (west_bnd_data[23:22])
-      BND_FIRST_ROW: west_usable = state_next == WAIT_FIRST && !ending_next && (!pair_en || count_next != 4'd0);
+      BND_FIRST_ROW: west_usable = frame_cut_next
+                                   || (state_next == WAIT_FIRST && !ending_next && (!pair_en || count_next != 4'd0));
       BND_ROW: west_usable = state_next != LIVE || !pair_en || count_next != 4'd0;
       default: west_usable = 1'b1;
     endcase
@@ -435,7 +488,7 @@ module chain_boundary
       link_done <= closing;
       ending <= ending_next;
       state <= state_next;
-      if (restart_in_live && lost_links != 16'hFFFF) begin
+      if ((restart_in_live || ((cut_in_frame || (frame_begin && skip_now)) && pair_en)) && lost_links != 16'hFFFF) begin
         lost_links <= lost_links + 16'd1;
       end
     end
