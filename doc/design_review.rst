@@ -323,8 +323,7 @@ release 1.1 and passes on the mended RTL.
    * - L4
      - After a core reset of one strip between frames, its neighbour's next frame was ``DEAD`` and held the reset
        strip's first-row record, which shifted pairing by a frame or hung the row.
-     - As L3. The remaining case, a reset while the west is a frame ahead or behind, is a weakness listed in the
-       specification.
+     - As L3. A reset that cuts a frame in progress is handled by the cut record (L7 and L8).
      - ``row +test=rejoin`` with strips 0, 1 and 2, shared readout and independent feeds
    * - L5
      - A fabric reset alone could load the reset configuration into the core, when the skewed clears of
@@ -337,3 +336,35 @@ release 1.1 and passes on the mended RTL.
      - ``make signoff`` and ``make release`` exited 0 after SIGNOFF FAIL.
      - Both exit 1 on a failing verdict or a missing report after the own checks have run.
      - seen on reports written by hand: PASS and OPEN gave exit 2 for ``make release``, a missing report exit 2
+
+Defects of release 1.2
+----------------------
+
+Simulation of release 1.2 at the ports of the row with legal input, and the own clock check on its layout, showed
+the defects below. Each has a test or check that fails on release 1.2 and passes on the mended design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 30 25
+
+   * - ID
+     - Case
+     - Change
+     - Covered by
+   * - L7
+     - A core reset of strip 1 or 2 in the first rows of a frame left the west neighbour's first-row record of
+       that frame waiting at the reset strip, which had dropped the frame. The shared readout stopped.
+     - A pixel discarded after a core reset marks a cut frame. Until the next admission the reset instance
+       takes and drops west first-row records.
+     - ``make row-cut``, strips 1 and 2, ``PAIR_EN`` at 1 and at 0
+   * - L8
+     - A core reset of strip 0 just after it took a frame's sof left strip 1 pairing that frame with strip 0's
+       next one, so strip 1's local FIFO filled and the shared readout stopped.
+     - The reset instance sends a cut record after its restart record. The neighbour's last admitted frame
+       begins in ``DEAD``, or stops pairing if it runs.
+     - ``make row-cut``, strip 0, and the neighbours of strips 1 and 2
+   * - L9
+     - The ECO delayed whole leaves by their mean arrival, so single flip-flops stayed up to 0.515 ns ahead of the
+       latest at the slow corner.
+     - The ECO puts a buffer ahead of the clock pins of every flip-flop more than 0.44 ns ahead of the latest.
+     - ``make clock-check`` at the slow corner

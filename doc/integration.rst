@@ -146,7 +146,8 @@ instance reset pins of its own, each through one buffer, and a chip can do the s
      - The core asks the register file for a fresh copy of the committed configuration and takes no pixel
        until it has arrived. It sends a restart record east on the boundary link and a restart header on the
        result chain, and its east neighbour stops pairing for the rest of a live frame and counts a lost link.
-       The next frame starts at the next ``depth_sof``.
+       Pixels of a frame that the reset cut are discarded, a cut record follows the restart record, and the
+       neighbour pairs nothing in that frame either. The next frame starts at the next ``depth_sof``.
    * - ``hresetn``
      - ``ahb_hreadyout`` is 1 and ``ahb_hresp`` 0, and the bus is ignored. The depth and chain ports are not
        affected.

@@ -318,8 +318,8 @@ Registers
      - ``LOST_LINKS``
      - RO
      - 0
-     - [15:0] restart records that ended pairing of a frame (taken in ``WAIT_FIRST`` or ``LIVE`` with
-       ``PAIR_EN`` at 1)
+     - [15:0] frames with ``PAIR_EN`` at 1 whose pairing a restart or cut record ended (specification,
+       Restart rules)
    * - 0x088
      - ``DROPPED_POINTS``
      - RO
@@ -439,7 +439,7 @@ payload bits.
    * - Bits
      - Field
    * - [23:22]
-     - type: 1 row, 2 first row, 3 restart (0 is not used)
+     - type: 0 cut, 1 row, 2 first row, 3 restart
    * - [21:13]
      - label of the point at owned index 255
    * - [12:11]
@@ -447,7 +447,7 @@ payload bits.
    * - [10:0]
      - ``depth16 = min(rnd(d, 4), 2047)``, depth in 16 mm units
 
-An unlabeled point gives class 0, label 0 and ``depth16`` 0. A restart record has all other bits at 0.
+An unlabeled point gives class 0, label 0 and ``depth16`` 0. A restart or cut record has all other bits at 0.
 
 Colliding requests
 ------------------
@@ -501,13 +501,15 @@ two-stage synchronizer, so the core ports stay as in reset for two ``clk`` cycle
        ``depth_sof``, which is admitted as a new frame
    * - ``west_bnd_*``
      - ``west_bnd_ready`` 0
-     - row records are dropped and a first-row record waits, until the grower begins a frame
+     - row records are dropped and a first-row record waits, until the grower begins a frame. Once a pixel has
+       been discarded, first-row records are taken and dropped until the next admission
    * - ``west_res_*``
      - ``west_res_ready`` 0
      - payload words are dropped until the first west header, which is forwarded with what follows
    * - ``east_bnd_*``
      - ``east_bnd_valid`` 0
-     - the first record is a restart record
+     - the first record is a restart record, and a cut record follows once a pixel has been discarded before
+       the next admission
    * - ``east_res_*``
      - ``east_res_valid`` 0
      - the first word is a restart header, sent once the configuration copy has arrived
@@ -577,16 +579,19 @@ neighbours, by the state of the east instance at that moment.
    * - between two frames (a core reset of the west instance after the neighbour has ended the frame that
        both ran)
      - The record is ignored and no link is lost. The west instance's first frame after the reset pairs with
-       the neighbour's next frame, provided the west instance had not admitted that frame before its reset
-       (specification, Boundary link).
+       the neighbour's next frame. When the reset cut a frame that both had admitted, the west instance's cut
+       record makes that frame begin with no pairs, and ``LOST_LINKS`` counts it with ``PAIR_EN`` at 1.
    * - pairing a frame that the west instance had begun (a core reset of the west instance in mid-frame)
-     - With ``PAIR_EN`` at 1, the rest of the frame has no pairs and ``LOST_LINKS`` counts one. The west
-       instance takes up the next frame at its ``depth_sof``, and the frames that follow pair as before.
+     - With ``PAIR_EN`` at 1, the rest of the frame has no pairs and ``LOST_LINKS`` counts one. A frame that
+       the neighbour has admitted but not begun was cut in the west instance too, and its cut record makes
+       that frame begin with no pairs. The west instance takes up the next frame at its ``depth_sof``, and the
+       frames that follow pair as before.
 
-The link carries no frame identity. After the second row with ``PAIR_EN`` at 1 the neighbour pairs each of its
-frames with the previous frame of the west instance, and the last frame of the west instance ends only once the
-neighbour has begun one frame more. The east instance of the row has no east neighbour, and its restart
-record leaves at ``east_bnd``.
+The link carries no frame identity. It keeps neighbours on the same camera frame under a shared readout, which
+admits each frame in every instance at about the same time (specification, Boundary link). With releases as in
+the second row, or a core reset while the instances are fed independently, the neighbour can pair each of its
+frames with another frame of the west instance. The east instance of the row has no east neighbour, and its
+restart and cut records leave at ``east_bnd``.
 
 Every core reset of a row must therefore be released before any instance is given its first
 ``depth_sof``. Any order and any spread of the releases within that window give the outcome of the first

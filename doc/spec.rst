@@ -422,6 +422,11 @@ A held record stays at the west neighbour, so a core reset of the receiving inst
      - state ``DEAD``, ``LOST_LINKS`` + 1, local FIFO flushed (``PAIR_EN`` 0: ignored)
      - ignored
      - ignored
+   * - cut
+     - state ``DEAD``, ``LOST_LINKS`` + 1 (``PAIR_EN`` 0: not counted), local FIFO flushed
+     - state ``DEAD``, ``LOST_LINKS`` + 1 (``PAIR_EN`` 0: not counted), local FIFO flushed
+     - ignored
+     - ignored
 
 While the state is ``WAIT_FIRST`` or ``LIVE`` and ``PAIR_EN`` is 1, a full local FIFO stalls the grower, and no
 record is dropped. In ``DEAD`` and ``IDLE`` the local records are dropped. At the grower's frame end in ``LIVE``,
@@ -449,19 +454,22 @@ The argument assumes that both neighbours run all frames. A west neighbour that 
 its frame, so the east must not wait for its records. A restart record that reaches the east in ``WAIT_FIRST``
 or ``LIVE`` therefore ends pairing for the rest of that frame, and the first-row record that the west sends next
 waits for the east's next frame. A restart record that reaches the east between frames ends nothing, because the
-west's first frame after the reset is then the east's next frame.
+west's first frame after the reset is then the east's next frame, unless the reset also cut a frame that the east
+has admitted. The cut record that follows then makes that frame begin in ``DEAD``.
 
-A weakness remains. The link carries no frame identity, so after a restart the east pairs its next frame with
-the west's first frame after the reset, which is the frame after the last one that the west admitted. The two
-come from the same camera frame only when the last frame that the west admitted is the one that the east runs
-when the restart record arrives, or the one that it ran last if the record arrives between frames. A reset of
-the west while it is a frame ahead of the east makes the east pair each later frame with the west's next one.
-With ``PAIR_EN`` at 1 under a shared readout, the east's FIFO then fills in its next frame and stops the readout
-before the west's first-row record can come. A reset while the west is a frame behind makes the east pair each
-later frame with the west's previous one, and the west's last frame then ends only once the east has begun one
-frame more. With a shared readout, a core reset of one instance alone keeps the link in step when it falls
-between frames before the next ``depth_sof``, or in mid-frame after its east neighbour has taken that frame's
-first-row record.
+The link carries no frame identity. It keeps the neighbours on the same camera frame by the order of frames and
+by the shared readout, which admits each frame in every instance at about the same time. After a core reset
+that cut a frame at the depth port, the west first-row records that arrive before the next admission belong to
+frames that the instance has dropped, and the frame that the west cut is the one that its east neighbour admitted
+last (Restart rules). With a shared readout, a core reset of one instance alone therefore keeps every later frame
+of both neighbours paired with the same camera frame and hangs no row. Two cases remain outside this:
+
+* With independent feeds the instances admit frames at unrelated times, so a core reset in mid-frame can make
+  the neighbours pair frames one apart. The feeds do not stop each other, so the row does not hang.
+* A core reset that falls after the depth port has taken the last pixel of a frame and before the link has taken
+  the west's first-row record of that frame cuts nothing at the port. The grower can lag its input that far only
+  in frames of about ten rows or fewer, when it begins the frame late. The reset instance then holds the
+  record, and under a shared readout the row stops.
 
 Restart rules
 -------------
@@ -473,10 +481,20 @@ the east neighbour, and the instances downstream then find the next packet bound
 payload words until the first west header. Until its grower begins a frame, it drops west row records and holds
 a west first-row record.
 
+A pixel that the instance discards after its core reset and before it admits a frame shows that the reset cut a
+frame in progress. The instance then sends one cut record after the restart record, and until its next admission
+it takes and drops every west first-row record, because those belong to the frame that it cut or to the frame
+that its grower ran.
+
 An east neighbour that receives the restart record in ``WAIT_FIRST`` or ``LIVE`` of a frame with ``PAIR_EN`` at 1
 stops pairing for the rest of that frame (``DEAD``) and counts the loss in ``LOST_LINKS``. It ignores a restart
 record between frames, in ``DEAD`` and in a frame with ``PAIR_EN`` at 0. Every instance sends one after power-up,
 which its neighbour receives between frames.
+
+A cut record marks the frame that the east neighbour admitted last. If its grower has not begun that frame, the
+frame begins in ``DEAD``. Otherwise the running frame stops pairing in ``WAIT_FIRST`` or ``LIVE``, whatever
+``PAIR_EN``, so that the west's next first-row record waits for the next frame. ``LOST_LINKS`` counts each such
+frame with ``PAIR_EN`` at 1.
 
 Frame control
 -------------
