@@ -45,13 +45,30 @@ remove_fillers
 global_route -start_incremental
 
 # clock skew on the routed parasitics
-# The tree is balanced in its own stages. Here only leaves that the routes left more than 0.46 ns ahead of the
-# latest get one delay buffer each, so that a few stragglers cannot break the 0.5 ns limit.
-set groups [flop_groups clk leaf]
-set latest [tcl::mathfunc::max {*}[lmap {driver arrivals} $groups {mean $arrivals}]]
-set target [expr {$latest - 0.46 + $clock_tolerance}]
-set delayed [delay_groups clk leaf $target]
-puts [format "eco: %d clk leaves delayed, the latest at %.3f ns" $delayed $latest]
+# The tree is balanced in its own stages, by the mean of each leaf. Here every flip-flop that the routes left more
+# than 0.44 ns ahead of the latest one takes a buffer ahead of its own clock pin, shared with the early pins of the
+# same leaf net. One buffer adds well under 0.44 ns at the slow corner, so no flip-flop moves past the latest.
+set flop_arrivals {}
+foreach cell [lindex [clock_sinks clk] 0] {
+  set pin [clock_pin $cell]
+  dict set flop_arrivals [get_full_name $pin] [pin_arrival $pin]
+}
+set latest [tcl::mathfunc::max {*}[dict values $flop_arrivals]]
+set early_pins {}
+dict for {name arrival} $flop_arrivals {
+  if {$arrival < $latest - 0.44} {
+    dict lappend early_pins [get_full_name [get_nets -of_objects [get_pins $name]]] $name
+  }
+}
+dict for {net names} $early_pins {
+  set pins [get_pins $names]
+  lassign [pin_location [lindex $pins 0]] x y
+  set cell [expr {[llength $names] > 2 ? $clock_pins_cell : $clock_delay_cell}]
+  insert_stage $net $pins $cell $x $y clk_early_$clock_delays
+  incr clock_delays
+}
+puts [format "eco: %d early clk pins on %d leaf nets delayed, the latest flip-flop at %.3f ns" \
+  [llength [concat {*}[dict values $early_pins]]] [dict size $early_pins] $latest]
 
 # clock fanout
 # The tree stages leave no clock net over the fanout limit, and the skew delays above move loads without adding any.
