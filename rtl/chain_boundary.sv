@@ -458,7 +458,7 @@ module chain_boundary
   always_comb begin
     state_next = state;
     if (frame_begin) begin
-      state_next = skip_now ? DEAD : WAIT_FIRST;
+      state_next = link_state_t'(skip_now ? DEAD : WAIT_FIRST);
     end else if (closing) begin
       state_next = IDLE;
     end else if (restart_in_live || cut_in_frame) begin
