@@ -34,3 +34,6 @@ rebuild_1_1,6_final (stopped in sign-off; parasitics split net23671; rebuilt aga
 release_1_1,make signoff at 35216db and 88ff2d7 (macro SIGNOFF PASS; row OPEN on the tool item alone at 88ff2d7),0.021,0.000,0.025,0,0,3114949
 link_mend_first,make signoff at 1bfeba0 (macro FAIL on record; row FAIL on slack at depth_ready -0.262 ns; stopped before the own checks),0.107,0.000,0.048,0,0,3114949
 link_mend,make signoff at f2b9403 after stage 5_5_ports (macro SIGNOFF PASS; row FAIL on record; clock-check skew 0.515 ns at slow),0.107,0.000,0.048,0,0,3114949
+eco_skew_trial,5_3_eco on the routed database of release 1.2 with the per-flip-flop skew step (clock check 0.443 ns at slow),0.202,0.000,0.050,0,0,3114949
+cut_mend_first,make signoff at 75cb137 (macro SIGNOFF PASS; row OPEN on the tool item; four-state did not compile; stopped),0.033,0.000,0.051,0,0,3114949
+cut_mend,make signoff at 1c31839 (macro SIGNOFF PASS; row OPEN on the tool item alone; own checks passed; release: macro PASS row FAIL on the tool item),0.033,0.000,0.051,0,0,3114949
