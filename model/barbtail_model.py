@@ -27,6 +27,8 @@ RECORD_ROW = 1
 RECORD_FIRST_ROW = 2
 RECORD_RESTART = 3
 
+INDEX_MASK = 63
+
 ID_VALUE = 0xBA7B0001
 
 
@@ -509,6 +511,17 @@ def record_fields(record):
 
 RESTART_RECORD = RECORD_RESTART << 22
 
+
+def restart_record(count):
+    """Restart record with the count of frames that the reset dropped before their first-row records left."""
+    return RESTART_RECORD | (count & INDEX_MASK)
+
+
+def earlier(index, reference):
+    """Whether frame index comes before reference, modulo 64."""
+    return (index - reference) & INDEX_MASK >= 32
+
+
 LINK_IDLE = "idle"
 LINK_WAIT_FIRST = "wait_first"
 LINK_LIVE = "live"
@@ -612,6 +625,9 @@ class Barbtail:
         self.link_state = LINK_IDLE
         self.west_row = 0
         self.west_records = deque()
+        self.frame_index = 0
+        self.link_index = 0
+        self.west_index = 0
         self.frames = []
         self.east_bnd = [RESTART_RECORD]
         self.local_packets = [[restart_header()]]
@@ -659,14 +675,26 @@ class Barbtail:
         return self.west_records[0] if self.west_records else None
 
     def restart_ends_pairing(self):
-        # a restart ahead of the first frame is the power-up one of the west, which came between frames
-        return self.link_state == LINK_LIVE or (self.link_state == LINK_WAIT_FIRST and self.frames)
+        return self.link_state == LINK_LIVE or (
+            self.link_state == LINK_WAIT_FIRST and earlier(self.link_index, self.west_index))
 
     def lose_link(self, fifo):
         self.link_state = LINK_DEAD
         self.lost_links += 1
         self.link_lost = True
         fifo.clear()
+
+    def take_restart(self, record):
+        self.west_index = (self.west_index + (record & INDEX_MASK)) & INDEX_MASK
+
+    def begin_link(self, config):
+        """Link state at the grower's frame start; a frame that the west has dropped or passed begins dead."""
+        self.link_state = LINK_WAIT_FIRST
+        if earlier(self.link_index, self.west_index):
+            self.link_state = LINK_DEAD
+            if config.pair_enable:
+                self.lost_links += 1
+                self.link_lost = True
 
     def drain_link(self, fifo, pairs, config):
         """Takes west records while the link can use them, under the PAIR_EN of the running frame."""
@@ -677,9 +705,16 @@ class Barbtail:
                 return
             kind = record >> 22
             if kind == RECORD_FIRST_ROW:
-                if self.link_state != LINK_WAIT_FIRST or (pair_enable and not fifo):
+                index = self.west_index
+                stale = earlier(index, self.link_index) or (
+                    self.link_state == LINK_DEAD and index == self.link_index)
+                if not stale and (self.link_state != LINK_WAIT_FIRST or index != self.link_index
+                                 or (pair_enable and not fifo)):
                     return
                 self.west_records.popleft()
+                self.west_index = (index + 1) & INDEX_MASK
+                if stale:
+                    continue
                 self.link_state = LINK_LIVE
                 self.west_row = 0
             elif kind == RECORD_ROW and self.link_state == LINK_LIVE and pair_enable:
@@ -689,8 +724,10 @@ class Barbtail:
                 self.west_row += 1
             else:
                 self.west_records.popleft()
-                if kind == RECORD_RESTART and pair_enable and self.restart_ends_pairing():
-                    self.lose_link(fifo)
+                if kind == RECORD_RESTART:
+                    self.take_restart(record)
+                    if pair_enable and self.restart_ends_pairing():
+                        self.lose_link(fifo)
                 continue
             if not pair_enable:
                 continue
@@ -704,7 +741,7 @@ class Barbtail:
     def pair_frame(self, own_records, config):
         pairs = []
         fifo = deque()
-        self.link_state = LINK_WAIT_FIRST
+        self.begin_link(config)
         for row, own in enumerate(own_records):
             if config.pair_enable and self.link_state != LINK_DEAD:
                 fifo.append((row, own))
@@ -742,6 +779,9 @@ class Barbtail:
             kind = RECORD_FIRST_ROW if y == 0 else RECORD_ROW
             frame.east_records.append(boundary_record(kind, points[y][-1], labels[y][-1]))
             frame.own_records.append(boundary_record(kind, points[y][0], labels[y][0]))
+        frame.index = self.frame_index
+        self.link_index = self.frame_index
+        self.frame_index = (self.frame_index + 1) & INDEX_MASK
         frame.pairs = self.pair_frame(frame.own_records, config)
 
         chain_id = config.chain_id

@@ -25,16 +25,17 @@ class HeldRestart(int):
 class RowStrip(Barbtail):
     """One instance of a row, with core resets between frames and the arrival of its west restart records.
 
-    A core reset clears the counters, the frame number and the link, keeps the committed set (the core
-    fetches a fresh copy of it) and the sticky status bits, and sends a restart record and a restart header
-    that carries the committed CHAIN_ID. The reset comes between frames, so its restart record is held until
-    the east neighbour has ended the frame it is in.
+    A core reset clears the counters, the frame number and the link state, keeps the committed set (the core
+    fetches a fresh copy of it), the sticky status bits and the frame indices, and sends a restart record and
+    a restart header that carries the committed CHAIN_ID. The reset comes between frames, once every frame
+    admitted before it has run and its first-row record has been taken east, so the restart record counts no
+    dropped frame. Its restart record is held until the east neighbour has ended the frame it is in.
 
-    A restart record that waits at the head of the west queue when a frame begins reached the instance
-    between frames and is ignored, so the next first-row record, that of the reset instance's first frame
-    since its reset, pairs with the frame. Only late_west_restart, set when the west instance left its
-    power-up reset after this one had begun that frame, makes the record arrive in WAIT_FIRST, where with
-    PAIR_EN at 1 the frame runs without pairs and counts a lost link.
+    Restart records that wait at the head of the west queue when a frame begins reached the instance between
+    frames. They move the west index by their counts before the frame decides whether it begins dead. Only
+    late_west_restart, set when the west instance left its power-up reset after this one had begun that
+    frame, makes the restart record arrive in WAIT_FIRST. Its count is 0, so the frame goes on waiting for
+    the west's first-row record of the same frame.
     """
 
     def __init__(self):
@@ -57,20 +58,14 @@ class RowStrip(Barbtail):
             return None
         return self.west_records[0]
 
-    def restart_ends_pairing(self):
-        return self.link_state in (LINK_WAIT_FIRST, LINK_LIVE)
-
     def pair_frame(self, own_records, config):
         pairs = []
         fifo = deque()
-        self.link_state = LINK_WAIT_FIRST
-        late = self.late_west_restart
+        if not self.late_west_restart:
+            while self.west_records and self.west_records[0] >> 22 == RECORD_RESTART:
+                self.take_restart(self.west_records.popleft())
         self.late_west_restart = False
-        while self.west_records and self.west_records[0] >> 22 == RECORD_RESTART:
-            self.west_records.popleft()
-            if late and config.pair_enable:
-                self.lose_link(fifo)
-                break
+        self.begin_link(config)
         for row, own in enumerate(own_records):
             if config.pair_enable and self.link_state != LINK_DEAD:
                 fifo.append((row, own))

@@ -228,12 +228,46 @@ def test_restart_between_frames_is_ignored():
     reference.run(frames)
     row = Row(2)
     east = row.run(frames, resets={0: {1}})
+    west = row.strips[0].east_bnd
+    assert west[:2] == [model.RESTART_RECORD, model.RECORD_FIRST_ROW << 22]
+    assert west[1 + rows:3 + rows] == [model.RESTART_RECORD, model.RECORD_FIRST_ROW << 22]
+    assert [frame.index for frame in row.strips[0].frames] == [0, 1, 2]
     assert [frame.pairs for frame in east.frames] == [frame.pairs for frame in reference.strips[1].frames]
     assert all(frame.pairs for frame in east.frames)
     assert east.read(model.ADDRESS_LOST_LINKS) == 0
     assert east.read(model.ADDRESS_STATUS) == 0x1
     assert not east.west_records
     assert row.strips[0].read(model.ADDRESS_FRAME_COUNT) == 2
+
+
+def test_dropped_frame_begins_dead():
+    rows = 10
+    first, pixels = plane_frames(rows, 3)
+    writes = {strip: strip_writes(strip, rows, first, model.CTRL_PAIR_EN if strip else 0) for strip in range(2)}
+    frames = [FrameInput(frame, writes if index == 0 else {}) for index, frame in enumerate(pixels)]
+
+    # the west is reset after row 5 of frame 0, having admitted frame 1, and next sends frame 2
+    def reset_west(index, records, words):
+        if index == 1:
+            records = records[:1 + 6] + [model.restart_record(1)] + records[1 + 2 * rows:]
+        return records, words
+
+    east = Row(2).run(frames, edit=reset_west)
+    assert [len(frame.pairs) for frame in east.frames] == [3, 0, rows - 6]
+    assert east.read(model.ADDRESS_LOST_LINKS) == 2
+    assert east.west_index == 3
+    assert not east.west_records
+
+
+def test_late_west_restart_keeps_the_first_frame():
+    rows = 10
+    first, pixels = plane_frames(rows, 3)
+    writes = {strip: strip_writes(strip, rows, first, model.CTRL_PAIR_EN if strip else 0) for strip in range(2)}
+    frames = [FrameInput(frame, writes if index == 0 else {}) for index, frame in enumerate(pixels)]
+    east = Row(2).run(frames, late={0})
+    assert [len(frame.pairs) for frame in east.frames] == [rows - 6, rows - 6, rows - 6]
+    assert east.read(model.ADDRESS_LOST_LINKS) == 0
+    assert not east.west_records
 
 
 def test_frame_without_pairs_leaves_the_next_first_row():
@@ -285,6 +319,9 @@ def test_boundary_depth_saturates():
 def test_word_layouts():
     assert model.header(model.PACKET_POINT_STREAM, 2, 65, 32 * 7 + 3, 16) == 0xC8100000 | (227 << 5) | 16
     assert model.restart_header() == 0xB0000000
+    assert model.RESTART_RECORD == 0xC00000
+    assert model.restart_record(5) == 0xC00005
+    assert model.restart_record(65) == 0xC00001
     point = model.Point(3, 0, 1000)
     point.cls = model.CLASS_VERTICAL
     point.rotated = (-1, 2, -3)

@@ -65,6 +65,11 @@ module barbtail
     .rst_n_out(fabric_rst_core_n)
   );
 
+  // the frame indices of the boundary link clear only while both resets are asserted
+  logic index_rst_n;
+
+  assign index_rst_n = core_rst_n | fabric_rst_core_n;
+
   // register file and configuration crossing
   cfg_t cfg_staged;
   logic commit_request;
@@ -112,7 +117,6 @@ module barbtail
 
   // front shadow, loaded at frame admission
   logic frame_start;
-  logic pixel_dropped;
   cfg_t cfg_front;
   cfg_t cfg_admitted;
 
@@ -160,7 +164,6 @@ module barbtail
     .frame_rows_admitted(cfg_admitted.frame_rows),
     .frame_left_classifier(frame_left_classifier),
     .frame_start(frame_start),
-    .pixel_dropped(pixel_dropped),
     .frame_number(frame_number),
     .early_sofs(early_sofs),
     .bld_req(bld_req),
@@ -352,8 +355,8 @@ module barbtail
     .pair_en(grow_frame_begin ? cfg_front.pair_en : cfg_back.pair_en),
     .depth_step(cfg_back.depth_step),
     .next_depth_step(cfg_front.depth_step),
-    .frame_admit(frame_start),
-    .pixel_dropped(pixel_dropped),
+    .index_rst_n(index_rst_n),
+    .sof_taken(depth_valid && depth_ready && depth_sof),
     .frame_begin(grow_frame_begin),
     .frame_number(grow_frame_number),
     .frame_end(grow_frame_end),

@@ -25,7 +25,6 @@ package barbtail_pkg;
   localparam logic [1:0] CLASS_INTERMEDIATE = 2'd3;
 
   // boundary record types
-  localparam logic [1:0] BND_CUT = 2'd0;
   localparam logic [1:0] BND_ROW = 2'd1;
   localparam logic [1:0] BND_FIRST_ROW = 2'd2;
   localparam logic [1:0] BND_RESTART = 2'd3;

@@ -14,8 +14,8 @@ module chain_boundary
   input  logic [14:0] depth_step,
   input  logic [14:0] next_depth_step,
   // verilator lint_on UNUSEDSIGNAL
-  input  logic frame_admit,
-  input  logic pixel_dropped,
+  input  logic index_rst_n,
+  input  logic sof_taken,
   input  logic frame_begin,
   input  logic [5:0] frame_number,
   input  logic frame_end,
@@ -62,19 +62,18 @@ module chain_boundary
     logic [10:0] depth;
   } own_entry_t;
 
-  // east port: restart record first, then a cut record, then the last-column records
+  // east port: restart record first, then the last-column records
   logic east_valid;
   logic [23:0] east_data;
   logic skid_valid;
   logic [23:0] skid_data;
   logic restart_pending;
-  logic cut_pending;
-  logic cut_start;
+  logic [5:0] drop_count;
   logic east_load;
   logic own_last_take;
 
   assign east_load = !east_valid || east_bnd_ready;
-  assign own_last_ready = !skid_valid && !restart_pending && !cut_pending;
+  assign own_last_ready = !skid_valid && !restart_pending;
   assign own_last_take = own_last_valid && own_last_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -84,20 +83,12 @@ module chain_boundary
       skid_valid <= 1'b0;
       skid_data <= '0;
       restart_pending <= 1'b1;
-      cut_pending <= 1'b0;
     end else begin
-      if (cut_start) begin
-        cut_pending <= 1'b1;
-      end
       if (east_load) begin
         if (restart_pending) begin
           east_valid <= 1'b1;
-          east_data <= {BND_RESTART, 22'd0};
+          east_data <= {BND_RESTART, 16'd0, drop_count};
           restart_pending <= 1'b0;
-        end else if (cut_pending) begin
-          east_valid <= 1'b1;
-          east_data <= {BND_CUT, 22'd0};
-          cut_pending <= 1'b0;
         end else if (skid_valid) begin
           east_valid <= 1'b1;
           east_data <= skid_data;
@@ -183,10 +174,8 @@ module chain_boundary
   link_state_t state_next;
   logic [3:0] count_next;
 
-  logic skip_now;
-
   // records are kept from the frame start on, so the first one is never lost to the state change
-  assign own_keep = pair_en && (state == WAIT_FIRST || state == LIVE || (frame_begin && !skip_now));
+  assign own_keep = pair_en && (state == WAIT_FIRST || state == LIVE || (frame_begin && !begin_dead));
   assign own_first_ready = !own_keep || (own_count != 4'(OWN_FIFO_DEPTH));
   assign own_push = own_first_valid && own_first_ready && own_keep;
   assign own_head = own_fifo[own_read];
@@ -360,36 +349,85 @@ module chain_boundary
   assign pair_valid = out_valid;
   assign pair_word = out_word;
 
-  // frames cut by a core reset
-  // A pixel discarded after a core reset and before the next admission shows that the reset cut a frame at the
-  // depth port. The west's first-row records that arrive until that admission belong to frames that this instance
-  // dropped, so they are taken and dropped, and a cut record tells the east neighbour. There the cut frame is the
-  // one it admitted last: it begins DEAD if the grower has not begun it yet, and ends pairing if it runs.
-  logic after_reset;
-  logic after_reset_next;
-  logic frame_cut;
-  logic frame_cut_next;
-  logic frame_waiting;
-  logic skip_frame;
-  logic west_cut;
+  // frame indices
+  // The admission count, the count of own first-row records taken east and the index of the next west
+  // first-row record clear only at power-up. Each moves at a handshake that both ends see on the same edge, so
+  // a core reset at either end leaves the two ends agreeing on the frames that the other has run.
+  logic [5:0] admit_index;
+  logic [5:0] sent_index;
+  logic [5:0] west_index;
+  logic east_first_taken;
+  logic west_first_take;
+  logic west_restart_take;
 
-  assign west_cut = west_valid && west_type == BND_CUT;
-  assign after_reset_next = after_reset && !frame_admit && !(west_valid && west_type == BND_RESTART);
-  assign frame_cut_next = after_reset_next && (frame_cut || pixel_dropped);
-  assign cut_start = frame_cut_next && !frame_cut;
-  assign skip_now = skip_frame || (west_cut && frame_waiting);
+  assign east_first_taken = east_valid && east_bnd_ready && east_data[23:22] == BND_FIRST_ROW;
+  assign west_first_take = west_take && west_bnd_data[23:22] == BND_FIRST_ROW;
+  assign west_restart_take = west_take && west_bnd_data[23:22] == BND_RESTART;
+
+  always_ff @(posedge clk or negedge index_rst_n) begin
+    if (!index_rst_n) begin
+      admit_index <= '0;
+      sent_index <= '0;
+      west_index <= '0;
+    end else begin
+      if (sof_taken) begin
+        admit_index <= admit_index + 6'd1;
+      end
+      if (east_first_taken) begin
+        sent_index <= sent_index + 6'd1;
+      end
+      if (west_first_take) begin
+        west_index <= west_index + 6'd1;
+      end else if (west_restart_take) begin
+        west_index <= west_index + west_bnd_data[5:0];
+      end
+    end
+  end
+
+  // the restart record counts the admitted frames whose first-row records never left
+  assign drop_count = admit_index - sent_index;
+
+  // own frames since the core reset
+  logic index_fixed;
+  logic [5:0] next_index;
+  logic [5:0] frame_index;
+  logic [5:0] begin_index;
+
+  assign begin_index = index_fixed ? next_index : admit_index;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      after_reset <= 1'b1;
-      frame_cut <= 1'b0;
-      frame_waiting <= 1'b0;
-      skip_frame <= 1'b0;
+      index_fixed <= 1'b0;
+      next_index <= '0;
+      frame_index <= '0;
     end else begin
-      after_reset <= after_reset_next;
-      frame_cut <= frame_cut_next;
-      frame_waiting <= frame_admit || (frame_waiting && !frame_begin);
-      skip_frame <= !frame_begin && (skip_now || (west_cut && frame_admit));
+      if (!index_fixed) begin
+        index_fixed <= sof_taken;
+        next_index <= admit_index;
+      end else if (frame_begin) begin
+        next_index <= next_index + 6'd1;
+      end
+      if (frame_begin) begin
+        frame_index <= begin_index;
+      end
+    end
+  end
+
+  function automatic logic earlier(input logic [5:0] index, input logic [5:0] reference);
+    return 6'(index - reference) >= 6'd32;
+  endfunction
+
+  // the west has dropped every frame before its next first-row record
+  logic begin_dead;
+
+  assign begin_dead = earlier(begin_index, west_index);
+
+  // index of the first-row record in the west register
+  logic [5:0] west_first_index;
+
+  always_ff @(posedge clk) begin
+    if (west_take) begin
+      west_first_index <= west_index;
     end
   end
 
@@ -400,19 +438,22 @@ module chain_boundary
   logic pairing;
   logic first_dropped;
   logic restart_in_live;
-  logic cut_in_frame;
+  logic [5:0] reference;
+  logic first_late;
+
+  assign reference = state == IDLE ? begin_index : frame_index;
+  assign first_late = earlier(west_first_index, reference) || (state == DEAD && west_first_index == frame_index);
 
   always_comb begin
     west_done = 1'b0;
     pairing = 1'b0;
     first_dropped = 1'b0;
     restart_in_live = 1'b0;
-    cut_in_frame = 1'b0;
     if (west_valid) begin
       case (west_type)
         BND_FIRST_ROW: begin
           // a frame end in the cycle of the take closes the frame without this record
-          if (frame_cut) begin
+          if (first_late) begin
             west_done = 1'b1;
           end else if (state == WAIT_FIRST) begin
             if (ending || !pair_en) begin
@@ -436,11 +477,10 @@ module chain_boundary
         end
         BND_RESTART: begin
           west_done = 1'b1;
-          restart_in_live = pair_en && (state == LIVE || state == WAIT_FIRST);
+          restart_in_live = pair_en && (state == LIVE || (state == WAIT_FIRST && earlier(frame_index, west_index)));
         end
-        BND_CUT: begin
+        default: begin
           west_done = 1'b1;
-          cut_in_frame = !frame_waiting && !frame_admit && (state == LIVE || state == WAIT_FIRST);
         end
       endcase
     end
@@ -452,16 +492,16 @@ module chain_boundary
   // frame end: in LIVE every own record is paired first, otherwise the rest is dropped
   assign flushing = ending && (state != LIVE || own_count == 4'd0);
   assign closing = flushing && !held_valid && !out_valid;
-  assign own_flush = restart_in_live || cut_in_frame || (ending && state != LIVE);
+  assign own_flush = restart_in_live || (ending && state != LIVE);
   assign ending_next = frame_end || (ending && !closing);
 
   always_comb begin
     state_next = state;
     if (frame_begin) begin
-      state_next = link_state_t'(skip_now ? DEAD : WAIT_FIRST);
+      state_next = link_state_t'(begin_dead ? DEAD : WAIT_FIRST);
     end else if (closing) begin
       state_next = IDLE;
-    end else if (restart_in_live || cut_in_frame) begin
+    end else if (restart_in_live) begin
       state_next = DEAD;
     end else if (state == WAIT_FIRST && ((pairing && west_done) || (first_dropped && !ending))) begin
       state_next = LIVE;
@@ -469,10 +509,19 @@ module chain_boundary
   end
 
   // whether the record at the port can be used once taken, judged on the state of the next cycle
+  logic [5:0] frame_index_next;
+  logic [5:0] reference_next;
+  logic first_late_next;
+
+  assign frame_index_next = frame_begin ? begin_index : frame_index;
+  assign reference_next = state_next == IDLE ? begin_index : frame_index_next;
+  assign first_late_next = earlier(west_index, reference_next) || (state_next == DEAD && west_index == frame_index_next);
+
   always_comb begin
     case (west_bnd_data[23:22])
-      BND_FIRST_ROW: west_usable = frame_cut_next
-                                   || (state_next == WAIT_FIRST && !ending_next && (!pair_en || count_next != 4'd0));
+      BND_FIRST_ROW: west_usable = first_late_next
+                                   || (state_next == WAIT_FIRST && west_index == frame_index_next
+                                       && !ending_next && (!pair_en || count_next != 4'd0));
       BND_ROW: west_usable = state_next != LIVE || !pair_en || count_next != 4'd0;
       default: west_usable = 1'b1;
     endcase
@@ -488,7 +537,7 @@ module chain_boundary
       link_done <= closing;
       ending <= ending_next;
       state <= state_next;
-      if ((restart_in_live || ((cut_in_frame || (frame_begin && skip_now)) && pair_en)) && lost_links != 16'hFFFF) begin
+      if ((restart_in_live || (frame_begin && begin_dead && pair_en)) && lost_links != 16'hFFFF) begin
         lost_links <= lost_links + 16'd1;
       end
     end

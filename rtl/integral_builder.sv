@@ -14,7 +14,6 @@ module integral_builder
   input  logic [10:0] frame_rows_admitted,
   input  logic frame_left_classifier,
   output logic frame_start,
-  output logic pixel_dropped,
   output logic [5:0] frame_number,
   output logic [15:0] early_sofs,
 
@@ -113,11 +112,9 @@ module integral_builder
     if (!rst_n) begin
       pixel_valid <= 1'b0;
       pixel_first <= 1'b0;
-      pixel_dropped <= 1'b0;
     end else begin
       pixel_valid <= sof_take || open_take;
       pixel_first <= sof_take;
-      pixel_dropped <= (state == FRAME_CLOSED) && port_take && !depth_sof;
     end
   end
 
