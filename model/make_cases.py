@@ -790,10 +790,70 @@ def row_cut_unpaired():
     return row_cut("row_cut_unpaired", 16, (), 2500)
 
 
+def row_align(name, rows, frames, seed):
+    """Frames of the row without a reset, from which the bench's align runs take the words they expect.
+
+    The runs offer pixels without depth_sof before a frame, or reset one strip while its neighbours run other
+    frames, and compare the pair packets of the frames that follow with these. Every paired strip must pair in
+    every frame and no strip may drop a point, so that a frame without pairs shows and the counters of a reset
+    strip read as here. One pixel in a hundred is invalid, which moves the boundary labels from frame to frame
+    enough that a strip paired with another frame of its west neighbour gives other pairs.
+    """
+    case = Case(name, [0, 1, 2, 3], observed_row=True)
+    first = scene.centred_band(rows)
+    writes = row_writes(first, rows, 20.0, None)
+    for index in range(frames):
+        frame = case.indoor(20.0, first, rows, seed + index, invalid=0.01)
+        case.add_frame(frame, rows, writes if index == 0 else {})
+    case.verify = pairs_of_one_frame
+    return case
+
+
+def pairs_of_one_frame(case):
+    """No frame of a paired strip gives its own pairs with another frame of its west neighbour."""
+    pairs_and_no_drops(case)
+    strips = case.row.strips
+    for index in range(1, len(strips)):
+        if not strips[index].committed.pair_enable:
+            continue
+        for number, frame in enumerate(strips[index].frames):
+            for other, west in enumerate(strips[index - 1].frames):
+                crossed = [model.pair_word(own, record, row, frame.config.depth_step)
+                           for row, (own, record) in enumerate(zip(frame.own_records, west.east_records))]
+                if other != number and [word for word in crossed if word is not None] == frame.pairs:
+                    raise RuntimeError("%s: strip %d pairs its frame %d with frame %d of strip %d as with its own" % (
+                        case.name, index, number, other, index - 1))
+
+
+def row_align_stray():
+    return row_align("row_align_stray", 14, 3, 2600)
+
+
+def row_align_restart():
+    return row_align("row_align_restart", 22, 3, 2700)
+
+
+def row_align_east_ahead():
+    return row_align("row_align_east_ahead", 22, 4, 2810)
+
+
+def row_align_east_ahead_tall():
+    return row_align("row_align_east_ahead_tall", 24, 4, 2820)
+
+
+def row_align_west_ahead():
+    return row_align("row_align_west_ahead", 16, 4, 2900)
+
+
+def row_align_west_ahead_tall():
+    return row_align("row_align_west_ahead_tall", 20, 4, 2940)
+
+
 BUILDERS = [workload, basic, stalls, config, core_reset, fabric_reset, labels, depths, chain, early_sof,
             rotate, invalid_window, row_workload, row_coupled, row_reset, row_stream, row_labels, row_stalls,
             row_lockstep, row_restart, row_rejoin_0, row_rejoin_1, row_rejoin_unpaired, row_cut_paired,
-            row_cut_short, row_cut_unpaired]
+            row_cut_short, row_cut_unpaired, row_align_stray, row_align_restart, row_align_east_ahead,
+            row_align_east_ahead_tall, row_align_west_ahead, row_align_west_ahead_tall]
 
 
 def main():

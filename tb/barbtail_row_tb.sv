@@ -1182,6 +1182,495 @@ module barbtail_row_tb;
     check_registers();
   endtask
 
+  // Align runs. Every result word that reaches the east port after power-up is kept and sorted afterwards by
+  // strip, packet type and camera frame. Strip align_strip is reset while its neighbours run frame cut_frame,
+  // and the first frame that it runs after the reset is rejoin_frame, which it numbers 0. The records on the
+  // links between strips are counted by type (link s joins strip s - 1 to strip s).
+  localparam int SLOW_LOW = 8;
+  localparam int SLOW_HIGH = 20;
+  localparam int EXACT = 0;
+  localparam int PREFIX = 1;
+  localparam int EMPTY = 2;
+  localparam int FREE = 3;
+
+  bit capturing = 1'b0;
+  logic [31:0] captured[$];
+  longint last_transfer = 0;
+  int align_strip = -1;
+  bit align_reset = 1'b0;
+  int cut_frame = 0;
+  int rejoin_frame = 0;
+  bit slow[STRIPS] = '{default: 1'b0};
+  int stray_frame = -1;
+  int stray_pixels = 0;
+  int link_first_rows[STRIPS] = '{default: 0};
+  int link_rows[STRIPS] = '{default: 0};
+
+  always @(posedge clk) begin
+    if (capturing && rst_n[STRIPS-1] && east_res_valid && east_res_ready) begin
+      captured.push_back(east_res_data);
+    end
+    for (int link = 1; link < STRIPS; link++) begin
+      if (dut.bnd_valid[link] && dut.bnd_ready[link]) begin
+        if (dut.bnd_data[link][23:22] == 2'd2) begin
+          link_first_rows[link]++;
+          link_rows[link] = 1;
+        end else if (dut.bnd_data[link][23:22] == 2'd1) begin
+          link_rows[link]++;
+        end
+      end
+    end
+    if ((depth_valid & depth_ready) != '0 || (dut.bnd_valid & dut.bnd_ready) != '0
+        || (dut.res_valid & dut.res_ready) != '0) begin
+      last_transfer <= cycle;
+    end
+  end
+
+  // pixels of one strip, stray ones first
+  task automatic feed(input int strip);
+    for (int f = 0; f < u_case.frames; f++) begin
+      wait (open_frames > f);
+      for (int i = f == stray_frame ? -stray_pixels : 0; i < COLUMNS * u_case.frame_rows[f]; i++) begin
+        logic [16:0] value;
+        if (i < 0) begin
+          value = {1'b0, 16'($urandom_range(3000, 600))};
+        end else begin
+          value = {i == 0, u_case.pixel(strip, u_case.frame_start[f] + i)};
+        end
+        wait (!coupled || produced > pixels_sent[strip]);
+        if (slow[strip]) begin
+          repeat ($urandom_range(SLOW_HIGH - 1, SLOW_LOW - 1)) begin
+            @(negedge clk);
+          end
+        end
+        strip_send(strip, value, 1'b1);
+        if (i == 0) begin
+          frames_admitted[strip] = f + 1;
+        end
+        pixels_sent[strip]++;
+      end
+    end
+  endtask
+
+  task automatic feed_all();
+    fork
+      feed(0);
+      feed(1);
+      feed(2);
+      feed(3);
+    join
+  endtask
+
+  // The counters mirror within 16 hclk cycles, so CORE_CONFIGURED is polled only after that.
+  task automatic await_configured(input int strip);
+    logic [31:0] value;
+    int polls;
+    repeat (20) begin
+      @(posedge hclk);
+    end
+    value = '0;
+    polls = 0;
+    while (!value[0] && polls < 200) begin
+      strip_read(strip, ADDRESS_STATUS, value);
+      polls++;
+    end
+    if (!value[0]) begin
+      report($sformatf("CORE_CONFIGURED of strip %0d still 0", strip));
+    end
+  endtask
+
+  task automatic configure(input int strip);
+    apply_setup(strip, 0);
+    await_configured(strip);
+  endtask
+
+  task automatic configure_all();
+    fork
+      configure(0);
+      configure(1);
+      configure(2);
+      configure(3);
+    join
+  endtask
+
+  // capture in place of the result monitor
+  task automatic start_align(input int strip, input int cut, input int rejoin);
+    align_strip = strip;
+    cut_frame = cut;
+    rejoin_frame = rejoin;
+    u_east_res.clear();
+    u_east_res.checking = 1'b0;
+    captured.delete();
+    capturing = 1'b1;
+  endtask
+
+  // frame 0 out of the row
+  task automatic await_frame_zero();
+    int words;
+    bit counted;
+    words = 0;
+    counted = 1'b0;
+    for (int i = 0; i < u_case.res_count; i++) begin
+      logic [39:0] entry;
+      entry = u_case.expect_res[i][39:0];
+      if (entry[31]) begin
+        counted = entry[30:28] != 3'd3 && entry[25:20] == 6'd0;
+      end
+      words += counted ? 1 : 0;
+    end
+    while (captured.size() < words) begin
+      @(posedge clk);
+    end
+    wait_frame_counts(1, -1, 1);
+  endtask
+
+  task automatic pulse_reset(input int strip);
+    int held;
+    held = $urandom_range(30, 1);
+    void'($value$plusargs("held=%d", held));
+    @(negedge clk);
+    $display("strip %0d reset at cycle %0d for %0d cycles", strip, cycle, held);
+    rst_n[strip] <= 1'b0;
+    repeat (held) begin
+      @(negedge clk);
+    end
+    rst_n[strip] <= 1'b1;
+    align_reset = 1'b1;
+  endtask
+
+  function automatic int expected_frames(input int strip);
+    return strip == align_strip ? u_case.frames - rejoin_frame : u_case.frames;
+  endfunction
+
+  // A stopped row shows as a stretch without any transfer inside it, before the watchdog fires.
+  task automatic await_frame_counts(output bit reached);
+    logic [31:0] value[STRIPS];
+    reached = 1'b0;
+    while (!reached) begin
+      reached = align_strip < 0 || align_reset;
+      for (int s = 0; s < STRIPS; s++) begin
+        strip_read(s, ADDRESS_FRAME_COUNT, value[s]);
+        reached = reached && value[s] == 32'(expected_frames(s));
+      end
+      if (!reached && cycle - last_transfer > 20000) begin
+        report($sformatf("row stopped at cycle %0d: FRAME_COUNT %0d %0d %0d %0d, expected %0d %0d %0d %0d", cycle,
+                         value[0], value[1], value[2], value[3], expected_frames(0), expected_frames(1),
+                         expected_frames(2), expected_frames(3)));
+        for (int s = 0; s < STRIPS; s++) begin
+          $display("strip %0d: %0d pixels taken, %0d frames admitted", s, pixels_sent[s], frames_admitted[s]);
+        end
+        return;
+      end
+      repeat (reached ? 0 : 100) begin
+        @(posedge hclk);
+      end
+    end
+  endtask
+
+  function automatic int packet_key(input int strip, input int kind, input int frame);
+    return strip * 512 + kind * 64 + frame;
+  endfunction
+
+  function automatic int frame_rule(input int strip, input int kind, input int frame);
+    if (align_strip < 0 || frame < cut_frame || frame >= rejoin_frame || strip > align_strip + 1) begin
+      return EXACT;
+    end
+    if (strip < align_strip) begin
+      return FREE;
+    end
+    if (strip == align_strip) begin
+      return PREFIX;
+    end
+    if (kind != 1) begin
+      return EXACT;
+    end
+    return frame == cut_frame ? PREFIX : EMPTY;
+  endfunction
+
+  // Frames before the reset and from rejoin_frame on must match the model word for word, the reset strip's
+  // headers renumbered. Between them, the east neighbour's pairs of cut_frame are a head of the model's, its
+  // pairs of the frames that the reset strip dropped are absent, and the reset strip sends a head of each
+  // packet type. A packet of a strip to the west that was crossing the reset strip may be cut short.
+  task automatic compare_frames();
+    int seen_key[$];
+    logic [31:0] seen_word[$];
+    int model_key[$];
+    logic [31:0] model_word[$];
+    bit keys[int];
+    int key;
+    int left;
+    bit rejoined;
+
+    key = -1;
+    left = 0;
+    rejoined = 1'b0;
+    foreach (captured[i]) begin
+      logic [31:0] word;
+      word = captured[i];
+      if (word[31] && word[30:28] == 3'd3) begin
+        if (int'(word[27:26]) == align_strip && !rejoined) begin
+          rejoined = 1'b1;
+        end else begin
+          report($sformatf("restart header %08h at the east port not expected", word));
+        end
+        key = -1;
+        left = 0;
+      end else if (word[31]) begin
+        int frame;
+        frame = int'(word[25:20]);
+        if (int'(word[27:26]) == align_strip && rejoined) begin
+          frame += rejoin_frame;
+        end
+        key = packet_key(int'(word[27:26]), int'(word[30:28]), frame);
+        left = int'(word[4:0]);
+        seen_key.push_back(key);
+        seen_word.push_back(word);
+        keys[key] = 1'b1;
+      end else if (left > 0) begin
+        left--;
+        seen_key.push_back(key);
+        seen_word.push_back(word);
+      end else begin
+        report($sformatf("payload %08h outside a packet at the east port", word));
+      end
+    end
+    if (align_strip >= 0 && !rejoined) begin
+      report($sformatf("no restart header from strip %0d", align_strip));
+    end
+
+    for (int i = 0; i < u_case.res_count; i++) begin
+      logic [39:0] entry;
+      entry = u_case.expect_res[i][39:0];
+      if (entry[31] && entry[30:28] == 3'd3) begin
+        key = -1;
+        continue;
+      end
+      if (entry[31]) begin
+        key = packet_key(int'(entry[39:36]), int'(entry[35:32]), int'(entry[25:20]));
+        keys[key] = 1'b1;
+        if (int'(entry[39:36]) == align_strip && int'(entry[25:20]) >= rejoin_frame) begin
+          entry[25:20] = 6'(int'(entry[25:20]) - rejoin_frame);
+        end
+      end
+      if (key >= 0) begin
+        model_key.push_back(key);
+        model_word.push_back(entry[31:0]);
+      end
+    end
+
+    foreach (keys[k]) begin
+      logic [31:0] seen[$];
+      logic [31:0] model[$];
+      int strip;
+      int kind;
+      int frame;
+      int rule;
+      int matched;
+      strip = k / 512;
+      kind = (k / 64) % 8;
+      frame = k % 64;
+      rule = frame_rule(strip, kind, frame);
+      foreach (seen_key[i]) begin
+        if (seen_key[i] == k && (rule == EXACT || !seen_word[i][31])) begin
+          seen.push_back(seen_word[i]);
+        end
+      end
+      foreach (model_key[i]) begin
+        if (model_key[i] == k && (rule == EXACT || !model_word[i][31])) begin
+          model.push_back(model_word[i]);
+        end
+      end
+      matched = 0;
+      while (matched < seen.size() && matched < model.size() && seen[matched] === model[matched]) begin
+        matched++;
+      end
+      if (kind == 1 && (strip == align_strip || strip == align_strip + 1)) begin
+        int pairs;
+        int model_pairs;
+        pairs = 0;
+        model_pairs = 0;
+        foreach (seen[i]) begin
+          pairs += seen[i][31] ? 0 : 1;
+        end
+        foreach (model[i]) begin
+          model_pairs += model[i][31] ? 0 : 1;
+        end
+        $display("strip %0d frame %0d: %0d pair words, %0d in the model, %0s", strip, frame, pairs, model_pairs,
+                 rule == EXACT ? "all due" : rule == PREFIX ? "a head due" : rule == EMPTY ? "none due" : "free");
+      end
+      case (rule)
+        EXACT: begin
+          if (matched != seen.size() || matched != model.size()) begin
+            report($sformatf("strip %0d type %0d frame %0d: %0d words, the first %0d as the model's %0d%s", strip,
+                             kind, frame, seen.size(), matched, model.size(),
+                             matched < seen.size() && matched < model.size()
+                             ? $sformatf(", then %08h for %08h", seen[matched], model[matched]) : ""));
+          end
+        end
+        PREFIX: begin
+          if (matched != seen.size()) begin
+            report($sformatf("strip %0d type %0d frame %0d: payload word %0d is %08h, not a head of the model's",
+                             strip, kind, frame, matched, seen[matched]));
+          end
+        end
+        EMPTY: begin
+          if (seen.size() != 0) begin
+            report($sformatf("strip %0d type %0d frame %0d: %0d payload words, expected none", strip, kind, frame,
+                             seen.size()));
+          end
+        end
+        default: ;
+      endcase
+    end
+  endtask
+
+  // counters of every strip
+  task automatic check_counters();
+    repeat (40) begin
+      @(posedge hclk);
+    end
+    for (int s = 0; s < STRIPS; s++) begin
+      logic [31:0] lost;
+      logic [31:0] expected[5];
+      logic [11:0] address[5];
+      lost = align_strip >= 0 && s == align_strip + 1 ? 32'(rejoin_frame - cut_frame) : 32'd0;
+      address = '{ADDRESS_FRAME_COUNT, ADDRESS_LOST_LINKS, ADDRESS_DROPPED_POINTS, ADDRESS_EARLY_SOFS,
+                  ADDRESS_STATUS};
+      expected = '{32'(expected_frames(s)), lost, 32'd0, 32'd0, {28'd0, lost != 0, 3'b001}};
+      for (int i = 0; i < 5; i++) begin
+        logic [31:0] value;
+        strip_read(s, address[i], value);
+        if (address[i] == ADDRESS_LOST_LINKS && align_strip >= 0 && s == align_strip + 1) begin
+          $display("strip %0d: LOST_LINKS %0d", s, value);
+        end
+        if (value !== expected[i]) begin
+          report($sformatf("strip %0d register %03h reads %08h, expected %08h", s, address[i], value,
+                           expected[i]));
+        end
+      end
+    end
+  endtask
+
+  task automatic finish_align();
+    bit reached;
+    await_frame_counts(reached);
+    if (reached) begin
+      drain();
+      while (cycle - last_transfer < 2000) begin
+        @(posedge clk);
+      end
+    end
+    capturing = 1'b0;
+    compare_frames();
+    check_counters();
+  endtask
+
+  // One readout feeds all four strips and the east end is always ready. Pixels without depth_sof come before
+  // frame 0 at power-up, or, with +strip, before frame 1 once that strip has been reset after frame 0 and has
+  // its configuration again. Nothing is lost and every frame pairs as without them.
+  task automatic run_stray();
+    int strip;
+    strip = -1;
+    stray_pixels = $urandom_range(4, 1);
+    void'($value$plusargs("strip=%d", strip));
+    void'($value$plusargs("stray=%d", stray_pixels));
+    if (strip < -1 || strip > 2 || u_case.frames != 3 || stray_pixels < 1) begin
+      report("stray needs a case of three frames, +strip=0, 1 or 2 or none and +stray=1 or more");
+      return;
+    end
+    start_align(strip, 1, 1);
+    coupled = 1'b1;
+    stray_frame = strip < 0 ? 0 : 1;
+    open_frames = strip < 0 ? 1 << 30 : 1;
+    $display("%0d pixels without depth_sof before frame %0d", stray_pixels, stray_frame);
+    configure_all();
+    fork
+      feed_all();
+      if (strip >= 0) begin
+        await_frame_zero();
+        pulse_reset(strip);
+        await_configured(strip);
+        open_frames = 1 << 30;
+      end
+    join_none
+    finish_align();
+  endtask
+
+  // Independent feeds. Frame 0 ends on every strip, then frames 1 to 3 are offered at once, slowly to strips 0
+  // to +strip and at full speed to the strips east of it. The strip is reset once its east neighbour takes the
+  // sof of frame 2, while it is still inside frame 1 itself, and its feed goes on with the rest of frame 1. The
+  // neighbour loses the rest of frame 1 and pairs frames 2 and 3 with the strip's first two since the reset.
+  task automatic run_east_ahead();
+    int strip;
+    strip = 1;
+    void'($value$plusargs("strip=%d", strip));
+    if (strip < 0 || strip > 2 || u_case.frames != 4) begin
+      report("east_ahead needs a case of four frames and +strip=0, 1 or 2");
+      return;
+    end
+    start_align(strip, 1, 2);
+    for (int s = 0; s < STRIPS; s++) begin
+      slow[s] = s <= strip;
+    end
+    open_frames = 1;
+    configure_all();
+    fork
+      feed_all();
+      begin
+        await_frame_zero();
+        open_frames = 1 << 30;
+        while (frames_admitted[strip + 1] < 3) begin
+          @(negedge clk);
+        end
+        $display("strip %0d takes the sof of frame 2, strip %0d has taken %0d pixels of frame 1 and passed on %0d rows",
+                 strip + 1, strip, pixels_sent[strip] - u_case.frame_start[1], link_rows[strip + 1]);
+        if (frames_admitted[strip] != 2 || link_first_rows[strip + 1] != 2
+            || link_rows[strip + 1] >= u_case.frame_rows[1]) begin
+          report($sformatf("strip %0d is no longer inside frame 1 at its reset", strip));
+        end
+        pulse_reset(strip);
+      end
+    join_none
+    finish_align();
+  endtask
+
+  // As east_ahead, but the strips east of +strip are the slow ones. The strip is reset once it takes the sof of
+  // frame 2, before its east neighbour does and before it has passed on the last row of frame 1, so it drops
+  // frames 1 and 2. The neighbour loses the rest of frame 1, has no pairs in frame 2 and pairs frame 3.
+  task automatic run_west_ahead();
+    int strip;
+    strip = 0;
+    void'($value$plusargs("strip=%d", strip));
+    if (strip < 0 || strip > 2 || u_case.frames != 4) begin
+      report("west_ahead needs a case of four frames and +strip=0, 1 or 2");
+      return;
+    end
+    start_align(strip, 1, 3);
+    for (int s = 0; s < STRIPS; s++) begin
+      slow[s] = s > strip;
+    end
+    open_frames = 1;
+    configure_all();
+    fork
+      feed_all();
+      begin
+        await_frame_zero();
+        open_frames = 1 << 30;
+        while (frames_admitted[strip] < 3) begin
+          @(negedge clk);
+        end
+        $display("strip %0d takes the sof of frame 2 with %0d rows of frame 1 passed on, strip %0d at pixel %0d",
+                 strip, link_rows[strip + 1], strip + 1, pixels_sent[strip + 1] - u_case.frame_start[1]);
+        if (frames_admitted[strip + 1] != 2 || link_first_rows[strip + 1] != 2
+            || link_rows[strip + 1] >= u_case.frame_rows[1]) begin
+          report($sformatf("strip %0d is not behind strip %0d in frame 1 at the reset", strip + 1, strip));
+        end
+        pulse_reset(strip);
+      end
+    join_none
+    finish_align();
+  endtask
+
   initial begin
     int seed;
     void'($value$plusargs("test=%s", test));
@@ -1210,6 +1699,9 @@ module barbtail_row_tb;
         "lockstep": run_lockstep();
         "rejoin": run_rejoin();
         "cut": run_cut();
+        "stray": run_stray();
+        "east_ahead": run_east_ahead();
+        "west_ahead": run_west_ahead();
         default: report({"unknown test ", test});
       endcase
     end
