@@ -323,7 +323,7 @@ release 1.1 and passes on the mended RTL.
    * - L4
      - After a core reset of one strip between frames, its neighbour's next frame was ``DEAD`` and held the reset
        strip's first-row record, which shifted pairing by a frame or hung the row.
-     - As L3. A reset that cuts a frame in progress is handled by the cut record (L7 and L8).
+     - As L3. A reset that cuts a frame in progress is handled by the frame index (L7 and L8).
      - ``row +test=rejoin`` with strips 0, 1 and 2, shared readout and independent feeds
    * - L5
      - A fabric reset alone could load the reset configuration into the core, when the skewed clears of
@@ -354,17 +354,52 @@ the defects below. Each has a test or check that fails on release 1.2 and passes
    * - L7
      - A core reset of strip 1 or 2 in the first rows of a frame left the west neighbour's first-row record of
        that frame waiting at the reset strip, which had dropped the frame. The shared readout stopped.
-     - A pixel discarded after a core reset marks a cut frame. Until the next admission the reset instance
-       takes and drops west first-row records.
+     - Each west first-row record is compared with the frame index of the running frame, which survives a
+       core reset alone. The reset instance takes and drops the records of the frames that it dropped.
      - ``make row-cut``, strips 1 and 2, ``PAIR_EN`` at 1 and at 0
    * - L8
      - A core reset of strip 0 just after it took a frame's sof left strip 1 pairing that frame with strip 0's
        next one, so strip 1's local FIFO filled and the shared readout stopped.
-     - The reset instance sends a cut record after its restart record. The neighbour's last admitted frame
-       begins in ``DEAD``, or stops pairing if it runs.
+     - The restart record counts the frames that the reset dropped before their first-row records had left,
+       and the neighbour begins those frames in ``DEAD``.
      - ``make row-cut``, strip 0, and the neighbours of strips 1 and 2
    * - L9
      - The ECO delayed whole leaves by their mean arrival, so single flip-flops stayed up to 0.515 ns ahead of the
        latest at the slow corner.
      - The ECO puts a buffer ahead of the clock pins of every flip-flop more than 0.44 ns ahead of the latest.
      - ``make clock-check`` at the slow corner
+
+Defects of release 1.3
+----------------------
+
+Simulation of release 1.3 at the ports of the row with legal input showed the defects below. The first three
+have runs that fail on release 1.3 and pass on the design with the frame index.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 30 25
+
+   * - ID
+     - Case
+     - Change
+     - Covered by
+   * - L10
+     - Pixels without ``depth_sof`` after power-up or after a core reset between frames made the link take a
+       frame as cut that no instance had lost, and a shared readout stopped.
+     - Discarded pixels play no part. The link compares frame indices (L7, L8).
+     - ``make row-align``, test ``stray``, power-up and strips 0, 1 and 2
+   * - L11
+     - With independent feeds, an east neighbour that had admitted the frame after the one that the reset cut
+       began that frame in ``DEAD`` and then paired one frame apart.
+     - The restart record counts the frames that the reset dropped, and only those begin in ``DEAD``.
+     - ``make row-align``, test ``east_ahead``, strips 0, 1 and 2
+   * - L12
+     - With independent feeds, a reset instance that had admitted the next frame before its east neighbour
+       paired one frame apart from it, and the row stopped on a frame that it never ran.
+     - As L11.
+     - ``make row-align``, test ``west_ahead``, strips 0, 1 and 2
+   * - L13
+     - The interface and specification did not say when a west restart record suppressed the cut record.
+     - There is no cut record. The specification's sections Frame index and Restart rules give what the
+       restart record carries and when it ends a frame.
+     - the documents

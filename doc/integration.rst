@@ -146,8 +146,9 @@ instance reset pins of its own, each through one buffer, and a chip can do the s
      - The core asks the register file for a fresh copy of the committed configuration and takes no pixel
        until it has arrived. It sends a restart record east on the boundary link and a restart header on the
        result chain, and its east neighbour stops pairing for the rest of a live frame and counts a lost link.
-       Pixels of a frame that the reset cut are discarded, a cut record follows the restart record, and the
-       neighbour pairs nothing in that frame either. The next frame starts at the next ``depth_sof``.
+       Pixels of a frame that the reset cut are discarded, and the next frame starts at the next
+       ``depth_sof``. The frames that the reset dropped have no pairs at either neighbour, and every later
+       frame pairs with the same camera frame.
    * - ``hresetn``
      - ``ahb_hreadyout`` is 1 and ``ahb_hresp`` 0, and the bus is ignored. The depth and chain ports are not
        affected.
@@ -158,6 +159,8 @@ The outcome at each port is given in *Barbtail-DPU interface*, section Resets of
 each order in which the four instances leave their core resets in its section Reset release order. At power-up
 the chip must offer the first ``depth_sof`` to an instance only after all four have left their core resets and
 read ``CORE_CONFIGURED`` as 1, so that no instance begins its first frame while a neighbour is still in reset.
+Both resets of every instance must be asserted together at power-up, because only that clears the frame index
+that keeps neighbours on the same camera frame (*Barbtail-DPU specification*, section Frame index).
 
 Configuration
 -------------

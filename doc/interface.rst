@@ -318,8 +318,8 @@ Registers
      - ``LOST_LINKS``
      - RO
      - 0
-     - [15:0] frames with ``PAIR_EN`` at 1 whose pairing a restart or cut record ended (specification,
-       Restart rules)
+     - [15:0] frames with ``PAIR_EN`` at 1 whose pairing a restart record ended or that began without a west
+       frame (specification, Frame index and Restart rules)
    * - 0x088
      - ``DROPPED_POINTS``
      - RO
@@ -439,7 +439,7 @@ payload bits.
    * - Bits
      - Field
    * - [23:22]
-     - type: 0 cut, 1 row, 2 first row, 3 restart
+     - type: 1 row, 2 first row, 3 restart (0 is not used)
    * - [21:13]
      - label of the point at owned index 255
    * - [12:11]
@@ -447,7 +447,10 @@ payload bits.
    * - [10:0]
      - ``depth16 = min(rnd(d, 4), 2047)``, depth in 16 mm units
 
-An unlabeled point gives class 0, label 0 and ``depth16`` 0. A restart or cut record has all other bits at 0.
+An unlabeled point gives class 0, label 0 and ``depth16`` 0. Row 0 has no normals, so every first-row record is
+``800000``. A restart record carries in [5:0] the number of frames that the core reset dropped before their
+first-row records had left (specification, Frame index), and its other bits are 0. A record of type 0 is taken
+and dropped.
 
 Colliding requests
 ------------------
@@ -501,15 +504,14 @@ two-stage synchronizer, so the core ports stay as in reset for two ``clk`` cycle
        ``depth_sof``, which is admitted as a new frame
    * - ``west_bnd_*``
      - ``west_bnd_ready`` 0
-     - row records are dropped and a first-row record waits, until the grower begins a frame. Once a pixel has
-       been discarded, first-row records are taken and dropped until the next admission
+     - row records are dropped, and a first-row record waits until the grower begins its frame. A first-row
+       record of a frame earlier than the next one is taken and dropped
    * - ``west_res_*``
      - ``west_res_ready`` 0
      - payload words are dropped until the first west header, which is forwarded with what follows
    * - ``east_bnd_*``
      - ``east_bnd_valid`` 0
-     - the first record is a restart record, and a cut record follows once a pixel has been discarded before
-       the next admission
+     - the first record is a restart record, with the count of the frames that the reset dropped
    * - ``east_res_*``
      - ``east_res_valid`` 0
      - the first word is a restart header, sent once the configuration copy has arrived
@@ -524,7 +526,8 @@ two-stage synchronizer, so the core ports stay as in reset for two ``clk`` cycle
        their values
 
 A set committed during the core reset reaches the core after the reset, possibly after one older set, and the
-first frame uses whichever set has arrived at its admission. The frame number restarts at 0.
+first frame uses whichever set has arrived at its admission. The frame number restarts at 0, and the frame
+index of the boundary link is kept (specification, Frame index).
 
 .. list-table:: Fabric reset (``hresetn``) alone
    :header-rows: 1
@@ -540,7 +543,7 @@ first frame uses whichever set has arrived at its admission. The frame number re
        mirrored counter is seen not 0
    * - depth and chain ports
      - unaffected
-     - unaffected, and the core keeps its configuration
+     - unaffected, and the core keeps its configuration and its frame index
 
 Both ends of the configuration handshake restart from zero, and nothing is sent to the core until the next
 ``COMMIT``. A set in transfer when the fabric reset arrives may be lost, and the core then keeps the set it held.
@@ -569,31 +572,27 @@ neighbours, by the state of the east instance at that moment.
    * - East neighbour when the record arrives
      - Outcome at the east neighbour
    * - in reset, or not yet begun a frame since its own reset
-     - The record waits at the west port while the neighbour is in reset and is then ignored. No link is
-       lost, and the first frames of both pair.
+     - The record waits at the west port while the neighbour is in reset and is then taken. No link is lost,
+       and the first frames of both pair.
    * - in its first frame since its reset, waiting for the first row (the west instance left reset after
        the neighbour had begun that frame)
-     - With ``PAIR_EN`` at 1, the frame has no pairs, ``LOST_LINKS`` counts one and ``LINK_LOST`` is set,
-       and the first-row record of the west instance's first frame waits until the neighbour begins its next
-       frame. With ``PAIR_EN`` at 0 the record is ignored.
+     - The count is 0, so the frame goes on waiting and pairs with the west instance's first frame, which has
+       the same index. No link is lost.
    * - between two frames (a core reset of the west instance after the neighbour has ended the frame that
        both ran)
-     - The record is ignored and no link is lost. The west instance's first frame after the reset pairs with
-       the neighbour's next frame. When the reset cut a frame that both had admitted, the west instance's cut
-       record makes that frame begin with no pairs, and ``LOST_LINKS`` counts it with ``PAIR_EN`` at 1.
+     - No link is lost in the frames that both ran. A frame that the reset dropped begins with no pairs at
+       the neighbour, and ``LOST_LINKS`` counts it with ``PAIR_EN`` at 1. The west instance's first frame after
+       the reset pairs with the neighbour's frame of the same index.
    * - pairing a frame that the west instance had begun (a core reset of the west instance in mid-frame)
-     - With ``PAIR_EN`` at 1, the rest of the frame has no pairs and ``LOST_LINKS`` counts one. A frame that
-       the neighbour has admitted but not begun was cut in the west instance too, and its cut record makes
-       that frame begin with no pairs. The west instance takes up the next frame at its ``depth_sof``, and the
-       frames that follow pair as before.
+     - With ``PAIR_EN`` at 1, the rest of the frame has no pairs and ``LOST_LINKS`` counts one. Frames that
+       the reset dropped before their first-row records had left begin with no pairs. The west instance
+       takes up the next frame at its ``depth_sof``, and its frames pair with the neighbour's frames of the
+       same index.
 
-The link carries no frame identity. It keeps neighbours on the same camera frame under a shared readout, which
-admits each frame in every instance at about the same time (specification, Boundary link). With releases as in
-the second row, or a core reset while the instances are fed independently, the neighbour can pair each of its
-frames with another frame of the west instance. The east instance of the row has no east neighbour, and its
-restart and cut records leave at ``east_bnd``.
+The frame index keeps neighbours on the same camera frame in every row of the table, with a shared readout or
+independent feeds (specification, Frame index). The east instance of the row has no east neighbour, and its
+restart records leave at ``east_bnd``.
 
-Every core reset of a row must therefore be released before any instance is given its first
-``depth_sof``. Any order and any spread of the releases within that window give the outcome of the first
-row of the table. The same holds when every instance of the row is reset between frames and all are
-released before any of them is given its next ``depth_sof``.
+The frame index of an instance is cleared only while ``rst_n`` and ``hresetn`` are both low, so both must be
+asserted together at power-up. Asserting both of one instance together while the others run restarts its index
+at 0, and its frames then pair with other camera frames until the whole row is reset together.

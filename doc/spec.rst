@@ -407,9 +407,19 @@ A held record stays at the west neighbour, so a core reset of the receiving inst
      - ``LIVE``
      - ``DEAD``
      - ``IDLE``
-   * - first row
+   * - first row of the running frame
      - taken once a local record waits, west row 0 (``PAIR_EN`` 0: dropped), state ``LIVE``
+     - not possible
+     - dropped
+     - held
+   * - first row of an earlier frame
+     - dropped
+     - dropped
+     - dropped
+     - dropped
+   * - first row of a later frame
      - held (``west_bnd_ready`` 0)
+     - held
      - held
      - held
    * - row
@@ -418,15 +428,14 @@ A held record stays at the west neighbour, so a core reset of the receiving inst
      - dropped
      - dropped
    * - restart
+     - state ``DEAD``, ``LOST_LINKS`` + 1, local FIFO flushed if the west has dropped the running frame
+       (``PAIR_EN`` 0: ignored)
      - state ``DEAD``, ``LOST_LINKS`` + 1, local FIFO flushed (``PAIR_EN`` 0: ignored)
-     - state ``DEAD``, ``LOST_LINKS`` + 1, local FIFO flushed (``PAIR_EN`` 0: ignored)
      - ignored
      - ignored
-   * - cut
-     - state ``DEAD``, ``LOST_LINKS`` + 1 (``PAIR_EN`` 0: not counted), local FIFO flushed
-     - state ``DEAD``, ``LOST_LINKS`` + 1 (``PAIR_EN`` 0: not counted), local FIFO flushed
-     - ignored
-     - ignored
+
+In ``IDLE`` the running frame is the next frame that the grower will begin. A restart record always adds its
+count to the west index (Frame index), in every state.
 
 While the state is ``WAIT_FIRST`` or ``LIVE`` and ``PAIR_EN`` is 1, a full local FIFO stalls the grower, and no
 record is dropped. In ``DEAD`` and ``IDLE`` the local records are dropped. At the grower's frame end in ``LIVE``,
@@ -451,50 +460,66 @@ leaves its current frame once its local records are paired, which needs only wes
 first-row record on the link, so the frame edge adds no cycle either.
 
 The argument assumes that both neighbours run all frames. A west neighbour that is reset discards the rest of
-its frame, so the east must not wait for its records. A restart record that reaches the east in ``WAIT_FIRST``
-or ``LIVE`` therefore ends pairing for the rest of that frame, and the first-row record that the west sends next
-waits for the east's next frame. A restart record that reaches the east between frames ends nothing, because the
-west's first frame after the reset is then the east's next frame, unless the reset also cut a frame that the east
-has admitted. The cut record that follows then makes that frame begin in ``DEAD``.
+its frame, so the east must not wait for its records. A restart record that reaches the east in ``LIVE``
+therefore ends pairing for the rest of that frame, and so does one in ``WAIT_FIRST`` when the west has dropped
+the frame. The frames that the west has dropped begin in ``DEAD``, and the first-row record that the west sends
+next waits for the frame of the same index.
 
-The link carries no frame identity. It keeps the neighbours on the same camera frame by the order of frames and
-by the shared readout, which admits each frame in every instance at about the same time. After a core reset
-that cut a frame at the depth port, the west first-row records that arrive before the next admission belong to
-frames that the instance has dropped, and the frame that the west cut is the one that its east neighbour admitted
-last (Restart rules). With a shared readout, a core reset of one instance alone therefore keeps every later frame
-of both neighbours paired with the same camera frame and hangs no row. Two cases remain outside this:
+Frame index
+-----------
 
-* With independent feeds the instances admit frames at unrelated times, so a core reset in mid-frame can make
-  the neighbours pair frames one apart. The feeds do not stop each other, so the row does not hang.
-* A core reset that falls after the depth port has taken the last pixel of a frame and before the link has taken
-  the west's first-row record of that frame cuts nothing at the port. The grower can lag its input that far only
-  in frames of about ten rows or fewer, when it begins the frame late. The reset instance then holds the
-  record, and under a shared readout the row stops.
+Every instance counts the ``depth_sof`` pixels that it takes, modulo 64. The count is cleared only while
+``rst_n`` and ``hresetn`` are both low, so it survives a core reset alone and a fabric reset alone. Every
+instance of a row takes the sof of every camera frame, whether one readout feeds all four or each is fed
+independently, so this frame index names the same camera frame in all four instances. A frame takes the count
+at its admission, and the first frame after a core reset therefore takes the count at the reset's release.
+
+Two more counts survive a core reset alone. The sending side counts its own first-row records that the east
+neighbour has taken. The receiving side keeps the west index, the frame index of the next first-row record
+from the west, which moves on by one for each west first-row record taken. Both counts move at the
+``bnd_valid`` and ``bnd_ready`` handshake, which the two neighbours see on the same ``clk`` edge, so a core
+reset at either end leaves them in step. The first-row record itself carries no index.
+
+After a core reset an instance sends a restart record whose count is the number of frames that it had admitted
+and whose first-row records had not been taken by its east neighbour. Those frames are lost with the reset.
+The receiving side adds the count to its west index, which then holds the index of the first frame that the
+reset instance will run.
+
+A west first-row record is compared with the running frame, that is, the frame that the grower runs or, in
+``IDLE``, the next one it will begin. An earlier record belongs to a frame that this instance has dropped, or
+has ended while the west was slower, and is taken and dropped in any state. A record of the running frame is
+used in ``WAIT_FIRST`` and dropped in ``DEAD``, and a later record is held until the grower begins that frame.
+At the grower's frame start the frame begins in ``DEAD`` if its index is earlier than the west index, and
+``LOST_LINKS`` counts it with ``PAIR_EN`` at 1.
+
+A core reset of one instance at any moment therefore costs the pairs of the frames that the reset instance had
+admitted and not finished, at both neighbours, and the rest of the east neighbour's frame in which the restart
+record arrives in ``LIVE``. Every later frame of both neighbours pairs with the same camera frame, with a shared
+readout or independent feeds, and no row hangs. Pixels offered without ``depth_sof`` play no part.
+
+Indices are compared modulo 64, which holds because neighbours are never more than a few frames apart. When
+both resets of one instance are asserted together while the others run, its frame index restarts at 0, and
+its neighbours pair its frames with other camera frames until the whole row has been reset together. The index
+is cleared by the two synchronized resets together, so a core reset that is asserted at the edge on which a
+fabric reset of the same instance is released can clear it as well. A restart
+record that reaches the east neighbour in ``LIVE`` counts a lost link even when the west had already sent every
+row of that frame.
 
 Restart rules
 -------------
 
 An instance leaving a core reset sends one restart record as its first boundary record, and one restart header
-(length 0) as its first result chain word. The header carries ``CHAIN_ID``, so it leaves as soon as the
-configuration copy has arrived, without waiting for west traffic. It closes any packet that the reset cut in
-the east neighbour, and the instances downstream then find the next packet boundary. The instance drops west
-payload words until the first west header. Until its grower begins a frame, it drops west row records and holds
-a west first-row record.
+(length 0) as its first result chain word. The restart record carries the count of dropped frames (Frame index).
+The header carries ``CHAIN_ID``, so it leaves as soon as the configuration copy has arrived, without waiting for
+west traffic. It closes any packet that the reset cut in the east neighbour, and the instances downstream then
+find the next packet boundary. The instance drops west payload words until the first west header. Until its
+grower begins a frame, it drops west row records and west first-row records of frames earlier than its next
+frame, and holds any other west first-row record.
 
-A pixel that the instance discards after its core reset and before it admits a frame shows that the reset cut a
-frame in progress. The instance then sends one cut record after the restart record, and until its next admission
-it takes and drops every west first-row record, because those belong to the frame that it cut or to the frame
-that its grower ran.
-
-An east neighbour that receives the restart record in ``WAIT_FIRST`` or ``LIVE`` of a frame with ``PAIR_EN`` at 1
-stops pairing for the rest of that frame (``DEAD``) and counts the loss in ``LOST_LINKS``. It ignores a restart
-record between frames, in ``DEAD`` and in a frame with ``PAIR_EN`` at 0. Every instance sends one after power-up,
-which its neighbour receives between frames.
-
-A cut record marks the frame that the east neighbour admitted last. If its grower has not begun that frame, the
-frame begins in ``DEAD``. Otherwise the running frame stops pairing in ``WAIT_FIRST`` or ``LIVE``, whatever
-``PAIR_EN``, so that the west's next first-row record waits for the next frame. ``LOST_LINKS`` counts each such
-frame with ``PAIR_EN`` at 1.
+An east neighbour that receives the restart record in ``LIVE`` of a frame with ``PAIR_EN`` at 1 stops pairing
+for the rest of that frame (``DEAD``) and counts the loss in ``LOST_LINKS``. It does the same in ``WAIT_FIRST``
+if the index of the frame is earlier than the west index after the count has been added. It ignores a restart
+record in any other case. Every instance sends one after power-up, with a count of 0.
 
 Frame control
 -------------
