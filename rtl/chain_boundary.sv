@@ -173,7 +173,7 @@ module chain_boundary
   link_state_t state;
   link_state_t state_next;
   logic [3:0] count_next;
-
+  logic begin_dead;
   // records are kept from the frame start on, so the first one is never lost to the state change
   assign own_keep = pair_en && (state == WAIT_FIRST || state == LIVE || (frame_begin && !begin_dead));
   assign own_first_ready = !own_keep || (own_count != 4'(OWN_FIFO_DEPTH));
@@ -417,8 +417,8 @@ module chain_boundary
     return 6'(index - reference) >= 6'd32;
   endfunction
 
-  // the west has dropped every frame before its next first-row record
-  logic begin_dead;
+  // a frame before the west's next first-row record was dropped by the west, so it
+  // begins in DEAD
 
   assign begin_dead = earlier(begin_index, west_index);
 
