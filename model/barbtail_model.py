@@ -675,10 +675,13 @@ class Barbtail:
         return self.west_records[0] if self.west_records else None
 
     def restart_ends_pairing(self):
-        return self.link_state == LINK_LIVE or (
-            self.link_state == LINK_WAIT_FIRST and earlier(self.link_index, self.west_index))
+        # a restart ahead of the first frame is the power-up one of the west, which came between frames
+        return self.link_state == LINK_LIVE or (self.link_state == LINK_WAIT_FIRST and self.frames)
 
     def lose_link(self, fifo):
+        # the west's next first-row record is then of a later frame than the one that ends here
+        if earlier(self.west_index, self.link_index + 1):
+            self.west_index = (self.link_index + 1) & INDEX_MASK
         self.link_state = LINK_DEAD
         self.lost_links += 1
         self.link_lost = True

@@ -34,8 +34,8 @@ class RowStrip(Barbtail):
     Restart records that wait at the head of the west queue when a frame begins reached the instance between
     frames. They move the west index by their counts before the frame decides whether it begins dead. Only
     late_west_restart, set when the west instance left its power-up reset after this one had begun that
-    frame, makes the restart record arrive in WAIT_FIRST. Its count is 0, so the frame goes on waiting for
-    the west's first-row record of the same frame.
+    frame, makes the restart record arrive in WAIT_FIRST, where with PAIR_EN at 1 the frame runs without pairs
+    and counts a lost link, and the west's first-row record of that frame is then taken and dropped.
     """
 
     def __init__(self):
@@ -58,14 +58,24 @@ class RowStrip(Barbtail):
             return None
         return self.west_records[0]
 
+    def restart_ends_pairing(self):
+        return self.link_state in (LINK_WAIT_FIRST, LINK_LIVE)
+
     def pair_frame(self, own_records, config):
         pairs = []
         fifo = deque()
-        if not self.late_west_restart:
-            while self.west_records and self.west_records[0] >> 22 == RECORD_RESTART:
-                self.take_restart(self.west_records.popleft())
+        late = self.late_west_restart
         self.late_west_restart = False
+        waiting = []
+        while self.west_records and self.west_records[0] >> 22 == RECORD_RESTART:
+            waiting.append(self.west_records.popleft())
+        for record in waiting if not late else []:
+            self.take_restart(record)
         self.begin_link(config)
+        for record in waiting if late else []:
+            self.take_restart(record)
+            if config.pair_enable and self.link_state == LINK_WAIT_FIRST:
+                self.lose_link(fifo)
         for row, own in enumerate(own_records):
             if config.pair_enable and self.link_state != LINK_DEAD:
                 fifo.append((row, own))

@@ -364,10 +364,9 @@ def with_stray_words(index, records, words):
         return records, words
     rows = CHAIN_ROWS
 
-    # the west restarts after row 5 of frame 0, then again before its first row of frame 1, which it had
-    # admitted, so the second restart record counts one dropped frame
+    # the west restarts after row 5 of frame 0, then again before its first row of frame 1
     restart = model.RESTART_RECORD
-    edited = records[:1 + 6] + [restart, model.restart_record(1)] + records[1 + 2 * rows:]
+    edited = records[:1 + 6] + [restart, restart] + records[1 + 2 * rows:]
 
     # stray payload before the first header and after the restart header, a packet that the
     # next header closes short, and a stray word after a complete packet

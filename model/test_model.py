@@ -259,15 +259,16 @@ def test_dropped_frame_begins_dead():
     assert not east.west_records
 
 
-def test_late_west_restart_keeps_the_first_frame():
+def test_late_west_restart_pairs_one_frame_late():
     rows = 10
     first, pixels = plane_frames(rows, 3)
     writes = {strip: strip_writes(strip, rows, first, model.CTRL_PAIR_EN if strip else 0) for strip in range(2)}
     frames = [FrameInput(frame, writes if index == 0 else {}) for index, frame in enumerate(pixels)]
     east = Row(2).run(frames, late={0})
-    assert [len(frame.pairs) for frame in east.frames] == [rows - 6, rows - 6, rows - 6]
-    assert east.read(model.ADDRESS_LOST_LINKS) == 0
-    assert not east.west_records
+    assert [len(frame.pairs) for frame in east.frames] == [0, rows - 6, rows - 6]
+    assert east.read(model.ADDRESS_LOST_LINKS) == 1
+    # the west's frame 0 pairs with the east's frame 1, so the west's last frame is left over
+    assert len(east.west_records) == rows
 
 
 def test_frame_without_pairs_leaves_the_next_first_row():

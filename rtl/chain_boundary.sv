@@ -359,6 +359,9 @@ module chain_boundary
   logic east_first_taken;
   logic west_first_take;
   logic west_restart_take;
+  logic restart_in_live;
+  logic west_floor;
+  logic [5:0] frame_index;
 
   assign east_first_taken = east_valid && east_bnd_ready && east_data[23:22] == BND_FIRST_ROW;
   assign west_first_take = west_take && west_bnd_data[23:22] == BND_FIRST_ROW;
@@ -380,6 +383,8 @@ module chain_boundary
         west_index <= west_index + 6'd1;
       end else if (west_restart_take) begin
         west_index <= west_index + west_bnd_data[5:0];
+      end else if (west_floor) begin
+        west_index <= frame_index + 6'd1;
       end
     end
   end
@@ -390,7 +395,6 @@ module chain_boundary
   // own frames since the core reset
   logic index_fixed;
   logic [5:0] next_index;
-  logic [5:0] frame_index;
   logic [5:0] begin_index;
 
   assign begin_index = index_fixed ? next_index : admit_index;
@@ -437,7 +441,6 @@ module chain_boundary
   logic closing;
   logic pairing;
   logic first_dropped;
-  logic restart_in_live;
   logic [5:0] reference;
   logic first_late;
 
@@ -477,7 +480,7 @@ module chain_boundary
         end
         BND_RESTART: begin
           west_done = 1'b1;
-          restart_in_live = pair_en && (state == LIVE || (state == WAIT_FIRST && earlier(frame_index, west_index)));
+          restart_in_live = pair_en && (state == LIVE || state == WAIT_FIRST);
         end
         default: begin
           west_done = 1'b1;
@@ -485,6 +488,10 @@ module chain_boundary
       endcase
     end
   end
+
+  // A restart that ends the running frame counts that frame as dropped at the west as well, even with a count of
+  // 0, so the west's next first-row record is taken to be of a later frame.
+  assign west_floor = restart_in_live && earlier(west_index, frame_index + 6'd1);
 
   assign pair_fire = pairing && match && pair_space;
   assign own_pop = pairing && west_done;
@@ -512,15 +519,19 @@ module chain_boundary
   logic [5:0] frame_index_next;
   logic [5:0] reference_next;
   logic first_late_next;
+  logic [5:0] west_index_next;
+
+  assign west_index_next = west_floor ? frame_index + 6'd1 : west_index;
 
   assign frame_index_next = frame_begin ? begin_index : frame_index;
   assign reference_next = state_next == IDLE ? begin_index : frame_index_next;
-  assign first_late_next = earlier(west_index, reference_next) || (state_next == DEAD && west_index == frame_index_next);
+  assign first_late_next = earlier(west_index_next, reference_next)
+                           || (state_next == DEAD && west_index_next == frame_index_next);
 
   always_comb begin
     case (west_bnd_data[23:22])
       BND_FIRST_ROW: west_usable = first_late_next
-                                   || (state_next == WAIT_FIRST && west_index == frame_index_next
+                                   || (state_next == WAIT_FIRST && west_index_next == frame_index_next
                                        && !ending_next && (!pair_en || count_next != 4'd0));
       BND_ROW: west_usable = state_next != LIVE || !pair_en || count_next != 4'd0;
       default: west_usable = 1'b1;

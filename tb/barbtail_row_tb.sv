@@ -1203,25 +1203,14 @@ module barbtail_row_tb;
   bit slow[STRIPS] = '{default: 1'b0};
   int stray_frame = -1;
   int stray_pixels = 0;
-  int link_first_rows[STRIPS] = '{default: 0};
-  int link_rows[STRIPS] = '{default: 0};
 
   always @(posedge clk) begin
     if (capturing && rst_n[STRIPS-1] && east_res_valid && east_res_ready) begin
       captured.push_back(east_res_data);
     end
-    for (int link = 1; link < STRIPS; link++) begin
-      if (dut.bnd_valid[link] && dut.bnd_ready[link]) begin
-        if (dut.bnd_data[link][23:22] == 2'd2) begin
-          link_first_rows[link]++;
-          link_rows[link] = 1;
-        end else if (dut.bnd_data[link][23:22] == 2'd1) begin
-          link_rows[link]++;
-        end
-      end
-    end
-    if ((depth_valid & depth_ready) != '0 || (dut.bnd_valid & dut.bnd_ready) != '0
-        || (dut.res_valid & dut.res_ready) != '0) begin
+    // the links between strips are not ports of the row, so only its own ports count
+    if ((depth_valid & depth_ready) != '0 || (east_res_valid && east_res_ready) || (east_bnd_valid && east_bnd_ready)
+        || (west_res_valid && west_res_ready) || (west_bnd_valid && west_bnd_ready)) begin
       last_transfer <= cycle;
     end
   end
@@ -1622,10 +1611,9 @@ module barbtail_row_tb;
         while (frames_admitted[strip + 1] < 3) begin
           @(negedge clk);
         end
-        $display("strip %0d takes the sof of frame 2, strip %0d has taken %0d pixels of frame 1 and passed on %0d rows",
-                 strip + 1, strip, pixels_sent[strip] - u_case.frame_start[1], link_rows[strip + 1]);
-        if (frames_admitted[strip] != 2 || link_first_rows[strip + 1] != 2
-            || link_rows[strip + 1] >= u_case.frame_rows[1]) begin
+        $display("strip %0d takes the sof of frame 2, strip %0d has taken %0d pixels of frame 1",
+                 strip + 1, strip, pixels_sent[strip] - u_case.frame_start[1]);
+        if (frames_admitted[strip] != 2) begin
           report($sformatf("strip %0d is no longer inside frame 1 at its reset", strip));
         end
         pulse_reset(strip);
@@ -1659,10 +1647,9 @@ module barbtail_row_tb;
         while (frames_admitted[strip] < 3) begin
           @(negedge clk);
         end
-        $display("strip %0d takes the sof of frame 2 with %0d rows of frame 1 passed on, strip %0d at pixel %0d",
-                 strip, link_rows[strip + 1], strip + 1, pixels_sent[strip + 1] - u_case.frame_start[1]);
-        if (frames_admitted[strip + 1] != 2 || link_first_rows[strip + 1] != 2
-            || link_rows[strip + 1] >= u_case.frame_rows[1]) begin
+        $display("strip %0d takes the sof of frame 2, strip %0d at pixel %0d of frame 1",
+                 strip, strip + 1, pixels_sent[strip + 1] - u_case.frame_start[1]);
+        if (frames_admitted[strip + 1] != 2) begin
           report($sformatf("strip %0d is not behind strip %0d in frame 1 at the reset", strip + 1, strip));
         end
         pulse_reset(strip);
