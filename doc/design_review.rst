@@ -391,7 +391,7 @@ have runs that fail on release 1.3 and pass on the design with the frame index.
    * - L11
      - With independent feeds, an east neighbour that had admitted the frame after the one that the reset cut
        began that frame in ``DEAD`` and then paired one frame apart.
-     - The restart record counts the frames that the reset dropped, and only those begin in ``DEAD``.
+     - The restart record counts the frames that the reset dropped, and those begin in ``DEAD``.
      - ``make row-align``, test ``east_ahead``, strips 0, 1 and 2
    * - L12
      - With independent feeds, a reset instance that had admitted the next frame before its east neighbour

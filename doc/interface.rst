@@ -576,8 +576,9 @@ neighbours, by the state of the east instance at that moment.
        and the first frames of both pair.
    * - in its first frame since its reset, waiting for the first row (the west instance left reset after
        the neighbour had begun that frame)
-     - The count is 0, so the frame goes on waiting and pairs with the west instance's first frame, which has
-       the same index. No link is lost.
+     - With ``PAIR_EN`` at 1, the frame has no pairs, ``LOST_LINKS`` counts one and ``LINK_LOST`` is set. The
+       neighbour takes that frame as dropped at the west, so the west instance's first frame pairs with the
+       neighbour's next one and the two pair one frame apart. With ``PAIR_EN`` at 0 the record is ignored.
    * - between two frames (a core reset of the west instance after the neighbour has ended the frame that
        both ran)
      - No link is lost in the frames that both ran. A frame that the reset dropped begins with no pairs at
@@ -589,10 +590,14 @@ neighbours, by the state of the east instance at that moment.
        takes up the next frame at its ``depth_sof``, and its frames pair with the neighbour's frames of the
        same index.
 
-The frame index keeps neighbours on the same camera frame in every row of the table, with a shared readout or
-independent feeds (specification, Frame index). The east instance of the row has no east neighbour, and its
+The frame index keeps neighbours on the same camera frame in every row of the table but the second, with a
+shared readout or independent feeds (specification, Frame index). The second row needs a neighbour that has
+begun a frame before the west instance has admitted it, which happens only with independent feeds or releases
+after the first ``depth_sof``. The east instance of the row has no east neighbour, and its
 restart records leave at ``east_bnd``.
 
+Every core reset of a row must therefore be released before any instance is given its first ``depth_sof``.
+Any order and any spread of the releases within that window give the outcome of the first row of the table.
 The frame index of an instance is cleared only while ``rst_n`` and ``hresetn`` are both low, so both must be
 asserted together at power-up. Asserting both of one instance together while the others run restarts its index
 at 0, and its frames then pair with other camera frames until the whole row is reset together.

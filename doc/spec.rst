@@ -428,8 +428,7 @@ A held record stays at the west neighbour, so a core reset of the receiving inst
      - dropped
      - dropped
    * - restart
-     - state ``DEAD``, ``LOST_LINKS`` + 1, local FIFO flushed if the west has dropped the running frame
-       (``PAIR_EN`` 0: ignored)
+     - state ``DEAD``, ``LOST_LINKS`` + 1, local FIFO flushed (``PAIR_EN`` 0: ignored)
      - state ``DEAD``, ``LOST_LINKS`` + 1, local FIFO flushed (``PAIR_EN`` 0: ignored)
      - ignored
      - ignored
@@ -460,9 +459,8 @@ leaves its current frame once its local records are paired, which needs only wes
 first-row record on the link, so the frame edge adds no cycle either.
 
 The argument assumes that both neighbours run all frames. A west neighbour that is reset discards the rest of
-its frame, so the east must not wait for its records. A restart record that reaches the east in ``LIVE``
-therefore ends pairing for the rest of that frame, and so does one in ``WAIT_FIRST`` when the west has dropped
-the frame. The frames that the west has dropped begin in ``DEAD``, and the first-row record that the west sends
+its frame, so the east must not wait for its records. A restart record that reaches the east in ``WAIT_FIRST``
+or ``LIVE`` therefore ends pairing for the rest of that frame. The frames that the west has dropped begin in ``DEAD``, and the first-row record that the west sends
 next waits for the frame of the same index.
 
 Frame index
@@ -494,7 +492,7 @@ At the grower's frame start the frame begins in ``DEAD`` if its index is earlier
 
 A core reset of one instance at any moment therefore costs the pairs of the frames that the reset instance had
 admitted and not finished, at both neighbours, and the rest of the east neighbour's frame in which the restart
-record arrives in ``LIVE``. Every later frame of both neighbours pairs with the same camera frame, with a shared
+record arrives in ``WAIT_FIRST`` or ``LIVE``. Every later frame of both neighbours pairs with the same camera frame, with a shared
 readout or independent feeds, and no row hangs. Pixels offered without ``depth_sof`` play no part.
 
 Indices are compared modulo 64, which holds because neighbours are never more than a few frames apart. When
@@ -504,6 +502,13 @@ is cleared by the two synchronized resets together, so a core reset that is asse
 fabric reset of the same instance is released can clear it as well. A restart
 record that reaches the east neighbour in ``LIVE`` counts a lost link even when the west had already sent every
 row of that frame.
+
+A restart record that ends a frame makes the west index at least the index of the next frame, because under a
+shared readout the west instance has then always admitted the frame that ends. With independent feeds the east
+neighbour may have begun a frame that the west instance has not yet admitted. A core reset of the west
+instance at that moment, while the neighbour waits for the frame's first row, makes the neighbour take that
+frame as dropped, and the two then pair frames one apart until one of them is reset again. No run makes this
+case.
 
 Restart rules
 -------------
@@ -516,10 +521,10 @@ find the next packet boundary. The instance drops west payload words until the f
 grower begins a frame, it drops west row records and west first-row records of frames earlier than its next
 frame, and holds any other west first-row record.
 
-An east neighbour that receives the restart record in ``LIVE`` of a frame with ``PAIR_EN`` at 1 stops pairing
-for the rest of that frame (``DEAD``) and counts the loss in ``LOST_LINKS``. It does the same in ``WAIT_FIRST``
-if the index of the frame is earlier than the west index after the count has been added. It ignores a restart
-record in any other case. Every instance sends one after power-up, with a count of 0.
+An east neighbour that receives the restart record in ``WAIT_FIRST`` or ``LIVE`` of a frame with ``PAIR_EN`` at 1
+stops pairing for the rest of that frame (``DEAD``), counts the loss in ``LOST_LINKS`` and raises the west index
+to the index of its next frame if it is lower. It ignores a restart record in any other case, apart from
+adding its count. Every instance sends one after power-up, with a count of 0.
 
 Frame control
 -------------

@@ -37,3 +37,4 @@ link_mend,make signoff at f2b9403 after stage 5_5_ports (macro SIGNOFF PASS; row
 eco_skew_trial,5_3_eco on the routed database of release 1.2 with the per-flip-flop skew step (clock check 0.443 ns at slow),0.202,0.000,0.050,0,0,3114949
 cut_mend_first,make signoff at 75cb137 (macro SIGNOFF PASS; row OPEN on the tool item; four-state did not compile; stopped),0.033,0.000,0.051,0,0,3114949
 cut_mend,make signoff at 1c31839 (macro SIGNOFF PASS; row OPEN on the tool item alone; own checks passed; release: macro PASS row FAIL on the tool item),0.033,0.000,0.051,0,0,3114949
+frame_index,make signoff at fbdec95 (macro FAIL on lock clocks record; row FAIL; not the final RTL),0.017,0.000,0.046,0,0,3114949

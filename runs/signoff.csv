@@ -19,11 +19,11 @@ barbtail_row,core_area_um2,1.33038e+07
 barbtail_row,die_area_um2,1.33678e+07
 barbtail_row,excepted_endpoints,88
 barbtail_row,exceptions,15
-barbtail_row,hold_slack_ns,0.085328
+barbtail_row,hold_slack_ns,0.090537
 barbtail_row,max_delays_ns,28.51
 barbtail_row,period_ns,8.51
 barbtail_row,power_mw,153.418
-barbtail_row,setup_slack_ns,0.224903
+barbtail_row,setup_slack_ns,0.002646
 barbtail_row,synth_cells,0
 barbtail_row,timed_endpoints,1500
 barbtail_row,wire_length_um,113622

@@ -10,7 +10,7 @@ in [doc/interface.rst](doc/interface.rst).
 
 ![routed macro](doc/images/barbtail_routed.png)
 
-The picture shows the floorplan of the routed macro of release 1.3 (run `cut_mend`) without its nets: the four
+The picture shows the floorplan of the routed macro of release 1.4 (run `frame_index`) without its nets: the four
 512 x 64 memories upright against the west and east edges with the chain channel between them, the row buffer and
 the equivalence table along the north edge, the chain pins in the channel on both edges, the depth input on the
 south edge and the AHB and clock pins on the north edge. The clock nets are drawn in the specification's clock tree
@@ -18,40 +18,45 @@ section.
 
 ## Releases
 
-Release 1.3 is the design of commit `1c31839` (RTL of `de6ee0a`, with a cast for Icarus at `1c31839` that leaves
-the netlist unchanged), with the sign-off record renewed at `69d92df`; later commits change documents and run
-records only. Its figures come from `make signoff` at `1c31839` (run `cut_mend`, `runs/cut_mend.rst`): SIGNOFF PASS
-for the macro, SIGNOFF OPEN for the row on its 'tool:' item alone, and every own check passed (exit status 0).
-`make release` then gave the macro SIGNOFF PASS and the row SIGNOFF FAIL on that 'tool:' item alone, so release 1.3
-is signed off at the macro level and the row stays open on a fault of the command. Release 1.1 (`88ff2d7`,
-`runs/release_1_1.rst`) and release 1.2 (`f2b9403`, `runs/link_mend.rst`, not signed off on the own clock check)
-stay buildable from their commits, as does release 1.0 (`88bd52c`, `runs/release_1_0.rst`).
+Release 1.3 (commit `1c31839`, run `cut_mend`, `runs/cut_mend.rst`) is the last signed-off design: SIGNOFF PASS
+for the macro and SIGNOFF OPEN for the row on its 'tool:' item alone. Releases 1.2 (`f2b9403`), 1.1 (`88ff2d7`) and
+1.0 (`88bd52c`) stay buildable from their commits with their records in `runs/`.
 
-Release 1.3 keeps the footprint, pins and function of 1.2 and mends these defects of 1.2:
+The work towards release 1.4 replaces the cut record of 1.3 in the boundary link, which hung a row or paired
+neighbours one frame apart after a core reset when pixels without `depth_sof` came before a frame or when the
+strips were fed independently. Every instance now counts the sof pixels that it takes in a frame index that only
+power-up clears, the link keeps the west's index and its own count of first-row records sent through a core
+reset, and the restart record carries the number of frames that the reset dropped (specification, sections
+Boundary link, Frame index and Restart rules). `make row-align` holds twelve row runs of these cases, all of
+which fail on the RTL of 1.3.
 
-- a core reset that cut a frame at the depth port left the west neighbour's first-row record of that frame
-  waiting at the reset instance, which had dropped the frame, and left the east neighbour pairing the frame with
-  the reset instance's next one. Both stopped a shared readout. The reset instance now takes and drops the west's
-  first-row records until its next admission and sends a cut record east, and the east neighbour gives the frame
-  that it admitted last no pairs (`make row-cut`, nine runs, eight of which stop at the watchdog on the RTL of
-  1.2);
-- the ECO delayed whole leaves by their mean arrival, so single flip-flops stayed 0.515 ns ahead of the latest at
-  the slow corner. It now delays every flip-flop more than 0.44 ns ahead of the latest, and the clock check reads
-  0.419 ns.
+The RTL of this commit is not laid out. Run `frame_index` (`runs/frame_index.rst`) laid out and signed off a
+first version of the mended link (RTL of `75fb46c`, design commit `fbdec95`), which passed every bench and
+`make row-align`; its figures are given under Targets and results. The sign-off's lock check then showed that
+version's one test change, a count of 1 in the chain case's west stream, to touch a locked test input. The
+input was restored, and the link was changed so that a restart record that ends a frame raises the west index
+past that frame, which keeps the locked stream valid (`chain_boundary.sv`, `west_floor`). That change is in the
+RTL only: synthesis, layout and sign-off of it were not run. Release 1.4 is therefore not signed off and not
+laid out at its final RTL.
 
-The reroute stage of 1.1 (`flow/barbtail/reroute.tcl`) named a net of the 1.1 netlist. It stays in the tree for
-that netlist and runs at `88ff2d7`; the builds of 1.2 and 1.3 do not call it. The ports stage of 1.2
-(`5_5_ports`) stays in the build.
+The picture, the committed views in `views/` and the antenna figures of the integration notes are those of the
+layout of `fbdec95`. The ports stage of that layout (`flow/barbtail/ports.tcl`) now also buffers the long wires
+of chain outputs whose registers lie far from their pins, after the test row had missed its east end outputs by
+0.425 ns at slow. The reroute stage of 1.1 (`flow/barbtail/reroute.tcl`) stays in the tree for the netlist of
+1.1 and runs at `88ff2d7`; later builds do not call it.
 
 | power target of 1.1 | 1.0 | required | 1.2 (`link_mend`) | 1.3 (`cut_mend`) | state of 1.3 |
 |---|---|---|---|---|---|
-| power at the workload, typical corner (`power_mw`) | 61.8 mW | at most 53.0 mW | 38.033 mW | 38.437 mW | met |
+| power at the workload, typical corner (`power_mw`) | 61.8 mW | at most 53.0 mW | 38.033 mW | 38.437 mW (38.577 mW on the layout of `fbdec95`) | met |
 | clock network at the workload | 28.7 mW | at most 20.0 mW | 13.575 mW | 13.933 mW (`make clock-power`) | met |
 | idle power (`make idle-power`) | 48.041 mW | at most 14.412 mW (30%) | 11.223 mW | 11.478 mW, 23.9% of 1.0 | met |
 | frame average at 30 fps (`checks/frame_power.py`) | 53.7 mW | reported | 22.222 mW | 22.539 mW | reported |
 
 ## RTL freeze
 
+The work towards 1.4 changes the RTL of 1.3 (`de6ee0a`) in `chain_boundary.sv`, `barbtail.sv`,
+`integral_builder.sv` and `barbtail_pkg.sv` for the failing `make row-align` runs alone. It is not frozen, because
+its last change has not been laid out.
 Release 1.3 changes the RTL of 1.2 (`e760b92`) for the failing cut runs alone, and its RTL is frozen at commit
 `de6ee0a` (`1c31839` adds a cast that synthesis does not see). Release 1.2 changed the RTL of 1.1 (`c5e8089`) for
 the failing tests of the boundary link and the configuration crossing. Release 1.1 reopened the freeze for its power and
@@ -100,52 +105,55 @@ with 5% derates and the specification's uncertainties, each corner in a session 
 | test row | abutted, routed, no opens or shorts at the chain pins | four instances on a 6326.40 x 2113.02 um die, `make check-row` 0 failed, routed with no violation, DRC 0, LVS 10 of 10; setup WNS +0.225 ns at slow, hold WNS +0.085 ns at fast; SIGNOFF OPEN, 29 passed, open only on the parasitics of abutted nets (a fault of the command) | SIGNOFF OPEN at `459c157` on the 'tool:' item alone; setup +0.057, hold +0.077 | requirement met, row open on a 'tool:' item |
 | release check | `signoff run --release` at both levels | `make release` at `1c31839`: macro SIGNOFF PASS; row SIGNOFF FAIL on `parasitics` alone | not run | macro met, row open on a 'tool:' item |
 
+### Run frame_index at fbdec95 (first version of the 1.4 link)
+
+`make signoff NUM_CORES=9` at `fbdec95`, in a tree whose chain case had the changed west stream, gave the macro
+SIGNOFF FAIL with 28 checks passed and three failed: `lock` (that test input), `clocks` (clock slew at the typical
+corner 158.92 ps against 150 ps at 3 of 11,398 clock pins, the worst `u_region_grower.row_wdata[26]`) and
+`record` (5,846 excepted endpoints against 5,796 recorded). Setup WNS +0.017 ns at slow and hold WNS +0.046 ns,
+power 38.577 mW, DRC 0, LVS 12 of 12, IR drop and the rest passed. The row's run, made in the tree while its bench
+still read two internal nets, failed on `lock`, `design`, `mutants` and `gatesim` (the bench), on `power`, `ir` and
+`levels` (which read the macro's verdict) and on `record`; its setup WNS at slow is +0.003 ns (1.3: +0.225) and its
+DRC and LVS passed. No own check of `make signoff` ran. The clock slew stands in `signoff/pending`.
+
 ## Status
 
 Closed:
 
-- The defects of release 1.2 in the boundary link are mended: a core reset that cuts a frame at the depth port no
-  longer leaves the west neighbour's first-row record of the dropped frame waiting at the reset instance, and the
-  east neighbour no longer pairs the dropped frame with the reset instance's next one. `make row-cut` resets strip
-  0 a few pixels after its sof and strips 1 and 2 within the first two rows, with `PAIR_EN` at 1 on strips 1 to 3
-  and at 0 on every strip: 9 of 9 runs pass, and 8 of them stop at the watchdog on the RTL of 1.2
-  (`doc/design_review.rst`, L7 and L8). 51 further offsets, up to row 13 of the frame, passed outside the target.
-  The specification, interface and integration notes state the cut record and what remains (below).
-- The own clock check's skew at the slow corner: the ECO delays each early flip-flop, and `make clock-check` reads
-  0.419 ns at slow (L9). Its row in `signoff/pending` is removed.
-- The macro of 1.3 passes the whole sign-off run (SIGNOFF PASS, 31 checks, `rebuilt`, `drc` with the kit's extra
-  rules, `lvs` and `record` among them) in `make signoff` at `1c31839`, and the release run at the same commit.
-  `make signoff` exited 0 with every own check passed and each damaged input refused.
-- CI (`.ci/run` in a clean clone with an empty home folder) passed at `1c31839` in 18.4 minutes, with `make row-cut`.
+- The defects of release 1.3 in the boundary link (`doc/design_review.rst`, L10 to L13): pixels without
+  `depth_sof` before a frame no longer cut a frame, and with independent feeds a core reset no longer leaves the
+  east neighbour, or the reset instance, pairing frames one apart in the runs of `make row-align` (twelve runs,
+  all failing on the RTL of 1.3, all passing on the RTL of this commit). `make row-cut` passes 9 of 9, and the macro
+  and row benches pass their sign-off runs.
+- The case of 1.3 in which a core reset after the depth port had taken a whole short frame held the west's
+  first-row record of that frame: the frame index drops that record. No run makes the case.
+- The specification, interface, integration notes and design review describe the frame index once.
 
 Open:
 
+- The RTL of this commit has not been synthesized, laid out or signed off. The last layout (`fbdec95`) is of the
+  first version of the link, and its sign-off failed as given above. Release 1.4 is not signed off.
+- Clock slew at the typical corner on the layout of `fbdec95`: 158.92 ps against 150 ps at three clock pins
+  (`signoff/pending`). No stage has been changed for it.
+- The test row's setup slack at slow was +0.003 ns on the layout of `fbdec95`, after the ports stage buffered the
+  east chain outputs; the macro's setup slack at slow was +0.017 ns.
+- With independent feeds, a core reset of a west instance while its east neighbour waits for the first row of a
+  frame that the west has not yet admitted makes the neighbour take that frame as dropped, and the two pair one
+  frame apart until one of them is reset again. The same holds for a release of a west instance's reset after its
+  neighbour has begun its first frame. No run makes either case (specification, Frame index).
+- Both resets of one instance asserted together while the others run restart its frame index at 0, and its
+  frames then pair with other camera frames until the row is reset together.
 - `barbtail_row:parasitics` ('tool:'): the command reads the 180 chain nets between abutted strips as unrouted,
-  though their pins meet and need no wire (`runs/row_closure.rst` quotes one). Tried again with version 1.6d on the
-  row of 1.3, with the same result. `make check-row` stands in (0 failed). A row release fails on this item alone.
-- The boundary link carries no frame identity. It keeps neighbours on the same camera frame through a core reset
-  only under a shared readout. With independent feeds a core reset in mid-frame can make neighbours pair frames one
-  apart, and with frames of about ten rows or fewer a core reset after the depth port has taken a whole frame but
-  before the link has taken the west's first-row record of that frame still holds that record, which stops a
-  shared readout (specification, Boundary link). No run makes either case.
-- Antennas by a stricter reading: the strict copy of the kit's deck (`make antenna-strict`) found on the row of
-  1.1 six gate inputs inside the macro at ratios of 200.6 to 245.5 against 200 and four on the row's level; it was
-  not run on 1.2 or 1.3. By the upper bound of `make antenna-share`, `ahb_hwdata[0]` relies on the diode that the
-  integration notes ask the chip to place.
-- The ten deepest endpoints after synthesis lie in the normal datapath's kernel sums, at 44 to 47 logic levels
-  against the specification's 25 (`flow/logic_depth.tcl`); they meet timing and are not restructured.
-- The RTL and netlist comparison leaves 9 of 11,389 registers on 64 random runs of 20,000 cycles, not on a proof.
-- The macro's stages were built from an empty build folder at `de6ee0a` with the ECO script of `90d3ceb`, whose
-  stage inputs equal those of `1c31839`; `make signoff` at `1c31839` reran synthesis, which gave the same netlist,
-  and no physical stage. The build was not repeated from an empty folder at `1c31839`.
-- Setup slack at the slow corner is +0.033 ns (1.2: +0.107 ns), on a path from `u_read_scheduler.served[0]` to a
-  queue clock gate of a corner cache.
-- Independent feeds with `PAIR_EN` 0 in the rejoin test, and the cut runs, are not in the sign-off's run list,
-  which holds its twelve runs; the cut runs are in CI and `make signoff` through `make row-cut`.
-- The row's mutants stand at 86.7% and 70%, at their bars of 85% and 70%. Among the ten survivors, `ending`
-  stuck at 1 in the move to `LIVE` and the value after `if (ending || !pair_en)` stuck at 0 (`chain_boundary`)
-  remove the `LIVE` move after a dropped first-row record; the macro's link run tests that move, but no row run
-  changes `PAIR_EN` between frames. A row test for them was not written.
+  though their pins meet and need no wire (`runs/row_closure.rst`). `make check-row` stands in.
+- The row bench's new runs see only the row's ports: a stop is detected from the ports, and the reset moment is
+  checked from the admissions alone. The strips' boundary records other than strip 3's are seen only through the
+  pairs. Resets of strip 3, PAIR_EN 0 and two resets in one run are not in `make row-align`.
+- Antennas by a stricter reading: `make antenna-strict` was last run on the row of 1.1.
+- The ten deepest endpoints after synthesis lie in the normal datapath at 44 to 47 logic levels against the
+  specification's 25; they meet timing and are not restructured.
+- The RTL and netlist comparison leaves 9 of 11,389 registers on random simulation, not on a proof.
+- The row's mutants stood at 86.7% and 70% in 1.3, at their bars; the two PAIR_EN-0 survivors of `chain_boundary`
+  have no row test.
 
 ## Building and testing
 
@@ -160,8 +168,9 @@ The test command is `make test`, which runs `.ci/run`:
   unchanged;
 - `signoff run --only lock,design,bench` at both levels, and coverage and mutants of the macro;
 - the project's own checks: a four-state simulation of both levels in Icarus, the throughput at 6, 8 and 12
-  multipliers (`checks/`), the configuration crossing through a fabric reset (`make config-reset`) and the nine
-  core resets early in a frame of the row bench (`make row-cut`);
+  multipliers (`checks/`), the configuration crossing through a fabric reset (`make config-reset`), the nine
+  core resets early in a frame of the row bench (`make row-cut`) and its twelve resets with stray pixels and
+  independent feeds (`make row-align`);
 - the flow of `barbtail` from synthesis through global placement, whose stage scripts fail on an unconstrained
   endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply;
 - `signoff run --early` on the placed macro and on the row's netlist, the floorplan and scan check, and the scan
