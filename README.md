@@ -128,6 +128,8 @@ Closed:
 - The case of 1.3 in which a core reset after the depth port had taken a whole short frame held the west's
   first-row record of that frame: the frame index drops that record. No run makes the case.
 - The specification, interface, integration notes and design review describe the frame index once.
+- CI (`.ci/run` in a clean clone with an empty home folder) passed at `7dd45dc` in 16.1 minutes, with
+  `make row-align`.
 
 Open:
 
