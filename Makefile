@@ -12,7 +12,7 @@ export QT_QPA_PLATFORM := offscreen
 BARBTAIL_RTL = rtl/barbtail_pkg.sv $(filter-out rtl/barbtail_pkg.sv rtl/barbtail_row.sv,$(sort $(wildcard rtl/*.sv)))
 ROW_RTL = $(BARBTAIL_RTL) rtl/barbtail_row.sv
 
-.PHONY: all synth synth-row floorplan global-place place clock-tree clock-check clock-check-bad signoff release picture clock-picture mutants four-state throughput row-cut row-align config-reset bench early check-floorplan check-floorplan-bad ci test clean FORCE
+.PHONY: all synth synth-row floorplan global-place place clock-tree clock-check clock-check-bad signoff release picture clock-picture mutants four-state throughput row-cut row-align config-reset bench early check-floorplan check-floorplan-bad check-diodes check-diodes-bad ci test clean FORCE
 .DELETE_ON_ERROR:
 all: place
 
@@ -135,6 +135,14 @@ check-floorplan-bad: $(PLACED_DATABASE)
 		$(OPENROAD) flow/damage_floorplan.tcl
 	! FLOORPLAN_DATABASE=$(BUILD)/barbtail/2_1_floorplan.odb PLACED_DATABASE=$(BUILD)/barbtail/damaged.odb \
 		$(OPENROAD) flow/check_floorplan.tcl
+
+# diodes beside the memory inputs and the gates that memories drive, on the final database; the database after the
+# clock tree, which has none yet, must fail the check
+check-diodes: $(BUILD)/barbtail/6_final.odb
+	DIODE_DATABASE=$< $(OPENROAD) flow/check_diodes.tcl
+
+check-diodes-bad: $(BUILD)/barbtail/4_3_repair.odb
+	! DIODE_DATABASE=$< $(OPENROAD) flow/check_diodes.tcl
 
 # netlist of a stage's database, for the scan shift
 $(BUILD)/barbtail/%.v: $(BUILD)/barbtail/%.odb

@@ -2,6 +2,7 @@ set ::clock_tree_built 1
 source $::env(PROJECT_DIR)/flow/load.tcl
 source $::env(PROJECT_DIR)/flow/clock_arrivals.tcl
 source $::env(PROJECT_DIR)/flow/clock_edit.tcl
+source $::env(PROJECT_DIR)/flow/diodes.tcl
 set sdc $::env(PROJECT_DIR)/constraints/barbtail_func.sdc
 set reports $::env(BUILD_DIR)/reports
 set block [ord::get_db_block]
@@ -146,9 +147,14 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 2
 read_constraints $sdc
 
+# diodes for the memory pins and gates that the buffers and repairs above put on new nets
+set memory_diodes [place_memory_diodes]
+puts "eco: $memory_diodes diodes beside memory inputs and the gates that memories drive"
+
 # legal placement of the new and resized cells
 detailed_placement
 check_placement -verbose
+check_memory_diodes
 
 # nets to reroute
 # Besides the nets that changed, the nets with a marker of the first route are rerouted.
@@ -211,6 +217,7 @@ puts $file [format "antenna_nets     %d" $antenna_nets]
 puts $file [format "rerouted_nets    %d" [llength $rerouted]]
 puts $file [format "clock_delays     %d" $clock_delays]
 puts $file [format "memory_buffers   %d" $memory_buffers]
+puts $file [format "memory_diodes    %d" $memory_diodes]
 close $file
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3

@@ -3,9 +3,12 @@ source $::env(PROJECT_DIR)/flow/load.tcl
 set build $::env(BUILD_DIR)
 set flow_home $::env(FLOW_HOME)
 
+source $::env(PROJECT_DIR)/flow/diodes.tcl
+
 global_connect
 check_placement -verbose
 check_memories
+check_memory_diodes
 check_supplies
 report_stage 6_final
 

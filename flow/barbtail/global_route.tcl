@@ -1,6 +1,7 @@
 set ::clock_tree_built 1
 source $::env(PROJECT_DIR)/flow/load.tcl
 source $::env(PROJECT_DIR)/flow/clock_edit.tcl
+source $::env(PROJECT_DIR)/flow/diodes.tcl
 set sdc $::env(PROJECT_DIR)/constraints/barbtail_func.sdc
 set reports $::env(BUILD_DIR)/reports
 
@@ -41,8 +42,11 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin 0.06 -max_buffer_percent 10
 read_constraints $sdc
 global_route -start_incremental
+set memory_diodes [place_memory_diodes]
+puts "global route: $memory_diodes diodes beside memory inputs and the gates that memories drive"
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_global_route_congestion_timing.rpt
+check_memory_diodes
 
 # antennas
 # The ratio margin leaves room for detailed routes that climb higher than their guides, which left three nets at
