@@ -216,9 +216,9 @@ signoff: $(BUILD)/barbtail/6_final.gds views $(BUILD)/barbtail_row/6_final.gds
 	-$(SIGNOFF_RUN) signoff/barbtail_row.toml
 	status=0; \
 	$(MAKE) --no-print-directory -k scan-shift clock-check row-timing check-row four-state throughput config-reset \
-		row-cut row-align clock-power idle-power antenna-share || status=1; \
+		row-cut row-align clock-power idle-power antenna-share check-diodes || status=1; \
 	$(MAKE) --no-print-directory -k scan-shift-bad clock-check-bad row-timing-bad check-row-bad clock-power-bad \
-		idle-power-bad antenna-share-bad || status=1; \
+		idle-power-bad antenna-share-bad check-diodes-bad || status=1; \
 	for level in barbtail barbtail_row; do \
 		verdict=$$($(VERDICT) $(BUILD)/signoff/$$level/report.json) || verdict=missing; \
 		echo "$$level $$verdict"; \
