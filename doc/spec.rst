@@ -758,6 +758,27 @@ joins ``VDD``. Signals use Metal1 to Metal5 only, and not TopMetal1 or TopMetal2
 The static drop limit of 2% per rail is shared out between the levels, because their drops add. The macro takes
 1.5% (18 mV of the nominal 1.20 V) and the row or chip above it 0.5% (6 mV).
 
+Antenna diodes at the memories
+------------------------------
+
+The kit's antenna rules (layout rules, section Antenna Rules: Ant.b, cumulative metal area over gate area at most
+200 without a diode) count a driver's or a diode's diffusion only from the metal layer that joins it to the gate,
+and they count the wire and the gates inside an SRAM's layout. OpenROAD's ``check_antennas`` judges a memory pin
+only from the memory's LEF and takes a driver as joined at every layer. A route into a memory input that meets its
+driver only on a high layer, or a route from a memory output that meets the gates it drives only on the memory
+pin's layer (Metal2), can therefore break the rule in the GDS while the flow's check passes.
+
+Each memory input therefore has an ``sg13g2_antennanp`` beside its pin, and each cell input on a net that a memory
+output drives has one beside the gate, tied inputs and the memory clocks included. The global route stage places
+them after hold repair and before the nets are routed, and the ECO stage places them again for the memory pins and
+gates that its buffers and repairs put on new nets (``flow/diodes.tcl``). A diode takes the free row slot nearest
+to its pin and is fixed there, so that legalisation moves the logic under it rather than the diode. A memory
+input's diode lies within 50 um of the row site nearest to the pin, and a gate's within 10 um of the gate's pin.
+Rows end 20 um from a memory, so most memory diodes stand 20 to 30 um from their pins; where the keep-outs of a
+statistics bank and of the row buffer or the equivalence table meet, the nearest row lies up to about 200 um from
+the pins of that corner. The final stage fails when a memory input or a gate driven by a memory has no diode
+beside it (``make check-diodes``).
+
 Clock tree
 ----------
 
