@@ -10,7 +10,9 @@ $(eval $(call physical_stage,5_3_eco,$(BUILD)/barbtail/5_2_detail_route.odb,eco,
 $(eval $(call physical_stage,5_4_patch,$(BUILD)/barbtail/5_3_eco.odb,patch))
 # output port registers that the placer left far from their pins get a stronger drive
 $(eval $(call physical_stage,5_5_ports,$(BUILD)/barbtail/5_4_patch.odb,ports))
-$(eval $(call physical_stage,6_final,$(BUILD)/barbtail/5_5_ports.odb,finish,flow/diodes.tcl $(STREAM_INPUTS)))
+# setup repair on the extracted layout, with only the new and resized cells placed and their nets rerouted
+$(eval $(call physical_stage,5_6_timing,$(BUILD)/barbtail/5_5_ports.odb,timing_eco,flow/diodes.tcl flow/views_parasitics.tcl))
+$(eval $(call physical_stage,6_final,$(BUILD)/barbtail/5_6_timing.odb,finish,flow/diodes.tcl $(STREAM_INPUTS)))
 
 # The GDS is written with 6_final.odb, so a GDS that has gone missing is made again by removing the database and
 # running the stage once more.
