@@ -38,3 +38,4 @@ eco_skew_trial,5_3_eco on the routed database of release 1.2 with the per-flip-f
 cut_mend_first,make signoff at 75cb137 (macro SIGNOFF PASS; row OPEN on the tool item; four-state did not compile; stopped),0.033,0.000,0.051,0,0,3114949
 cut_mend,make signoff at 1c31839 (macro SIGNOFF PASS; row OPEN on the tool item alone; own checks passed; release: macro PASS row FAIL on the tool item),0.033,0.000,0.051,0,0,3114949
 frame_index,make signoff at fbdec95 (macro FAIL on lock clocks record; row FAIL; not the final RTL),0.017,0.000,0.046,0,0,3114949
+memory_diodes,make signoff at 7accc64 (macro SIGNOFF PASS; row FAIL on output setup at slow -0.029 ns beside the tool item; strict antenna deck two inputs at 200.0 and 200.6),0.215,0.000,0.050,0,0,3114949
