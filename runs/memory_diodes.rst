@@ -150,7 +150,10 @@ of their own, beside the row's run: the scan shift (8 chains), ``make clock-chec
 0.249 ns, memory lead 1.179, 0.755 and 0.514 ns), ``make row-timing`` (0 of 360 chain paths over 50 ps at slow and
 fast), ``make check-row``, the four-state simulation, the throughput (5.99, 4.18 and 3.94 cycles a point),
 ``make config-reset`` (222 of 222), ``make row-cut``, ``make row-align`` and ``make clock-power`` (14.607 mW)
-passed. The idle power and the damaged inputs of the own checks were not run at this commit.
+passed, as did ``make idle-power`` (12.039 mW idle, 25.1% of 1.0's 48.041 mW; frame average 23.221 mW at 30 fps),
+``make antenna-share`` and ``make check-diodes``. The damaged inputs of the own checks ran after them, and each was refused (scan shift, clock
+check on the placed database, row timing against the typical view, damaged row, clock power without gates, idle
+power without an idle window, abstract without a gate area, database without memory diodes).
 
 Not run
 -------
@@ -158,4 +161,4 @@ Not run
 - A fix of the row's output setup miss and tests for the row's surviving mutants.
 - A repair of the two standard-cell inputs that the strict deck reads at 200.0 and 200.6.
 - The strict antenna deck on the test row.
-- ``make release``, ``make handoff`` and CI at this commit.
+- ``make release`` and ``make handoff`` at this commit.

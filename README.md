@@ -110,8 +110,8 @@ uncertainties, each corner in a session of its own.
 |---|---|---|---|---|---|
 | power at the workload, typical corner (`power_mw`) | 61.8 mW | at most 53.0 mW | 39.293 mW | 38.437 mW | met |
 | clock network at the workload | 28.7 mW | at most 20.0 mW | 14.607 mW (`make clock-power`) | 13.933 mW | met |
-| idle power (`make idle-power`) | 48.041 mW | at most 14.412 mW (30%) | not run at this commit | 11.478 mW, 23.9% of 1.0 | not measured on 1.4 |
-| frame average at 30 fps (`checks/frame_power.py`) | 53.7 mW | reported | not run at this commit | 22.539 mW | reported for 1.3 |
+| idle power (`make idle-power`) | 48.041 mW | at most 14.412 mW (30%) | 12.039 mW, 25.1% of 1.0 | 11.478 mW, 23.9% of 1.0 | met |
+| frame average at 30 fps (`checks/frame_power.py`) | 53.7 mW | reported | 23.221 mW | 22.539 mW | reported |
 
 ## Status
 
@@ -207,8 +207,9 @@ threads from an empty folder and with other runs beside the later ones: synthesi
 15 minutes, the clock tree stages 24, global route 10, detailed route 56, the ECO 34, the patch and ports stages
 36, the timing ECO 18, the final stage 4, and the views 5 (`runs/memory_diodes.rst`). With those
 stages current, `make signoff NUM_CORES=9` at `7accc64` rebuilt the row's stages (12 minutes) and ran the macro's
-sign-off in 69 minutes (DRC 68 of them) and the row's in 39; the own checks were then run by the same make
-targets in a command of their own beside the row's run, and `make signoff` was stopped after the row's verdict.
+sign-off in 69 minutes (DRC 68 of them) and the row's in 39; the own checks were run by the same make targets
+in a command of their own beside the row's run (all passed), and `make signoff` was stopped after the row's
+verdict.
 `make release` runs the command's release bars at both levels on what `make signoff` built. `make antenna-strict`
 runs the strict copy of the kit's antenna deck on the row's GDS, and with `ANTENNA_GDS=build/barbtail/6_final.gds
 ANTENNA_TOP=barbtail` on the macro's (33 minutes), outside `make signoff`.
