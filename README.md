@@ -124,6 +124,8 @@ Closed:
 - The final RTL of 1.4 (`c6e22ce`) is laid out (run `memory_diodes`). The macro's sign-off passes at
   `7accc64` (SIGNOFF PASS, 30 checks passed, none open), with setup WNS +0.215 ns at slow and hold WNS +0.050 ns at
   fast.
+- CI (`.ci/run` in a clean clone with an empty home folder) passed at `29b65b8` in 35.4 minutes, with the
+  damaged-input checks of `make signoff` running beside it.
 - Clock slew at the typical corner, which missed on the layout of `fbdec95`: the sign-off's clock items pass on
   the layout of `7accc64`, and its pending row is gone.
 - The defects of release 1.3 in the boundary link (`doc/design_review.rst`, L10 to L13): pixels without
@@ -171,8 +173,7 @@ Open:
 - The RTL and netlist comparison leaves 9 of 11,389 registers on random simulation, not on a proof.
 - The row's mutants stood at 86.7% and 70% in 1.3, at their bars; the two PAIR_EN-0 survivors of `chain_boundary`
   have no row test.
-- `make release` and `make handoff` were not run at this commit, nor CI (`.ci/run`); CI last passed at `7dd45dc`
-  in 16.1 minutes.
+- `make release` and `make handoff` were not run at this commit.
 
 ## Building and testing
 
