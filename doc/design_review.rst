@@ -163,8 +163,8 @@ The clock gating plan of release 1.1 and the findings on release 1.0 follow in t
        cannot come.
      - high
      - A restart record that reaches a frame with ``PAIR_EN`` set in ``WAIT_FIRST`` or ``LIVE`` ends pairing
-       for that frame and counts the loss. One that arrives between frames ends nothing. The link still
-       carries no frame identity, which the specification lists as a weakness.
+       for that frame and counts the loss. One that arrives between frames ends nothing. In every state the
+       record's count alone moves the west index (specification, Frame index).
      - ``macro +test=chain`` (a restart held until frame 1 has begun), passes
 
 Clock gating of release 1.1
@@ -403,3 +403,36 @@ have runs that fail on release 1.3 and pass on the design with the frame index.
      - There is no cut record. The specification's sections Frame index and Restart rules give what the
        restart record carries and when it ends a frame.
      - the documents
+
+Defects of release 1.4
+----------------------
+
+Simulation of release 1.4 at the ports of the row with legal input showed the defects below. The first two
+have runs that fail on release 1.4 and pass on the mended design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 30 25
+
+   * - ID
+     - Case
+     - Change
+     - Covered by
+   * - L14
+     - With independent feeds, a core reset of a strip while its east neighbour waited for the first row of a
+       frame that the strip had not admitted made the neighbour count that frame as dropped at the west. The
+       two paired frames one apart and the row stopped.
+     - A restart record moves the west index by its count alone, in any state.
+     - ``make row-link``, test ``feeds_reset``, strips 0, 1 and 2, short and long resets
+   * - L15
+     - Under one readout, a core reset of a strip between frames while the other strips took the next frame's
+       sof did the same.
+     - As L14.
+     - ``make row-link``, test ``shared_reset``, strips 0, 1 and 2
+   * - L16
+     - Both resets of one instance asserted together while the others ran cleared its frame index, and a
+       shared readout stopped.
+     - Both resets of one instance may be asserted together only with those of every other instance of the
+       row, as at power-up, and no outcome is stated for other input (integration notes, Resets; interface,
+       Reset release order).
+     - the documents; no run

@@ -145,7 +145,8 @@ instance reset pins of its own, each through one buffer, and a chip can do the s
        ``east_res_valid`` are 0. The register file takes AHB-Lite transfers as usual.
      - The core asks the register file for a fresh copy of the committed configuration and takes no pixel
        until it has arrived. It sends a restart record east on the boundary link and a restart header on the
-       result chain, and its east neighbour stops pairing for the rest of a live frame and counts a lost link.
+       result chain, and its east neighbour stops pairing for the rest of a frame that is live or waits for its
+       first row, and counts a lost link.
        Pixels of a frame that the reset cut are discarded, and the next frame starts at the next
        ``depth_sof``. The frames that the reset dropped have no pairs at either neighbour, and every later
        frame pairs with the same camera frame.
@@ -160,7 +161,10 @@ each order in which the four instances leave their core resets in its section Re
 the chip must offer the first ``depth_sof`` to an instance only after all four have left their core resets and
 read ``CORE_CONFIGURED`` as 1, so that no instance begins its first frame while a neighbour is still in reset.
 Both resets of every instance must be asserted together at power-up, because only that clears the frame index
-that keeps neighbours on the same camera frame (*Barbtail-DPU specification*, section Frame index).
+that keeps neighbours on the same camera frame (*Barbtail-DPU specification*, section Frame index). Both resets
+of one instance may be asserted together only with those of every other instance of the row, as at power-up: an
+instance whose frame index is cleared while the others run cannot tell which camera frame it admits next, and
+no outcome is given for that input. A reset of either domain alone may come at any moment.
 
 Configuration
 -------------

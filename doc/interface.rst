@@ -574,11 +574,12 @@ neighbours, by the state of the east instance at that moment.
    * - in reset, or not yet begun a frame since its own reset
      - The record waits at the west port while the neighbour is in reset and is then taken. No link is lost,
        and the first frames of both pair.
-   * - in its first frame since its reset, waiting for the first row (the west instance left reset after
-       the neighbour had begun that frame)
+   * - waiting for the first row of a frame that the west instance had not admitted before its reset (the
+       west instance left reset after the neighbour had begun that frame, with a late release, independent
+       feeds, or a shared readout whose sof the others took during the reset)
      - With ``PAIR_EN`` at 1, the frame has no pairs, ``LOST_LINKS`` counts one and ``LINK_LOST`` is set. The
-       neighbour takes that frame as dropped at the west, so the west instance's first frame pairs with the
-       neighbour's next one and the two pair one frame apart. With ``PAIR_EN`` at 0 the record is ignored.
+       west instance's first-row record of that frame is taken and dropped, and its later frames pair with the
+       neighbour's frames of the same index. With ``PAIR_EN`` at 0 the record only adds its count.
    * - between two frames (a core reset of the west instance after the neighbour has ended the frame that
        both ran)
      - No link is lost in the frames that both ran. A frame that the reset dropped begins with no pairs at
@@ -590,14 +591,15 @@ neighbours, by the state of the east instance at that moment.
        takes up the next frame at its ``depth_sof``, and its frames pair with the neighbour's frames of the
        same index.
 
-The frame index keeps neighbours on the same camera frame in every row of the table but the second, with a
-shared readout or independent feeds (specification, Frame index). The second row needs a neighbour that has
-begun a frame before the west instance has admitted it, which happens only with independent feeds or releases
-after the first ``depth_sof``. The east instance of the row has no east neighbour, and its
-restart records leave at ``east_bnd``.
+The frame index keeps neighbours on the same camera frame in every row of the table, with a shared readout or
+independent feeds (specification, Frame index): after the frames that lose their pairs, every frame pairs with
+the same camera frame, and no row hangs. The east instance of the row has no east neighbour, and its restart
+records leave at ``east_bnd``.
 
-Every core reset of a row must therefore be released before any instance is given its first ``depth_sof``.
-Any order and any spread of the releases within that window give the outcome of the first row of the table.
-The frame index of an instance is cleared only while ``rst_n`` and ``hresetn`` are both low, so both must be
-asserted together at power-up. Asserting both of one instance together while the others run restarts its index
-at 0, and its frames then pair with other camera frames until the whole row is reset together.
+Core resets of a row that are all released before any instance is given its first ``depth_sof`` lose no pairs:
+any order and any spread of the releases within that window give the outcome of the first row of the table. A
+later release costs at most the pairs of the neighbour's frame, as in the second row. The frame index of an
+instance is cleared only while ``rst_n`` and ``hresetn`` are both low, so both must be asserted together at
+power-up, in every instance of the row. Both resets of one instance may be asserted together only with those of
+every other instance, as at power-up; the interface states no outcome for both resets of one instance while
+the others run.

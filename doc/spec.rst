@@ -495,20 +495,21 @@ admitted and not finished, at both neighbours, and the rest of the east neighbou
 record arrives in ``WAIT_FIRST`` or ``LIVE``. Every later frame of both neighbours pairs with the same camera frame, with a shared
 readout or independent feeds, and no row hangs. Pixels offered without ``depth_sof`` play no part.
 
-Indices are compared modulo 64, which holds because neighbours are never more than a few frames apart. When
-both resets of one instance are asserted together while the others run, its frame index restarts at 0, and
-its neighbours pair its frames with other camera frames until the whole row has been reset together. The index
-is cleared by the two synchronized resets together, so a core reset that is asserted at the edge on which a
-fabric reset of the same instance is released can clear it as well. A restart
-record that reaches the east neighbour in ``LIVE`` counts a lost link even when the west had already sent every
-row of that frame.
+Indices are compared modulo 64, which holds because neighbours are never more than a few frames apart. The
+index is cleared by the two synchronized resets together, so both resets of one instance may be asserted
+together only with those of every other instance of the row, as at power-up. An instance whose index has
+been cleared while its neighbours run cannot tell which camera frame it admits next, and this specification
+states no outcome for that input. A core reset that is asserted at the edge on which a fabric reset of the
+same instance is released can clear the index as well, and counts as both resets together. A restart record
+that reaches the east neighbour in ``LIVE`` counts a lost link even when the west had already sent every row
+of that frame.
 
-A restart record that ends a frame makes the west index at least the index of the next frame, because under a
-shared readout the west instance has then always admitted the frame that ends. With independent feeds the east
-neighbour may have begun a frame that the west instance has not yet admitted. A core reset of the west
-instance at that moment, while the neighbour waits for the frame's first row, makes the neighbour take that
-frame as dropped, and the two then pair frames one apart until one of them is reset again. No run makes this
-case.
+A restart record moves the west index by its count alone, in whatever state it arrives. The east neighbour may
+have begun a frame that the west instance has not yet admitted, with independent feeds, or under a shared
+readout when the other instances take that frame's sof while the west instance is in reset. A restart record
+that arrives then, while the neighbour waits for the frame's first row, ends the frame (``DEAD``) with a count
+that leaves that frame out. The west instance admits the frame after its reset; its first-row record of
+it is counted as the record of the frame in ``DEAD`` and is taken and dropped, and the next frame pairs.
 
 Restart rules
 -------------
@@ -522,9 +523,9 @@ grower begins a frame, it drops west row records and west first-row records of f
 frame, and holds any other west first-row record.
 
 An east neighbour that receives the restart record in ``WAIT_FIRST`` or ``LIVE`` of a frame with ``PAIR_EN`` at 1
-stops pairing for the rest of that frame (``DEAD``), counts the loss in ``LOST_LINKS`` and raises the west index
-to the index of its next frame if it is lower. It ignores a restart record in any other case, apart from
-adding its count. Every instance sends one after power-up, with a count of 0.
+stops pairing for the rest of that frame (``DEAD``) and counts the loss in ``LOST_LINKS``. In every state it adds
+the record's count to the west index, and in any other case it does nothing else with the record. Every
+instance sends one after power-up, with a count of 0.
 
 Frame control
 -------------

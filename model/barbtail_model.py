@@ -679,9 +679,6 @@ class Barbtail:
         return self.link_state == LINK_LIVE or (self.link_state == LINK_WAIT_FIRST and self.frames)
 
     def lose_link(self, fifo):
-        # the west's next first-row record is then of a later frame than the one that ends here
-        if earlier(self.west_index, self.link_index + 1):
-            self.west_index = (self.link_index + 1) & INDEX_MASK
         self.link_state = LINK_DEAD
         self.lost_links += 1
         self.link_lost = True

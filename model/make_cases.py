@@ -364,9 +364,9 @@ def with_stray_words(index, records, words):
         return records, words
     rows = CHAIN_ROWS
 
-    # the west restarts after row 5 of frame 0, then again before its first row of frame 1
-    restart = model.RESTART_RECORD
-    edited = records[:1 + 6] + [restart, restart] + records[1 + 2 * rows:]
+    # the west restarts after row 5 of frame 0, then again after admitting frame 1 and before its first row of
+    # it, so that the second restart record counts frame 1 as dropped
+    edited = records[:1 + 6] + [model.restart_record(0), model.restart_record(1)] + records[1 + 2 * rows:]
 
     # stray payload before the first header and after the restart header, a packet that the
     # next header closes short, and a stray word after a complete packet
@@ -391,7 +391,7 @@ class HeldRestartStrip(model.Barbtail):
         records = list(records)
         self.held = []
         for position in range(1, len(records)):
-            if records[position] == model.RESTART_RECORD and records[position - 1] == model.RESTART_RECORD:
+            if records[position] >> 22 == model.RECORD_RESTART and records[position - 1] >> 22 == model.RECORD_RESTART:
                 self.held = records[position:]
                 records = records[:position]
                 break

@@ -259,16 +259,23 @@ def test_dropped_frame_begins_dead():
     assert not east.west_records
 
 
-def test_late_west_restart_pairs_one_frame_late():
+def test_late_west_restart_pairs_the_same_frame():
     rows = 10
     first, pixels = plane_frames(rows, 3)
     writes = {strip: strip_writes(strip, rows, first, model.CTRL_PAIR_EN if strip else 0) for strip in range(2)}
     frames = [FrameInput(frame, writes if index == 0 else {}) for index, frame in enumerate(pixels)]
-    east = Row(2).run(frames, late={0})
+    row = Row(2)
+    east = row.run(frames, late={0})
     assert [len(frame.pairs) for frame in east.frames] == [0, rows - 6, rows - 6]
     assert east.read(model.ADDRESS_LOST_LINKS) == 1
-    # the west's frame 0 pairs with the east's frame 1, so the west's last frame is left over
-    assert len(east.west_records) == rows
+    # the west's frame 0 goes with the east's, and every later frame pairs with the same frame of the west
+    west = row.strips[0]
+    for number in (1, 2):
+        crossed = [model.pair_word(own, record, index, east.frames[number].config.depth_step)
+                   for index, (own, record) in enumerate(zip(east.frames[number].own_records,
+                                                             west.frames[number].east_records))]
+        assert [word for word in crossed if word is not None] == east.frames[number].pairs
+    assert not east.west_records
 
 
 def test_frame_without_pairs_leaves_the_next_first_row():

@@ -360,7 +360,6 @@ module chain_boundary
   logic west_first_take;
   logic west_restart_take;
   logic restart_in_live;
-  logic west_floor;
   logic [5:0] frame_index;
 
   assign east_first_taken = east_valid && east_bnd_ready && east_data[23:22] == BND_FIRST_ROW;
@@ -383,8 +382,6 @@ module chain_boundary
         west_index <= west_index + 6'd1;
       end else if (west_restart_take) begin
         west_index <= west_index + west_bnd_data[5:0];
-      end else if (west_floor) begin
-        west_index <= frame_index + 6'd1;
       end
     end
   end
@@ -489,10 +486,6 @@ module chain_boundary
     end
   end
 
-  // A restart that ends the running frame counts that frame as dropped at the west as well, even with a count of
-  // 0, so the west's next first-row record is taken to be of a later frame.
-  assign west_floor = restart_in_live && earlier(west_index, frame_index + 6'd1);
-
   assign pair_fire = pairing && match && pair_space;
   assign own_pop = pairing && west_done;
 
@@ -519,19 +512,16 @@ module chain_boundary
   logic [5:0] frame_index_next;
   logic [5:0] reference_next;
   logic first_late_next;
-  logic [5:0] west_index_next;
-
-  assign west_index_next = west_floor ? frame_index + 6'd1 : west_index;
 
   assign frame_index_next = frame_begin ? begin_index : frame_index;
   assign reference_next = state_next == IDLE ? begin_index : frame_index_next;
-  assign first_late_next = earlier(west_index_next, reference_next)
-                           || (state_next == DEAD && west_index_next == frame_index_next);
+  assign first_late_next = earlier(west_index, reference_next)
+                           || (state_next == DEAD && west_index == frame_index_next);
 
   always_comb begin
     case (west_bnd_data[23:22])
       BND_FIRST_ROW: west_usable = first_late_next
-                                   || (state_next == WAIT_FIRST && west_index_next == frame_index_next
+                                   || (state_next == WAIT_FIRST && west_index == frame_index_next
                                        && !ending_next && (!pair_en || count_next != 4'd0));
       BND_ROW: west_usable = state_next != LIVE || !pair_en || count_next != 4'd0;
       default: west_usable = 1'b1;

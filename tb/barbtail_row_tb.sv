@@ -1184,8 +1184,10 @@ module barbtail_row_tb;
 
   // Align runs. Every result word that reaches the east port after power-up is kept and sorted afterwards by
   // strip, packet type and camera frame. Strip align_strip is reset while its neighbours run frame cut_frame,
-  // and the first frame that it runs after the reset is rejoin_frame, which it numbers 0. The records on the
-  // links between strips are counted by type (link s joins strip s - 1 to strip s).
+  // and the first frame that it runs after the reset is rejoin_frame, which it numbers 0. Its east neighbour
+  // pairs every frame from east_paired_frame on as without the reset, and counts east_lost lost links; both
+  // follow from cut_frame and rejoin_frame unless a run sets them. The records on the links between strips
+  // are counted by type (link s joins strip s - 1 to strip s).
   localparam int SLOW_LOW = 8;
   localparam int SLOW_HIGH = 20;
   localparam int EXACT = 0;
@@ -1200,6 +1202,10 @@ module barbtail_row_tb;
   bit align_reset = 1'b0;
   int cut_frame = 0;
   int rejoin_frame = 0;
+  int east_paired_frame = 0;
+  int east_lost = 0;
+  int strip_open[STRIPS] = '{default: 1 << 30};
+  bit feed_held[STRIPS] = '{default: 1'b0};
   bit slow[STRIPS] = '{default: 1'b0};
   int stray_frame = -1;
   int stray_pixels = 0;
@@ -1218,7 +1224,7 @@ module barbtail_row_tb;
   // pixels of one strip, stray ones first
   task automatic feed(input int strip);
     for (int f = 0; f < u_case.frames; f++) begin
-      wait (open_frames > f);
+      wait (open_frames > f && strip_open[strip] > f);
       for (int i = f == stray_frame ? -stray_pixels : 0; i < COLUMNS * u_case.frame_rows[f]; i++) begin
         logic [16:0] value;
         if (i < 0) begin
@@ -1232,6 +1238,7 @@ module barbtail_row_tb;
             @(negedge clk);
           end
         end
+        wait (!feed_held[strip]);
         strip_send(strip, value, 1'b1);
         if (i == 0) begin
           frames_admitted[strip] = f + 1;
@@ -1287,6 +1294,8 @@ module barbtail_row_tb;
     align_strip = strip;
     cut_frame = cut;
     rejoin_frame = rejoin;
+    east_paired_frame = rejoin;
+    east_lost = rejoin - cut;
     u_east_res.clear();
     u_east_res.checking = 1'b0;
     captured.delete();
@@ -1361,7 +1370,9 @@ module barbtail_row_tb;
   endfunction
 
   function automatic int frame_rule(input int strip, input int kind, input int frame);
-    if (align_strip < 0 || frame < cut_frame || frame >= rejoin_frame || strip > align_strip + 1) begin
+    int exact_from;
+    exact_from = strip == align_strip + 1 && kind == 1 ? east_paired_frame : rejoin_frame;
+    if (align_strip < 0 || frame < cut_frame || frame >= exact_from || strip > align_strip + 1) begin
       return EXACT;
     end
     if (strip < align_strip) begin
@@ -1522,7 +1533,7 @@ module barbtail_row_tb;
       logic [31:0] lost;
       logic [31:0] expected[5];
       logic [11:0] address[5];
-      lost = align_strip >= 0 && s == align_strip + 1 ? 32'(rejoin_frame - cut_frame) : 32'd0;
+      lost = align_strip >= 0 && s == align_strip + 1 ? 32'(east_lost) : 32'd0;
       address = '{ADDRESS_FRAME_COUNT, ADDRESS_LOST_LINKS, ADDRESS_DROPPED_POINTS, ADDRESS_EARLY_SOFS,
                   ADDRESS_STATUS};
       expected = '{32'(expected_frames(s)), lost, 32'd0, 32'd0, {28'd0, lost != 0, 3'b001}};
@@ -1658,6 +1669,145 @@ module barbtail_row_tb;
     finish_align();
   endtask
 
+  // Polls FRAME_COUNT of one strip until it reads the count.
+  task automatic await_frame_count(input int strip, input int frames);
+    logic [31:0] value;
+    value = '0;
+    while (value != 32'(frames)) begin
+      strip_read(strip, ADDRESS_FRAME_COUNT, value);
+      repeat (value != 32'(frames) ? 100 : 0) begin
+        @(posedge hclk);
+      end
+    end
+  endtask
+
+  // Independent feeds, the east end always ready, a case of four frames. Frame 0 ends on every strip; the
+  // strips east of +strip are then offered frames 1 to 3 at once, strips 0 to +strip frame 1 only. With +hold=0,
+  // the strip is reset for 1 to 30 cycles 2,000 to 6,000 cycles after both it and its east neighbour count
+  // frame 1 and the neighbour has taken six rows of frame 2, whose grower waits for the strip's first-row
+  // record; the strip had admitted no frame beyond frame 1. With +hold=1, the strip is held in reset from the
+  // end of frame 0 until its east neighbour has taken six rows of frame 1 and 2,000 to 8,000 cycles more. Once
+  // its configuration copy has arrived, strips 0 to +strip are offered the rest. The neighbour may lose the
+  // pairs of the frame that it runs when the restart record comes, pairs every later frame with the strip's
+  // frame of the same camera frame, and no strip stops.
+  task automatic run_feeds_reset();
+    int strip;
+    int hold;
+    int frame;
+    strip = 0;
+    hold = 0;
+    void'($value$plusargs("strip=%d", strip));
+    void'($value$plusargs("hold=%d", hold));
+    if (strip < 0 || strip > 2 || hold < 0 || hold > 1 || u_case.frames != 4) begin
+      report("feeds_reset needs a case of four frames, +strip=0, 1 or 2 and +hold=0 or 1");
+      return;
+    end
+    // the frame of the east neighbour in which the restart record arrives
+    frame = hold ? 1 : 2;
+    start_align(strip, frame, frame);
+    east_paired_frame = frame + 1;
+    east_lost = 1;
+    open_frames = 1;
+    configure_all();
+    fork
+      feed_all();
+      begin
+        await_frame_zero();
+        for (int s = 0; s <= strip; s++) begin
+          strip_open[s] = hold ? 1 : 2;
+        end
+        if (hold) begin
+          @(negedge clk);
+          $display("strip %0d reset at cycle %0d", strip, cycle);
+          rst_n[strip] <= 1'b0;
+        end
+        open_frames = 1 << 30;
+        if (!hold) begin
+          await_frame_count(strip, 2);
+          await_frame_count(strip + 1, 2);
+        end
+        while (pixels_sent[strip + 1] < u_case.frame_start[frame] + 6 * COLUMNS) begin
+          @(negedge clk);
+        end
+        $display("strip %0d has taken six rows of frame %0d at cycle %0d", strip + 1, frame, cycle);
+        repeat ($urandom_range(hold ? 8000 : 6000, 2000)) begin
+          @(negedge clk);
+        end
+        if (frames_admitted[strip] != frame) begin
+          report($sformatf("strip %0d has admitted %0d frames at its reset, expected %0d", strip,
+                           frames_admitted[strip], frame));
+        end
+        if (hold) begin
+          $display("strip %0d leaves its reset at cycle %0d", strip, cycle);
+          rst_n[strip] <= 1'b1;
+          align_reset = 1'b1;
+        end else begin
+          pulse_reset(strip);
+        end
+        await_configured(strip);
+        for (int s = 0; s <= strip; s++) begin
+          strip_open[s] = 1 << 30;
+        end
+      end
+    join_none
+    finish_align();
+  endtask
+
+  // One readout for all four strips, which holds each strip's pixel until that strip has taken it and offers
+  // the next pixel once all four have; the east end is always ready; a case of three frames. Frame 0 ends on
+  // every strip, then +strip is reset and the readout offers frames 1 and 2. Every other strip takes the sof
+  // pixel of frame 1 and the readout waits for the strip, which leaves its reset 300 to 3,000 cycles after
+  // it entered it and, once its configuration copy has arrived, takes that sof pixel and the rest. The strip
+  // drops no frame. Its east neighbour may lose the pairs of frame 1, pairs frame 2 as without the reset, and
+  // no strip stops.
+  task automatic run_shared_reset();
+    int strip;
+    int held;
+    longint fell;
+    strip = 0;
+    void'($value$plusargs("strip=%d", strip));
+    if (strip < 0 || strip > 2 || u_case.frames != 3) begin
+      report("shared_reset needs a case of three frames and +strip=0, 1 or 2");
+      return;
+    end
+    start_align(strip, 1, 1);
+    east_paired_frame = 2;
+    east_lost = 1;
+    coupled = 1'b1;
+    camera_lead = 1;
+    open_frames = 1;
+    configure_all();
+    fork
+      feed_all();
+      begin
+        await_frame_zero();
+        held = $urandom_range(3000, 300);
+        @(negedge clk);
+        $display("strip %0d reset at cycle %0d for %0d cycles", strip, cycle, held);
+        fell = cycle;
+        rst_n[strip] <= 1'b0;
+        feed_held[strip] = 1'b1;
+        open_frames = 1 << 30;
+        for (int s = 0; s < STRIPS; s++) begin
+          while (s != strip && frames_admitted[s] < 2 && cycle - fell < held) begin
+            @(negedge clk);
+          end
+          if (s != strip && frames_admitted[s] < 2) begin
+            report($sformatf("strip %0d has not taken the sof of frame 1 by the end of the reset", s));
+          end
+        end
+        while (cycle - fell < held) begin
+          @(negedge clk);
+        end
+        rst_n[strip] <= 1'b1;
+        align_reset = 1'b1;
+        await_configured(strip);
+        feed_held[strip] = 1'b0;
+      end
+    join_none
+    finish_align();
+  endtask
+
   initial begin
     int seed;
     void'($value$plusargs("test=%s", test));
@@ -1689,6 +1839,8 @@ module barbtail_row_tb;
         "stray": run_stray();
         "east_ahead": run_east_ahead();
         "west_ahead": run_west_ahead();
+        "feeds_reset": run_feeds_reset();
+        "shared_reset": run_shared_reset();
         default: report({"unknown test ", test});
       endcase
     end

@@ -459,7 +459,7 @@ module barbtail_tb;
     for (int i = 0; i < u_case.west_bnd_count; i++) begin
       logic [23:0] record;
       record = u_case.west_bnd[i][23:0];
-      if (i > 0 && record == RESTART_RECORD && u_case.west_bnd[i - 1][23:0] == RESTART_RECORD) begin
+      if (i > 0 && record[23:22] == 2'd3 && u_case.west_bnd[i - 1][23:22] == 2'd3) begin
         wait (east_first_rows > first_row_index.size() + skipped);
         $display("restart record %0d held until cycle %0d", i, cycle);
         skipped++;

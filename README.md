@@ -157,12 +157,10 @@ Open:
   notes, Antennas at the edge); on 1.1's row the deck found no link over it.
 - The stages `5_3_eco`, `5_5_ports` and `5_6_timing` repeat the same reroute and antenna-repair rounds in three
   scripts (about 20 lines each).
-- With independent feeds, a core reset of a west instance while its east neighbour waits for the first row of a
-  frame that the west has not yet admitted makes the neighbour take that frame as dropped, and the two pair one
-  frame apart until one of them is reset again. The same holds for a release of a west instance's reset after its
-  neighbour has begun its first frame. No run makes either case (specification, Frame index).
-- Both resets of one instance asserted together while the others run restart its frame index at 0, and its
-  frames then pair with other camera frames until the row is reset together.
+- The RTL after 1.4 mends the boundary link (design review, L14 to L16): a restart record moves the west index
+  by its count alone, and both resets of one instance may be asserted only together with those of every other
+  instance. `make row-link` holds eight row runs of the cases, all failing on the RTL of 1.4 and passing on the
+  mended RTL. The mended RTL is not yet laid out or signed off; every layout figure above is of `7accc64`.
 - `barbtail_row:parasitics` ('tool:'): the command reads the 180 chain nets between abutted strips as unrouted,
   though their pins meet and need no wire (`runs/row_closure.rst`). `make check-row` stands in.
 - The row bench's new runs see only the row's ports: a stop is detected from the ports, and the reset moment is
@@ -189,8 +187,9 @@ The test command is `make test`, which runs `.ci/run`:
 - `signoff run --only lock,design,bench` at both levels, and coverage and mutants of the macro;
 - the project's own checks: a four-state simulation of both levels in Icarus, the throughput at 6, 8 and 12
   multipliers (`checks/`), the configuration crossing through a fabric reset (`make config-reset`), the nine
-  core resets early in a frame of the row bench (`make row-cut`) and its twelve resets with stray pixels and
-  independent feeds (`make row-align`);
+  core resets early in a frame of the row bench (`make row-cut`), its twelve resets with stray pixels and
+  independent feeds (`make row-align`) and its eight resets while the east neighbour waits for a first row
+  (`make row-link`);
 - the flow of `barbtail` from synthesis through global placement, whose stage scripts fail on an unconstrained
   endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply;
 - `signoff run --early` on the placed macro and on the row's netlist, the floorplan and scan check, and the scan
@@ -199,7 +198,7 @@ The test command is `make test`, which runs `.ci/run`:
 `make signoff` rebuilds both levels from the checkout through their GDS and views, runs `signoff` whole on
 `signoff/barbtail.toml` and `signoff/barbtail_row.toml`, and then the project's own checks: the scan shift,
 the clock figures at three corners (`make clock-check`), the flat row timing (`make row-timing`), the
-four-state simulation, the throughput, the configuration reset simulation and the cut runs, the row check, the clock
+four-state simulation, the throughput, the configuration reset simulation, the cut, align and link runs, the row check, the clock
 network's power against its 20 mW (`make clock-power`), the idle power and frame average (`make idle-power`) and
 the inside antenna shares of the committed abstract (`make antenna-share`) and the memory diodes
 (`make check-diodes`), with the damaged inputs that each must refuse. It exits non-zero when a check
