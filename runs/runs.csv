@@ -39,3 +39,4 @@ cut_mend_first,make signoff at 75cb137 (macro SIGNOFF PASS; row OPEN on the tool
 cut_mend,make signoff at 1c31839 (macro SIGNOFF PASS; row OPEN on the tool item alone; own checks passed; release: macro PASS row FAIL on the tool item),0.033,0.000,0.051,0,0,3114949
 frame_index,make signoff at fbdec95 (macro FAIL on lock clocks record; row FAIL; not the final RTL),0.017,0.000,0.046,0,0,3114949
 memory_diodes,make signoff at 7accc64 (macro SIGNOFF PASS; row FAIL on output setup at slow -0.029 ns beside the tool item; strict antenna deck two inputs at 200.0 and 200.6),0.215,0.000,0.050,0,0,3114949
+restart_count,make signoff at a2ec5b0 (macro SIGNOFF PASS; row FAIL on output setup at slow -0.102 ns and control mutants 65%, beside the tool item; strict antenna deck one memory input at 201.2 and one flip-flop input at 200.5),0.331,0.000,0.050,0,0,3114949

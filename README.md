@@ -10,7 +10,7 @@ in [doc/interface.rst](doc/interface.rst).
 
 ![routed macro](doc/images/barbtail_routed.png)
 
-The picture shows the floorplan of the routed macro of release 1.4 (run `memory_diodes`, commit `7accc64`) without its nets: the four
+The picture shows the floorplan of the routed macro of release 1.5 (run `restart_count`, layout at commit `a2ec5b0`) without its nets: the four
 512 x 64 memories upright against the west and east edges with the chain channel between them, the row buffer and
 the equivalence table along the north edge, the chain pins in the channel on both edges, the depth input on the
 south edge and the AHB and clock pins on the north edge. The clock nets are drawn in the specification's clock tree
@@ -19,41 +19,38 @@ section.
 ## Releases
 
 Release 1.3 (commit `1c31839`, run `cut_mend`, `runs/cut_mend.rst`) is the last design signed off at both levels:
-SIGNOFF PASS for the macro and SIGNOFF OPEN for the row on its 'tool:' item alone. The macro of 1.4 passes its
-sign-off at `7accc64`; its test row does not (below). Releases 1.2 (`f2b9403`), 1.1 (`88ff2d7`) and
+SIGNOFF PASS for the macro and SIGNOFF OPEN for the row on its 'tool:' item alone. The macros of 1.4 (`7accc64`) and
+1.5 (`a2ec5b0`) pass their sign-off; their test rows do not (below). Releases 1.2 (`f2b9403`), 1.1 (`88ff2d7`) and
 1.0 (`88bd52c`) stay buildable from their commits with their records in `runs/`.
 
-The work towards release 1.4 replaces the cut record of 1.3 in the boundary link, which hung a row or paired
-neighbours one frame apart after a core reset when pixels without `depth_sof` came before a frame or when the
-strips were fed independently. Every instance now counts the sof pixels that it takes in a frame index that only
-power-up clears, the link keeps the west's index and its own count of first-row records sent through a core
-reset, and the restart record carries the number of frames that the reset dropped (specification, sections
-Boundary link, Frame index and Restart rules). `make row-align` holds twelve row runs of these cases, all of
-which fail on the RTL of 1.3.
+Release 1.4 replaced the cut record of 1.3 in the boundary link by a frame index: every instance counts the sof
+pixels that it takes in an index that only power-up clears, the link keeps the west's index and its own count of
+first-row records sent through a core reset, and the restart record carries the number of frames that the reset
+dropped (specification, sections Boundary link, Frame index and Restart rules). `make row-align` holds twelve row
+runs of the cases that hung 1.3. Run `memory_diodes` (`runs/memory_diodes.rst`) laid out its RTL (`c6e22ce`) at
+`7accc64`, with an antenna diode beside every memory input and every gate that a memory drives (specification,
+section Antenna diodes at the memories) and a timing ECO stage on the extracted layout.
 
-Run `memory_diodes` (`runs/memory_diodes.rst`) lays out the final RTL of 1.4 (`c6e22ce`) at commit `7accc64`.
-A strict reading of the kit's antenna rules had found two SRAM address inputs of the previous layout over the
-limit (232 and 221 against 200 at Metal4), on nets whose driver joins only through a higher metal, which neither
-OpenROAD's check nor the kit's deck shows. The flow now places an antenna diode beside every memory input and beside
-every gate that a memory output drives (`flow/diodes.tcl`; specification, section Antenna diodes at the memories),
-and a timing ECO stage on the extracted layout (`flow/barbtail/timing_eco.tcl`) repairs the depth port's paths,
-which the first sign-off run of this layout read 0.559 ns short at slow. `make signoff` at `7accc64` gives the macro
-SIGNOFF PASS (30 checks passed, none open). The test row fails: its east end output `east_bnd_data[12]` misses
-setup at slow by 0.029 ns, and its mutants stand at 83.3% and 65% against 85% and 70%, beside its 'tool:' item.
-Release 1.4 is therefore not signed off as a whole; 1.3 remains the last release signed off at both levels.
-
-An earlier run, `frame_index` (`runs/frame_index.rst`), laid out a first version of the mended link (`fbdec95`);
-its sign-off failed on a locked test input that it had changed, on the clock slew at the typical corner and on
-its record. The link was then changed so that a restart record that ends a frame raises the west index past that
-frame (`chain_boundary.sv`, `west_floor`), which keeps that input valid.
+Release 1.5 mends the link of 1.4 (design review, L14 to L16). A restart record now moves the west index by its count
+alone, in whatever state it arrives, so a core reset of one strip while its east neighbour waits for the first row of
+a frame that the strip has not admitted no longer hangs the row, with independent feeds or one readout. Both resets
+of one instance may be asserted together only with those of every other instance, as at power-up. `make row-link`
+holds eight row runs of the cases; all eight stop the row on the RTL of 1.4 and pass on that of 1.5. Run
+`restart_count` (`runs/restart_count.rst`) lays out the RTL of 1.5 (`384b0bb`) with the flow of 1.4 unchanged, and
+`make signoff` at `a2ec5b0` gives the macro SIGNOFF PASS (30 checks passed, none open). The test row fails on an
+east end output that misses setup at slow by 0.102 ns, beside its 'tool:' item (below). The strict antenna deck
+finds one memory input of the new layout over the limit, at 201.2 against 200. Release 1.5 is therefore not signed
+off as a whole.
 
 The picture, the committed views in `views/` and the antenna figures of the integration notes are those of the
-layout of `7accc64`. The ports stage (`flow/barbtail/ports.tcl`) buffers the long wires of chain outputs whose
+layout of `a2ec5b0`. The ports stage (`flow/barbtail/ports.tcl`) buffers the long wires of chain outputs whose
 registers lie far from their pins. The reroute stage of 1.1 (`flow/barbtail/reroute.tcl`) stays in the tree for
 the netlist of 1.1 and runs at `88ff2d7`; later builds do not call it.
 
 ## RTL freeze
 
+Release 1.5 changes the RTL of 1.4 (`c6e22ce`) in `chain_boundary.sv` alone, for the failing `make row-link` runs,
+and its RTL is frozen at commit `384b0bb`, the RTL of run `restart_count`.
 Release 1.4 changes the RTL of 1.3 (`de6ee0a`) in `chain_boundary.sv`, `barbtail.sv`, `integral_builder.sv` and
 `barbtail_pkg.sv` for the failing `make row-align` runs alone, and its RTL is frozen at commit `c6e22ce`, the RTL
 of run `memory_diodes`.
@@ -72,106 +69,114 @@ After scan, the clock tree and repair the cells and memories cover 68.8% of the 
 
 ## Targets and results
 
-The 1.4 figures come from run `memory_diodes`, `make signoff` at `7accc64` (`runs/memory_diodes.rst`), and the
-1.3 figures from run `cut_mend`, `make signoff` at `1c31839` (`runs/cut_mend.rst`). Timing is extracted, at the
-slow (1.08 V, 125 C), typical and fast (1.32 V, -40 C) corners with 5% derates and the specification's
+The 1.5 figures come from run `restart_count`, `make signoff` at `a2ec5b0` (`runs/restart_count.rst`), and the
+1.4 figures from run `memory_diodes`, `make signoff` at `7accc64` (`runs/memory_diodes.rst`). Timing is extracted,
+at the slow (1.08 V, 125 C), typical and fast (1.32 V, -40 C) corners with 5% derates and the specification's
 uncertainties, each corner in a session of its own.
 
-| target | required | 1.4 (`memory_diodes`) | 1.3 (`cut_mend`) | state of 1.4 |
+| target | required | 1.5 (`restart_count`) | 1.4 (`memory_diodes`) | state of 1.5 |
 |---|---|---|---|---|
-| sign-off of `barbtail` | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, none open (the record was written by this run) | SIGNOFF PASS, 31 passed | met |
-| function | bit-exact against the reference model | macro bench 16 of 16 items, gate-level simulation of both netlists 24 of 24; row bench 16 of 16 items and its gate-level simulation 24 of 24; `make row-cut` 9 of 9, `make row-align` 12 of 12 | macro bench 16 of 16, row bench 12 runs, `make row-cut` 9 of 9 | met |
+| sign-off of `barbtail` | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, none open (the record was written by this run) | SIGNOFF PASS, 30 passed | met |
+| function | bit-exact against the reference model | macro bench 16 of 16 items, gate-level simulation of both netlists 24 of 24; row bench 16 of 16 items and its gate-level simulation 24 of 24; `make row-cut` 9 of 9, `make row-align` 12 of 12, `make row-link` 8 of 8 | macro bench 16 of 16, row bench 16 of 16, `make row-cut` 9 of 9, `make row-align` 12 of 12 | met |
 | throughput | at most 8 cycles a point, 6 to 12 multipliers | 5.99 (6, the default), 4.18 (8), 3.94 (12) | 5.99, 4.18, 3.94 | met |
-| core clock `clk` | 8.51 ns at every corner, both modes | setup WNS `func` +0.215 ns slow, +1.758 typical, +2.590 fast; `shift` +7.295, +7.808, +8.077 | `func` +0.033, +2.488, +3.023; `shift` +7.353, +7.817, +8.081 | met |
-| hold | every corner, both modes | hold WNS `func` +0.201 ns slow, +0.111 typical, +0.050 fast; `shift` +0.201, +0.111, +0.050 | `func` +0.182, +0.107, +0.051 | met |
+| core clock `clk` | 8.51 ns at every corner, both modes | setup WNS `func` +0.331 ns slow, +2.155 typical, +2.803 fast; `shift` +7.262, +7.784, +8.062 | `func` +0.215, +1.758, +2.590; `shift` +7.295, +7.808, +8.077 | met |
+| hold | every corner, both modes | hold WNS `func` +0.200 ns slow, +0.110 typical, +0.050 fast; `shift` +0.200, +0.110, +0.050 | `func` +0.201, +0.111, +0.050 | met |
 | fabric clock `hclk` | 20 ns | included above | included | met |
-| insertion delay | 2.0 to 2.7 ns at every port register of `clk`, slow corner | 2.375 to 2.532 ns (221 port registers) | 2.345 to 2.469 ns | met |
-| skew | at most 0.5 ns over the flip-flops | 0.454 ns at slow by `make clock-check` (2.361 to 2.815 ns), 0.329 typical, 0.249 fast; sign-off's figure 0.432 ns | 0.419 ns at slow (sign-off 0.399) | met |
-| memory clock lead | about 1 ns ahead of the flip-flops | 1.179 ns at slow, 0.755 typical, 0.514 fast | 1.150, 0.732, 0.493 | met |
+| insertion delay | 2.0 to 2.7 ns at every port register of `clk`, slow corner | 2.419 to 2.650 ns (221 port registers, `make clock-check`) | 2.375 to 2.532 ns | met |
+| skew | at most 0.5 ns over the flip-flops | 0.437 ns at slow by `make clock-check` (2.361 to 2.799 ns), 0.291 typical, 0.216 fast | 0.454 ns at slow | met |
+| memory clock lead | about 1 ns ahead of the flip-flops | 1.247 ns at slow, 0.793 typical, 0.536 fast | 1.179, 0.755, 0.514 | met |
 | outline | die at most 3,170,000 um2, 1.3 tall to 1 wide at 56% | 1561.44 x 2029.86 um (3,169,505 um2), unchanged | the same | met |
-| size | about 32,000 placed cells | 56,195 logic cells and 11,398 flip-flops at synthesis, 81,155 placed cells without fill (1,861 antenna diodes), 1,426,657 um2 (68.1% of the core with the memories) | 55,496 and 11,367; 78,444 placed, 1,399,314 um2 | planned size corrected |
+| size | about 32,000 placed cells | 56,129 logic cells and 11,398 flip-flops at synthesis, 80,929 placed cells without fill (1,829 antenna diodes), 1,422,950 um2 | 56,195 and 11,398; 81,155 placed, 1,426,657 um2 | planned size corrected |
 | routing | no violation, signals on Metal1 to Metal5 | no router marker, no open or short | the same | met |
 | DRC and LVS | clean, no waiver | no DRC violation with the kit's deck and its extra rule sets, LVS 12 of 12 with the memories as the kit's black boxes | the same | met |
-| antennas | none | no net over the ratio by OpenROAD's check and the kit's deck; by the strict deck no memory pin over it, two standard-cell inputs at 200.6 and 200.0 | OpenROAD's check and the kit's deck; strict deck not run | met by the sign-off's checks; two misses by the strict deck |
+| antennas | none | no net over the ratio by OpenROAD's check and the kit's deck; by the strict deck one memory input at 201.2 (`A_DIN[4]` of `u_region_stats.u_bank_b`) and one flip-flop input at 200.5 | sign-off's checks clean; strict deck no memory pin over, two standard-cell inputs at 200.6 and 200.0 | met by the sign-off's checks; two misses by the strict deck, one of them at a memory pin |
 | power grid | Metal5 and TopMetal1 | TopMetal1 straps, Metal5 straps between the rails and over the memories | the same | met |
-| static IR drop | 1.5% of the 2% in the macro | 0.062% on VDD (0.744 mV) | 0.056% (0.667 mV) | met |
-| electrical | Liberty slew, capacitance, fanout; a buffer at every port | 19 of 19 items, clock slew at most 135.8 ps | 19 of 19, 80 ps | met |
-| RTL and netlist compared | every register | netlist against synthesis 6 of 6 proved; RTL 7 of 7 items, with 9 of 35,715 compare points resting on random simulation, not a proof | the same, 9 of 11,389 registers | met |
-| scan | every chain flushes | 8 chains of 1511 (six), 1507 and 825 flip-flops flush in the final netlist | 1506 (seven) and 825 | met |
+| static IR drop | 1.5% of the 2% in the macro | 0.063% on VDD (0.753 mV) | 0.062% (0.744 mV) | met |
+| electrical | Liberty slew, capacitance, fanout; a buffer at every port | 19 of 19 items, clock slew at most 99.5 ps at typical | 19 of 19, 135.8 ps | met |
+| RTL and netlist compared | every register | netlist against synthesis 6 of 6 proved; RTL 7 of 7 items, with 9 of 35,715 compare points resting on random simulation, not a proof | the same | met |
+| scan | every chain flushes | 8 chains of 1511 (six), 1507 and 825 flip-flops flush in the final netlist | the same | met |
 | four-state | no unknown control output after reset | passes at both levels (110,629 and 112,073 samples, none unknown) | passes | met |
 | configuration crossing through a fabric reset | the core keeps its set | `make config-reset` 222 of 222 trials | 222 of 222 | met |
-| mutants | 26 of 30 and 14 of 20 (macro), 85% and 70% (row) | macro 90% and 95%, row 83.3% and 65% | macro 86.7% and 90%, row 86.7% and 70% | macro met; row missed (83.3% against 85%, 65% against 70%) |
-| coverage | line and branch | 98.8% of lines, 97.9% of branches | 98.4%, 97.6% | met |
-| Liberty views | slow, typical, fast; chain slack within 50 ps of flat timing | 0 of 360 chain paths over 50 ps at slow (worst -0.042 ns in setup, +0.047 ns in hold) and at fast (-0.020, +0.021 ns) | 0 of 360 over 50 ps | met |
-| test row | abutted, routed, no opens or shorts at the chain pins | four instances on a 6326.40 x 2113.02 um die, `make check-row` 0 failed, routed with no violation, DRC 0, LVS 10 of 10; setup WNS -0.029 ns at slow (output `east_bnd_data[12]` of `u_strip3`, 2 of 192 outputs), hold WNS +0.066 ns at fast; SIGNOFF FAIL, 26 passed, failed on `slack` and `mutants`, open on the parasitics of abutted nets (a fault of the command) | SIGNOFF OPEN on the 'tool:' item alone; setup +0.225 ns, hold +0.085 ns | not met: the row's output setup by 0.029 ns and its mutants |
-| release check | `signoff run --release` at both levels | not run | `make release` at `1c31839`: macro PASS; row FAIL on `parasitics` alone | not run |
+| mutants | 26 of 30 and 14 of 20 (macro), 85% and 70% (row) | macro 90% and 95%, row 86.7% and 65% | macro 90% and 95%, row 83.3% and 65% | macro met; row missed on control mutants (65% against 70%) |
+| coverage | line and branch | 98.8% of lines, 97.9% of branches | 98.8%, 97.9% | met |
+| Liberty views | slow, typical, fast; chain slack within 50 ps of flat timing | 0 of 360 chain paths over 50 ps at slow (worst -0.042 ns in setup, +0.048 ns in hold) and at fast (-0.020, +0.020 ns) | 0 of 360 over 50 ps | met |
+| test row | abutted, routed, no opens or shorts at the chain pins | four instances on a 6326.40 x 2113.02 um die, `make check-row` 0 failed, routed with no violation, DRC 0, LVS 10 of 10; setup WNS -0.102 ns at slow (output `east_bnd_data[23]` of `u_strip3`, 1 of 192 outputs), hold WNS +0.077 ns at fast; SIGNOFF FAIL, 26 passed, failed on `slack` and `mutants`, open on the parasitics of abutted nets (a fault of the command) | SIGNOFF FAIL, 26 passed; setup WNS -0.029 ns at slow | not met: the row's output setup by 0.102 ns and its control mutants |
+| release check | `signoff run --release` at both levels | macro run at `a2ec5b0` beside `make signoff`: all checks passed but `record`, which it compared with the figures of 1.4 before the sign-off run had written those of 1.5; not run again; row not run | not run | not met |
 
-| power target of 1.1 | 1.0 | required | 1.4 (`memory_diodes`) | 1.3 (`cut_mend`) | state of 1.4 |
+| power target of 1.1 | 1.0 | required | 1.5 (`restart_count`) | 1.4 (`memory_diodes`) | state of 1.5 |
 |---|---|---|---|---|---|
-| power at the workload, typical corner (`power_mw`) | 61.8 mW | at most 53.0 mW | 39.293 mW | 38.437 mW | met |
-| clock network at the workload | 28.7 mW | at most 20.0 mW | 14.607 mW (`make clock-power`) | 13.933 mW | met |
-| idle power (`make idle-power`) | 48.041 mW | at most 14.412 mW (30%) | 12.039 mW, 25.1% of 1.0 | 11.478 mW, 23.9% of 1.0 | met |
-| frame average at 30 fps (`checks/frame_power.py`) | 53.7 mW | reported | 23.221 mW | 22.539 mW | reported |
+| power at the workload, typical corner (`power_mw`) | 61.8 mW | at most 53.0 mW | 38.885 mW | 39.293 mW | met |
+| clock network at the workload | 28.7 mW | at most 20.0 mW | 14.202 mW (`make clock-power`) | 14.607 mW | met |
+| idle power (`make idle-power`) | 48.041 mW | at most 14.412 mW (30%) | 11.876 mW, 24.7% of 1.0 | 12.039 mW, 25.1% of 1.0 | met |
+| frame average at 30 fps (`checks/frame_power.py`) | 53.7 mW | reported | 22.957 mW | 23.221 mW | reported |
 
 ## Status
 
 Closed:
 
-- The SRAM inputs over the antenna limit by the strict reading (two address inputs of the layout of `fbdec95`, at
-  232 and 221): every memory input and every gate that a memory drives has a diode beside it (`make check-diodes`,
-  also run by the final stage; `make check-diodes-bad` refuses the database without them), and the strict deck on
-  the GDS of `7accc64` finds no memory pin over the limit (`runs/memory_diodes.rst`).
-- The final RTL of 1.4 (`c6e22ce`) is laid out (run `memory_diodes`). The macro's sign-off passes at
-  `7accc64` (SIGNOFF PASS, 30 checks passed, none open), with setup WNS +0.215 ns at slow and hold WNS +0.050 ns at
-  fast.
-- CI (`.ci/run` in a clean clone with an empty home folder) passed at `29b65b8` in 35.4 minutes, with the
-  damaged-input checks of `make signoff` running beside it.
-- Clock slew at the typical corner, which missed on the layout of `fbdec95`: the sign-off's clock items pass on
-  the layout of `7accc64`, and its pending row is gone.
-- The defects of release 1.3 in the boundary link (`doc/design_review.rst`, L10 to L13): pixels without
-  `depth_sof` before a frame no longer cut a frame, and with independent feeds a core reset no longer leaves the
-  east neighbour, or the reset instance, pairing frames one apart in the runs of `make row-align` (twelve runs,
-  all failing on the RTL of 1.3, all passing on the RTL of 1.4). `make row-cut` passes 9 of 9, and the macro
-  and row benches pass their sign-off runs.
-- The case of 1.3 in which a core reset after the depth port had taken a whole short frame held the west's
-  first-row record of that frame: the frame index drops that record. No run makes the case.
+- The boundary link of 1.4 hung a row when a core reset of a strip reached its east neighbour waiting for the first
+  row of a frame that the strip had not admitted, with independent feeds (short and long resets) or under one
+  readout whose sof the other strips took during the reset (design review, L14 and L15). A restart record now moves
+  the west index by its count alone; `make row-link` passes 8 of 8 runs on the RTL of 1.5, and all eight stop the
+  row on the RTL of 1.4. The same holds for a west instance released from its power-up reset after its neighbour
+  has begun its first frame: the neighbour loses that frame's pairs and pairs the later frames with the same camera
+  frame (the model's unit test; no row run).
+- Both resets of one instance asserted together while the others run (L16): the specification, the interface and
+  the integration notes allow them only together with those of every other instance, as at power-up, and state no
+  outcome otherwise. The design is unchanged for it.
+- The RTL of 1.5 (`384b0bb`) is laid out (run `restart_count`) with the flow of 1.4 unchanged, and the macro's
+  sign-off passes at `a2ec5b0` (SIGNOFF PASS, 30 checks passed, none open): setup WNS +0.331 ns at slow, hold WNS
+  +0.050 ns at fast, clock skew 0.437 ns at slow by `make clock-check`. runs/signoff.csv was written by that run.
+- The own checks of `make signoff` on the layout of `a2ec5b0`, run by the same make targets beside the row's
+  sign-off run, all passed: scan shift (8 chains), clock check at three corners, row timing (0 of 360 chain paths
+  over 50 ps), row check, four-state, throughput, `make config-reset` (222 of 222), `make row-cut` (9 of 9),
+  `make row-align` (12 of 12), `make row-link` (8 of 8), clock power (14.202 mW), idle power (11.876 mW),
+  `make antenna-share` and `make check-diodes`. Each damaged input was then refused (scan shift, clock check on
+  the placed database, row timing against the typical view, damaged row, clock power without gates, idle power
+  without an idle window, abstract without a gate area, database without memory diodes).
+- CI (`.ci/run` in a clean clone with an empty home folder) passed at `384b0bb` in 47.2 minutes, run beside the
+  flow's clock tree and routing stages.
 
 Open:
 
-- The test row's sign-off at `7accc64` fails on `slack`: the east end output `east_bnd_data[12]` of `u_strip3`
-  misses setup at slow by 0.029 ns (2 of 192 outputs; +0.003 ns on the layout of `fbdec95`). No stage has been
-  changed for it.
-- The row's mutants: 83.3% (25 of 30) and 65% (13 of 20) against 85% and 70%. The survivors include mutants of
-  the frame index logic of `chain_boundary` (`west_floor`, `ending`, `west_take`, `first_dropped`), which the
-  row bench of the sign-off does not reach; `make row-align` is not among its runs. No test was added for them.
-- Two standard-cell inputs stay over the antenna limit by the strict deck on the GDS of `7accc64`: `_119622_/A1`
-  (`sg13g2_o21ai_1`) at 200.6 from Metal3 on, and `place22934/A` (`sg13g2_buf_1`) at 200.0 from Metal4 on, on nets
-  whose driver joins only through a higher metal. OpenROAD reads the first at 199.88, just under its limit, so no
-  repair round took it. They are under the 220 that the sign-off command's notes allow to stand, and are listed
-  here as misses.
-- 155 of the 1,382 memory inputs have their diode more than 30 um from the pin, up to 250 um, near the two corners
-  where a statistics bank's keep-out meets that of the row buffer or the equivalence table and no row lies within
-  20 um of the pins. The strict deck finds none of them over the limit on this layout; a later route may differ.
-- The strict deck was not run on the test row of 1.2 to 1.4. On the abstract of `7accc64` the upper bound of an
-  abutted link's ratio before its driver joins is 233.1 (`west_res_data[28]`), 17% over the limit (integration
-  notes, Antennas at the edge); on 1.1's row the deck found no link over it.
+- One memory input is over the antenna limit by the strict deck on the GDS of `a2ec5b0`: `A_DIN[4]` of
+  `u_region_stats.u_bank_b` at 201.2 against 200, from Metal4 on. Its diode lies 190 um away, since the pin sits at
+  the corner where the bank's keep-out meets the equivalence table's and no row lies near it, and the route joins
+  the diode only above Metal4. The layout of 1.4 had no memory pin over the limit. A repair (a route of that net that
+  reaches its diode below Metal4, by a scripted ECO on the routed database) was not made, because a new layout
+  needs a new sign-off of both levels, which did not fit in this run's time.
+- One flip-flop input is over the limit by the strict deck: an input of `u_chain_result.arbiter_data[18]`
+  (`sg13g2_sdfrbpq_1`) at 200.5 from Metal4 on, under the 220 that the sign-off command's notes allow to stand. The
+  two standard-cell inputs of 1.4's layout are gone with its route.
+- The test row's sign-off at `a2ec5b0` fails on `slack`: the east end output `east_bnd_data[23]` of `u_strip3`
+  misses setup at slow by 0.102 ns (1 of 192 outputs; -0.029 ns at `east_bnd_data[12]` on the layout of 1.4). No
+  stage has been changed for it.
+- The row's control mutants: 65% (13 of 20) against 70%; the first draw stands at 86.7% (26 of 30)
+  against 85%. The survivors include mutants of `chain_boundary` (`ending`, `west_take`, `first_dropped`,
+  `held_valid`), `chain_result`, `corner_cache` and `config_cdc`, which the row bench of the sign-off does not reach;
+  `make row-align` and `make row-link` are not among its runs. No test was added for them.
+- `barbtail_row:parasitics` ('tool:'): tried again at `a2ec5b0`; the command still reads the 180 chain nets
+  between abutted strips as unrouted, though their pins meet and need no wire (`runs/row_closure.rst`).
+  `make check-row` stands in.
+- `make release` did not give a verdict at `a2ec5b0`: its macro run, started beside `make signoff`, compared its
+  record with the figures of 1.4 and failed on `record` alone (every other check passed); it was not run again,
+  and the row's release run was not made. `make handoff` was not run.
+- 155 or so memory inputs have their diode more than 30 um from the pin (up to about 250 um), near the two corners
+  where a statistics bank's keep-out meets that of the row buffer or the equivalence table; one of them is the
+  strict deck's miss above.
+- The strict deck was not run on the test row. On the abstract of `a2ec5b0` the upper bound of an abutted link's
+  ratio before its driver joins is 191.5 (`west_res_data[29]`), under the limit (integration notes, Antennas at the
+  edge).
 - The stages `5_3_eco`, `5_5_ports` and `5_6_timing` repeat the same reroute and antenna-repair rounds in three
-  scripts (about 20 lines each).
-- The RTL after 1.4 mends the boundary link (design review, L14 to L16): a restart record moves the west index
-  by its count alone, and both resets of one instance may be asserted only together with those of every other
-  instance. `make row-link` holds eight row runs of the cases, all failing on the RTL of 1.4 and passing on the
-  mended RTL. The mended RTL is not yet laid out or signed off; every layout figure above is of `7accc64`.
-- `barbtail_row:parasitics` ('tool:'): the command reads the 180 chain nets between abutted strips as unrouted,
-  though their pins meet and need no wire (`runs/row_closure.rst`). `make check-row` stands in.
-- The row bench's new runs see only the row's ports: a stop is detected from the ports, and the reset moment is
-  checked from the admissions alone. The strips' boundary records other than strip 3's are seen only through the
-  pairs. Resets of strip 3, PAIR_EN 0 and two resets in one run are not in `make row-align`.
+  scripts (about 20 lines each), and `checks/row_link.sh` repeats the bench build and the run loop of
+  `checks/row_align.sh` and `checks/row_cut.sh`.
+- The row bench's runs see only the row's ports: a stop is detected from the ports, and the reset moment is checked
+  from the admissions and `FRAME_COUNT` alone. The strips' boundary records other than strip 3's are seen only
+  through the pairs. Resets of strip 3, PAIR_EN 0 and two resets in one run are not in `make row-align` or
+  `make row-link`, and no row run makes a late power-up release.
 - The ten deepest endpoints after synthesis lie in the normal datapath at 44 to 47 logic levels against the
   specification's 25; they meet timing and are not restructured.
-- The RTL and netlist comparison leaves 9 of 11,389 registers on random simulation, not on a proof.
-- The row's mutants stood at 86.7% and 70% in 1.3, at their bars; the two PAIR_EN-0 survivors of `chain_boundary`
-  have no row test.
-- `make release` and `make handoff` were not run at this commit.
+- The RTL and netlist comparison leaves 9 of 11,420 registers' next states on random simulation, not on a proof.
 
 ## Building and testing
 
@@ -202,13 +207,13 @@ four-state simulation, the throughput, the configuration reset simulation, the c
 network's power against its 20 mW (`make clock-power`), the idle power and frame average (`make idle-power`) and
 the inside antenna shares of the committed abstract (`make antenna-share`) and the memory diodes
 (`make check-diodes`), with the damaged inputs that each must refuse. It exits non-zero when a check
-fails or a level's verdict is neither PASS nor OPEN. For run `memory_diodes` the macro's stages took, on 8
-threads from an empty folder and with other runs beside the later ones: synthesis 150 s, floorplan to placement
-15 minutes, the clock tree stages 24, global route 10, detailed route 56, the ECO 34, the patch and ports stages
-36, the timing ECO 18, the final stage 4, and the views 5 (`runs/memory_diodes.rst`). With those
-stages current, `make signoff NUM_CORES=9` at `7accc64` rebuilt the row's stages (12 minutes) and ran the macro's
-sign-off in 69 minutes (DRC 68 of them) and the row's in 39; the own checks were run by the same make targets
-in a command of their own beside the row's run (all passed), and `make signoff` was stopped after the row's
+fails or a level's verdict is neither PASS nor OPEN. For run `restart_count` the macro's stages took, on 8
+threads from an empty folder with CI beside the clock tree and routing stages: synthesis 151 s, floorplan to
+placement 19 minutes, the clock tree stages 30, global route 12, detailed route 48, the ECO 29, the patch and ports
+stages 34, the timing ECO 22 and the final stage 4; the views and the row's stages then took about 15 minutes
+(`runs/restart_count.rst`). `make signoff NUM_CORES=8` at `a2ec5b0` ran the macro's sign-off in 95 minutes (DRC 80
+of them, with the macro's release run beside it) and the row's in about 40; the own checks were run by the same
+make targets in a command of their own beside the row's run, and `make signoff` was stopped after the row's
 verdict.
 `make release` runs the command's release bars at both levels on what `make signoff` built. `make antenna-strict`
 runs the strict copy of the kit's antenna deck on the row's GDS, and with `ANTENNA_GDS=build/barbtail/6_final.gds
