@@ -12,7 +12,7 @@ export QT_QPA_PLATFORM := offscreen
 BARBTAIL_RTL = rtl/barbtail_pkg.sv $(filter-out rtl/barbtail_pkg.sv rtl/barbtail_row.sv,$(sort $(wildcard rtl/*.sv)))
 ROW_RTL = $(BARBTAIL_RTL) rtl/barbtail_row.sv
 
-.PHONY: all synth synth-row floorplan global-place place clock-tree clock-check clock-check-bad signoff release picture clock-picture mutants four-state throughput row-cut row-align row-link config-reset bench early check-floorplan check-floorplan-bad check-diodes check-diodes-bad ci test clean FORCE
+.PHONY: all synth synth-row floorplan global-place place clock-tree clock-check clock-check-bad signoff release picture clock-picture mutants four-state throughput row-cut row-align row-link row-restart config-reset bench early check-floorplan check-floorplan-bad check-diodes check-diodes-bad ci test clean FORCE
 .DELETE_ON_ERROR:
 all: place
 
@@ -64,7 +64,8 @@ $(BUILD)/barbtail_row/1_synth.v: $(BUILD)/barbtail_row/synth.stamp
 
 # physical stages
 # Each stage reads the database of the one before and writes its own, so any stage can restart from its input.
-STAGE_COMMON := flow/load.tcl flow/routing.tcl flow/checks.tcl flow/report.tcl constraints/barbtail_func.sdc
+STAGE_COMMON := flow/load.tcl flow/routing.tcl flow/checks.tcl flow/report.tcl constraints/barbtail_func.sdc \
+	constraints/barbtail_flow.sdc
 # The stages run on a fixed number of threads, because placement and routing repeat exactly only at a fixed count.
 # NUM_CORES sets the parallel jobs of the sign-off command and the simulations only.
 FLOW_THREADS := 8
@@ -191,6 +192,9 @@ row-align:
 row-link:
 	checks/row_link.sh
 
+row-restart:
+	checks/row_restart.sh
+
 # configuration crossing through a fabric reset, on config_cdc alone with the kit's model of the clock gate
 CELL_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 CONFIG_RESET_DIR := $(BUILD)/config_reset
@@ -219,7 +223,7 @@ signoff: $(BUILD)/barbtail/6_final.gds views $(BUILD)/barbtail_row/6_final.gds
 	-$(SIGNOFF_RUN) signoff/barbtail_row.toml
 	status=0; \
 	$(MAKE) --no-print-directory -k scan-shift clock-check row-timing check-row four-state throughput config-reset \
-		row-cut row-align row-link clock-power idle-power antenna-share check-diodes || status=1; \
+		row-cut row-align row-link row-restart clock-power idle-power antenna-share check-diodes || status=1; \
 	$(MAKE) --no-print-directory -k scan-shift-bad clock-check-bad row-timing-bad check-row-bad clock-power-bad \
 		idle-power-bad antenna-share-bad check-diodes-bad || status=1; \
 	for level in barbtail barbtail_row; do \

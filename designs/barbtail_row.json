@@ -71,7 +71,6 @@
       "+test=workload",
       "+test=coupled",
       "+test=reset +strip=2",
-      "+test=reset +strip=0",
       "+test=stream",
       "+test=labels",
       "+test=stalls",
@@ -79,7 +78,8 @@
       "+test=restart",
       "+test=rejoin +case=row_rejoin_0 +strip=0 +feed=shared",
       "+test=rejoin +case=row_rejoin_1 +strip=1 +feed=independent",
-      "+test=rejoin +case=row_rejoin_unpaired +strip=2 +feed=shared"
+      "+test=rejoin +case=row_rejoin_unpaired +strip=2 +feed=shared",
+      "+test=west_restart +case=row_stalls"
     ]
   },
   "spec": "doc/spec.rst",

@@ -164,7 +164,8 @@ The clock gating plan of release 1.1 and the findings on release 1.0 follow in t
      - high
      - A restart record that reaches a frame with ``PAIR_EN`` set in ``WAIT_FIRST`` or ``LIVE`` ends pairing
        for that frame and counts the loss. One that arrives between frames ends nothing. In every state the
-       record's count alone moves the west index (specification, Frame index).
+       record's count alone moves the west index, and the count holds only frames that no earlier record
+       reported (specification, Frame index).
      - ``macro +test=chain`` (a restart held until frame 1 has begun), passes
 
 Clock gating of release 1.1
@@ -407,8 +408,8 @@ have runs that fail on release 1.3 and pass on the design with the frame index.
 Defects of release 1.4
 ----------------------
 
-Simulation of release 1.4 at the ports of the row with legal input showed the defects below. The first two
-have runs that fail on release 1.4 and pass on the mended design.
+Simulation of release 1.4 at the ports of the macro and of the row with legal input showed the defects below.
+L14, L15 and L17 have runs that fail on the design that had the defect and pass on the mended design.
 
 .. list-table::
    :header-rows: 1
@@ -436,3 +437,10 @@ have runs that fail on release 1.4 and pass on the mended design.
        row, as at power-up, and no outcome is stated for other input (integration notes, Resets; interface,
        Reset release order).
      - the documents; no run
+   * - L17
+     - A second core reset of one instance sent a restart record that counted again a frame that the first
+       restart record had reported. The east neighbour moved its west index one frame too far, paired the
+       later frames one apart and, under one readout, stopped the row.
+     - The sending side counts the frames that its restart records report as well as its first-row records,
+       so a restart record counts only frames that nothing has reported.
+     - ``macro +test=second_reset``; ``make row-restart``, test ``repeat_reset``, strips 0, 1 and 2

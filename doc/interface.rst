@@ -448,9 +448,9 @@ payload bits.
      - ``depth16 = min(rnd(d, 4), 2047)``, depth in 16 mm units
 
 An unlabeled point gives class 0, label 0 and ``depth16`` 0. Row 0 has no normals, so every first-row record is
-``800000``. A restart record carries in [5:0] the number of frames that the core reset dropped before their
-first-row records had left (specification, Frame index), and its other bits are 0. A record of type 0 is taken
-and dropped.
+``800000``. A restart record carries in [5:0] the number of frames that the core reset dropped and that no
+earlier first-row record or restart record had reported east (specification, Frame index), and its other bits
+are 0. A record of type 0 is taken and dropped.
 
 Colliding requests
 ------------------

@@ -472,16 +472,20 @@ instance of a row takes the sof of every camera frame, whether one readout feeds
 independently, so this frame index names the same camera frame in all four instances. A frame takes the count
 at its admission, and the first frame after a core reset therefore takes the count at the reset's release.
 
-Two more counts survive a core reset alone. The sending side counts its own first-row records that the east
-neighbour has taken. The receiving side keeps the west index, the frame index of the next first-row record
-from the west, which moves on by one for each west first-row record taken. Both counts move at the
-``bnd_valid`` and ``bnd_ready`` handshake, which the two neighbours see on the same ``clk`` edge, so a core
-reset at either end leaves them in step. The first-row record itself carries no index.
+Two more counts survive a core reset alone. The sending side counts its own frames that it has reported to the
+east neighbour: it adds one for each of its first-row records that the neighbour takes, and the count of each of
+its restart records that the neighbour takes. The receiving side keeps the west index, the frame index of the
+next first-row record from the west, which moves on by one for each west first-row record taken and by the count
+of each west restart record taken. Both counts move at the ``bnd_valid`` and ``bnd_ready`` handshake, which the
+two neighbours see on the same ``clk`` edge, so a core reset at either end leaves them in step. The first-row
+record itself carries no index.
 
 After a core reset an instance sends a restart record whose count is the number of frames that it had admitted
-and whose first-row records had not been taken by its east neighbour. Those frames are lost with the reset.
-The receiving side adds the count to its west index, which then holds the index of the first frame that the
-reset instance will run.
+and that neither a first-row record nor an earlier restart record had reported to its east neighbour. Those
+frames are lost with the reset, and a later restart record does not count them again. The receiving side adds
+the count to its west index, which then holds the index of the first frame that the reset instance will run. A
+restart record that a second core reset removes before the neighbour has taken it reports nothing, so its
+frames stay in the count of the next one.
 
 A west first-row record is compared with the running frame, that is, the frame that the grower runs or, in
 ``IDLE``, the next one it will begin. An earlier record belongs to a frame that this instance has dropped, or
@@ -847,6 +851,13 @@ Timing budgets
      - 16 ns (40% of 40 ns)
      -
      - tester
+
+The output budgets count from the mean clock arrival of the macro's registers, as the sign-off times them. A
+chip that clocks the macro's ``clk`` pin times the same outputs from its own clock, with the macro's insertion
+delay inside the path. The layout flow therefore also gives the chain outputs and ``depth_ready`` an output delay
+from the clock edge itself: the budget above plus 0.8 ns, which covers a row's feed to its outer strips (0.5 ns),
+a port buffer there (0.15 ns) and 0.15 ns of margin. The macro's clock-to-output then stays within 8.51 - 0.255 -
+2.98 - 0.8 = 4.475 ns at the slow corner with the late derate, at the 10 fF load.
 
 Input ports are timed as driven by ``sg13g2_buf_2``. Every port meets a register through a short path, because
 the chain latency is fixed and pipelining cannot absorb the neighbour's path, and the depth stream crosses the die

@@ -1,6 +1,10 @@
+# The macro's stages set ::flow_budgets (flow/load.tcl), and read the flow's own budgets after barbtail_func.sdc.
 proc read_constraints {sdc} {
   utl::teeStringBegin
   read_sdc $sdc
+  if {[info exists ::flow_budgets] && [file tail $sdc] eq "barbtail_func.sdc"} {
+    read_sdc $::flow_budgets
+  }
   set log [utl::teeStringEnd]
   set unmatched [regexp -all -inline -line {^.*STA-\d+.* not found.*$} $log]
   if {[llength $unmatched]} {

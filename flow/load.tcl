@@ -27,6 +27,8 @@ if {[file extension $::env(STAGE_INPUT)] eq ".v"} {
 # cells kept out of repair, as the platform bars them
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
+# budgets that the stages read after the macro's constraints (constraints/barbtail_flow.sdc)
+set ::flow_budgets $::env(PROJECT_DIR)/constraints/barbtail_flow.sdc
 source $::env(PROJECT_DIR)/flow/checks.tcl
 source $::env(PROJECT_DIR)/flow/report.tcl
 read_constraints $::env(PROJECT_DIR)/constraints/barbtail_func.sdc

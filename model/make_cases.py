@@ -848,11 +848,20 @@ def row_align_west_ahead_tall():
     return row_align("row_align_west_ahead_tall", 20, 4, 2940)
 
 
+def row_align_repeat():
+    return row_align("row_align_repeat", 12, 6, 3028)
+
+
+def row_align_repeat_tall():
+    return row_align("row_align_repeat_tall", 18, 6, 3100)
+
+
 BUILDERS = [workload, basic, stalls, config, core_reset, fabric_reset, labels, depths, chain, early_sof,
             rotate, invalid_window, row_workload, row_coupled, row_reset, row_stream, row_labels, row_stalls,
             row_lockstep, row_restart, row_rejoin_0, row_rejoin_1, row_rejoin_unpaired, row_cut_paired,
             row_cut_short, row_cut_unpaired, row_align_stray, row_align_restart, row_align_east_ahead,
-            row_align_east_ahead_tall, row_align_west_ahead, row_align_west_ahead_tall]
+            row_align_east_ahead_tall, row_align_west_ahead, row_align_west_ahead_tall,
+            row_align_repeat, row_align_repeat_tall]
 
 
 def main():

@@ -71,6 +71,10 @@ module chain_boundary
   logic [5:0] drop_count;
   logic east_load;
   logic own_last_take;
+  // what the east register holds, for the frame indices, so that the port registers drive their pins alone
+  logic east_first;
+  logic east_restart;
+  logic [5:0] east_count;
 
   assign east_load = !east_valid || east_bnd_ready;
   assign own_last_ready = !skid_valid && !restart_pending;
@@ -80,22 +84,31 @@ module chain_boundary
     if (!rst_n) begin
       east_valid <= 1'b0;
       east_data <= '0;
+      east_first <= 1'b0;
+      east_restart <= 1'b0;
+      east_count <= '0;
       skid_valid <= 1'b0;
       skid_data <= '0;
       restart_pending <= 1'b1;
     end else begin
       if (east_load) begin
+        east_first <= 1'b0;
+        east_restart <= 1'b0;
         if (restart_pending) begin
           east_valid <= 1'b1;
           east_data <= {BND_RESTART, 16'd0, drop_count};
+          east_restart <= 1'b1;
+          east_count <= drop_count;
           restart_pending <= 1'b0;
         end else if (skid_valid) begin
           east_valid <= 1'b1;
           east_data <= skid_data;
+          east_first <= skid_data[23:22] == BND_FIRST_ROW;
           skid_valid <= 1'b0;
         end else if (own_last_take) begin
           east_valid <= 1'b1;
           east_data <= own_last_record;
+          east_first <= own_last_record[23:22] == BND_FIRST_ROW;
         end else begin
           east_valid <= 1'b0;
         end
@@ -350,19 +363,22 @@ module chain_boundary
   assign pair_word = out_word;
 
   // frame indices
-  // The admission count, the count of own first-row records taken east and the index of the next west
-  // first-row record clear only at power-up. Each moves at a handshake that both ends see on the same edge, so
-  // a core reset at either end leaves the two ends agreeing on the frames that the other has run.
+  // The admission count, the count of own frames reported east and the index of the next west first-row record
+  // clear only at power-up. Each moves at a handshake that both ends see on the same edge, so a core reset at
+  // either end leaves the two ends agreeing on the frames that the other has run. A frame is reported east by its
+  // first-row record or by the count of a restart record.
   logic [5:0] admit_index;
   logic [5:0] sent_index;
   logic [5:0] west_index;
   logic east_first_taken;
+  logic east_restart_taken;
   logic west_first_take;
   logic west_restart_take;
   logic restart_in_live;
   logic [5:0] frame_index;
 
-  assign east_first_taken = east_valid && east_bnd_ready && east_data[23:22] == BND_FIRST_ROW;
+  assign east_first_taken = east_first && east_bnd_ready;
+  assign east_restart_taken = east_restart && east_bnd_ready;
   assign west_first_take = west_take && west_bnd_data[23:22] == BND_FIRST_ROW;
   assign west_restart_take = west_take && west_bnd_data[23:22] == BND_RESTART;
 
@@ -377,6 +393,8 @@ module chain_boundary
       end
       if (east_first_taken) begin
         sent_index <= sent_index + 6'd1;
+      end else if (east_restart_taken) begin
+        sent_index <= sent_index + east_count;
       end
       if (west_first_take) begin
         west_index <= west_index + 6'd1;
@@ -386,7 +404,7 @@ module chain_boundary
     end
   end
 
-  // the restart record counts the admitted frames whose first-row records never left
+  // the restart record counts the admitted frames that no first-row record and no earlier restart record reported
   assign drop_count = admit_index - sent_index;
 
   // own frames since the core reset

@@ -156,6 +156,7 @@ module barbtail_row_tb;
   int reset_strip = -1;
   int resets_done = 0;
   int cut_strip = -1;
+  int west_lost_links = 0;
   int open_frames = 1 << 30;
   longint pause_at[STRIPS] = '{default: -1};
   int pause_cycles[STRIPS] = '{default: 0};
@@ -565,6 +566,12 @@ module barbtail_row_tb;
     if (link_counted && strip == neighbour && address == ADDRESS_STATUS) begin
       value = value | 32'h8;
     end
+    if (west_lost_links > 0 && strip == 0 && address == ADDRESS_LOST_LINKS) begin
+      value = value + 32'(west_lost_links);
+    end
+    if (west_lost_links > 0 && strip == 0 && address == ADDRESS_STATUS) begin
+      value = value | 32'h8;
+    end
     if (address == ADDRESS_FRAME_COUNT && strip == cut_strip) begin
       value = value - 32'd2;
     end
@@ -840,6 +847,67 @@ module barbtail_row_tb;
       end
     join_any
     disable fork;
+  endtask
+
+  // the west neighbour of strip 0 lost camera frame 0 to a reset before its first-row record left, so a second
+  // restart record counts that frame and its records of frame 1 follow
+  task automatic send_west_restart();
+    int first_rows;
+    u_west_bnd.send(u_case.west_bnd[0][23:0]);
+    u_west_bnd.send({2'd3, 16'd0, 6'd1});
+    first_rows = 0;
+    for (int i = 1; i < u_case.west_bnd_count; i++) begin
+      logic [23:0] record;
+      record = u_case.west_bnd[i][23:0];
+      if (record[23:22] == 2'd2) begin
+        first_rows++;
+      end
+      if (first_rows >= 2) begin
+        u_west_bnd.send(record);
+        if (record[23:22] == 2'd2 && sof_cycles[0].size() < first_rows) begin
+          report($sformatf("west first-row record %0d taken before strip 0 began frame %0d", i, first_rows - 1));
+        end
+      end
+    end
+  endtask
+
+  // expected words but the power-up restart headers, taken already, and the pairs of strip 0 in frame 0
+  task automatic load_west_restart_expectations();
+    bit left_out;
+    u_east_res.clear();
+    left_out = 1'b0;
+    for (int i = 0; i < u_case.res_count; i++) begin
+      logic [39:0] entry;
+      entry = u_case.expect_res[i][39:0];
+      if (entry[31]) begin
+        left_out = entry[30:28] == 3'd3 || (entry[39:36] == 4'd0 && entry[30:28] == 3'd1 && entry[25:20] == 6'd0);
+      end
+      if (!left_out) begin
+        u_east_res.expect_word(int'(entry[39:36]), int'(entry[35:32]), entry[31:0]);
+      end
+    end
+  endtask
+
+  task automatic run_west_restart();
+    if (u_case.frames < 2 || u_case.west_bnd_count == 0 || u_case.west_bnd[0][23:22] != 2'd3
+        || !pair_enabled(0)) begin
+      report("west_restart needs a case of two frames, west records after a restart record and PAIR_EN on strip 0");
+      return;
+    end
+    west_lost_links = 1;
+    load_west_restart_expectations();
+    fork
+      send_west_restart();
+      send_west_res();
+    join_none
+    fork
+      play(0);
+      play(1);
+      play(2);
+      play(3);
+    join
+    drain();
+    check_registers();
   endtask
 
   // reset one strip alone twice, in frames 0 and 1, while a point stream packet of strip 0 passes it
@@ -1808,6 +1876,138 @@ module barbtail_row_tb;
     finish_align();
   endtask
 
+  // FRAME_COUNT of every strip, of the reset strip since its last reset, until a stretch without any transfer
+  task automatic await_row_counts(input int frames, input int strip, input int strip_frames, output bit reached);
+    logic [31:0] value[STRIPS];
+    reached = 1'b0;
+    while (!reached) begin
+      reached = 1'b1;
+      for (int s = 0; s < STRIPS; s++) begin
+        strip_read(s, ADDRESS_FRAME_COUNT, value[s]);
+        reached = reached && value[s] == 32'(s == strip ? strip_frames : frames);
+      end
+      if (!reached && cycle - last_transfer > 20000) begin
+        report($sformatf("row stopped at cycle %0d: FRAME_COUNT %0d %0d %0d %0d, expected %0d, %0d on strip %0d",
+                         cycle, value[0], value[1], value[2], value[3], frames, strip_frames, strip));
+        for (int s = 0; s < STRIPS; s++) begin
+          $display("strip %0d: %0d pixels taken, %0d frames admitted", s, pixels_sent[s], frames_admitted[s]);
+        end
+        return;
+      end
+      repeat (reached ? 0 : 100) begin
+        @(posedge hclk);
+      end
+    end
+  endtask
+
+  // The strip numbers its frames from 0 again after its second reset. Its later headers are moved on by the
+  // frames it ran between the resets and its second restart header leaves the capture, so that compare_frames
+  // sees a single reset.
+  task automatic join_second_run(input int strip, input int moved);
+    logic [31:0] kept[$];
+    int restarts;
+    restarts = 0;
+    foreach (captured[i]) begin
+      logic [31:0] word;
+      word = captured[i];
+      if (word[31] && int'(word[27:26]) == strip && word[30:28] == 3'd3) begin
+        restarts++;
+        if (word !== {1'b1, 3'd3, 2'(strip), 26'd0}) begin
+          report($sformatf("restart header %08h of strip %0d is malformed", word, strip));
+        end
+        if (restarts == 2) begin
+          continue;
+        end
+      end else if (word[31] && int'(word[27:26]) == strip && restarts >= 2) begin
+        word[25:20] = word[25:20] + 6'(moved);
+      end
+      kept.push_back(word);
+    end
+    if (restarts != 2) begin
+      report($sformatf("%0d restart headers of strip %0d at the east port, expected 2", restarts, strip));
+    end
+    captured = kept;
+  endtask
+
+  // One readout for all four strips, which holds each strip's pixel until that strip has taken it and offers
+  // the next pixel once all four have; the east end is always ready; a case of six frames. Frame 0 ends on
+  // every strip, then the readout streams frames 1 to 3, and +strip is reset once it has taken the sof of frame 1
+  // and at most two rows more, so that it drops frame 1 alone. Once frames 2 and 3 have ended on every strip and
+  // the row is quiet, the strip is reset again between frames, and the readout streams frames 4 and 5. Its second
+  // restart record counts no frame, so its east neighbour counts no second lost link, frames 4 and 5 pair with
+  // the same camera frame on both sides of the strip, and no strip stops.
+  task automatic run_repeat_reset();
+    int strip;
+    int pixels;
+    bit reached;
+    logic [31:0] lost_before;
+    logic [31:0] lost_after;
+    strip = 1;
+    pixels = $urandom_range(2 * COLUMNS, 1);
+    void'($value$plusargs("strip=%d", strip));
+    void'($value$plusargs("pixels=%d", pixels));
+    if (strip < 0 || strip > 2 || u_case.frames != 6 || pixels < 1 || pixels > 2 * COLUMNS) begin
+      report("repeat_reset needs a case of six frames, +strip=0, 1 or 2 and +pixels within two rows");
+      return;
+    end
+    start_align(strip, 1, 2);
+    coupled = 1'b1;
+    camera_lead = 1;
+    open_frames = 1;
+    configure_all();
+    fork
+      feed_all();
+    join_none
+
+    // first reset, inside frame 1
+    await_frame_zero();
+    open_frames = 4;
+    wait (pixels_sent[strip] >= u_case.frame_start[1] + pixels);
+    $display("strip %0d has taken %0d pixels of frame 1", strip, pixels_sent[strip] - u_case.frame_start[1]);
+    pulse_reset(strip);
+    await_row_counts(4, strip, 2, reached);
+    if (!reached) begin
+      return;
+    end
+
+    // second reset, between frames 3 and 4
+    while (cycle - last_transfer < 2000) begin
+      @(posedge clk);
+    end
+    repeat ($urandom_range(2000, 0)) begin
+      @(negedge clk);
+    end
+    for (int s = 0; s < STRIPS; s++) begin
+      if (frames_admitted[s] != 4) begin
+        report($sformatf("strip %0d has admitted %0d frames at the second reset, expected 4", s, frames_admitted[s]));
+      end
+    end
+    strip_read(strip + 1, ADDRESS_LOST_LINKS, lost_before);
+    pulse_reset(strip);
+    open_frames = 1 << 30;
+
+    await_row_counts(u_case.frames, strip, 2, reached);
+    if (reached) begin
+      drain();
+      while (cycle - last_transfer < 2000) begin
+        @(posedge clk);
+      end
+    end
+    capturing = 1'b0;
+    strip_read(strip + 1, ADDRESS_LOST_LINKS, lost_after);
+    $display("strip %0d: LOST_LINKS %0d before the second reset, %0d after", strip + 1, lost_before, lost_after);
+    if (lost_after !== lost_before) begin
+      report($sformatf("LOST_LINKS of strip %0d moves from %0d to %0d at the second reset", strip + 1, lost_before,
+                       lost_after));
+    end
+    join_second_run(strip, 2);
+    compare_frames();
+
+    // the strip counts its frames 4 and 5 alone
+    rejoin_frame = 4;
+    check_counters();
+  endtask
+
   initial begin
     int seed;
     void'($value$plusargs("test=%s", test));
@@ -1832,6 +2032,7 @@ module barbtail_row_tb;
         "stream": run_stream();
         "labels": run_labels();
         "stalls": run_stalls();
+        "west_restart": run_west_restart();
         "restart": run_restart();
         "lockstep": run_lockstep();
         "rejoin": run_rejoin();
@@ -1841,6 +2042,7 @@ module barbtail_row_tb;
         "west_ahead": run_west_ahead();
         "feeds_reset": run_feeds_reset();
         "shared_reset": run_shared_reset();
+        "repeat_reset": run_repeat_reset();
         default: report({"unknown test ", test});
       endcase
     end

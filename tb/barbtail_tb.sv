@@ -1259,6 +1259,105 @@ module barbtail_tb;
     link_restarts_without_pairing();
   endtask
 
+  // restart records at the east port, with their counts of dropped frames
+  logic [23:0] east_restarts[$];
+
+  always @(posedge clk) begin
+    if (rst_n && east_bnd_valid && east_bnd_ready && east_bnd_data[23:22] == 2'd3) begin
+      east_restarts.push_back(east_bnd_data);
+    end
+  end
+
+  task automatic counted_reset(input string name, input logic [23:0] expected);
+    int seen;
+    int low_cycles;
+    longint start;
+    seen = east_restarts.size();
+    low_cycles = $urandom_range(8, 2);
+    @(negedge clk);
+    $display("%s core reset at cycle %0d for %0d cycles, %0d first-row records sent", name, cycle, low_cycles,
+             east_first_rows);
+    rst_n <= 1'b0;
+    repeat (low_cycles) begin
+      @(negedge clk);
+    end
+    u_east_res.restart_due = 1'b1;
+    u_east_res.restart_chain = holding_chain;
+    rst_n <= 1'b1;
+    start = cycle;
+    while (east_restarts.size() == seen && cycle - start < 5000) begin
+      @(posedge clk);
+    end
+    if (east_restarts.size() == seen) begin
+      report($sformatf("no restart record after the %s core reset", name));
+    end else if (east_restarts[seen] !== expected) begin
+      report($sformatf("restart record %06h after the %s core reset, expected %06h", east_restarts[seen], name,
+                       expected));
+    end
+    await_configured();
+  endtask
+
+  task automatic await_own_frames(input int count, input string what);
+    logic [31:0] value;
+    value = '0;
+    while (int'(value[15:0]) < count && cycle - last_activity < 20000) begin
+      u_ahb.read(ADDRESS_FRAME_COUNT, value);
+    end
+    if (int'(value[15:0]) != count) begin
+      report($sformatf("%s: FRAME_COUNT reads %0d, expected %0d", what, value[15:0], count));
+    end
+    drain();
+  endtask
+
+  // Frame A is dropped by a core reset after its sof and before its first-row record leaves, frames B to E run,
+  // and a second core reset comes between frames. The first restart record counts frame A and the second
+  // counts nothing, since frame A has been reported already. Frame F then runs as the first frame again.
+  task automatic run_second_reset();
+    int pixels;
+    if (!setup_only_at_first_frame() || u_case.west_res_count > 0 || u_case.west_bnd_count > 0
+        || link_ctrl(1'b0) !== 32'd1) begin
+      report("second_reset needs a case set up before frame 0, without west traffic, whose CTRL streams points");
+      return;
+    end
+    link_configure(1'b0);
+
+    // frame A
+    u_east_res.checking = 1'b0;
+    u_east_bnd.checking = 1'b0;
+    pixels = $urandom_range(2 * COLUMNS - 1, 1);
+    for (int i = 0; i < pixels; i++) begin
+      u_depth.send({i == 0, u_case.pixel(0, u_case.frame_start[0] + i)}, 1'b1);
+    end
+    if (east_first_rows != 0) begin
+      report("the first-row record of frame A left before the core reset");
+    end
+    counted_reset("first", 24'hC00001);
+
+    // frames B to E
+    u_east_res.clear();
+    u_east_bnd.clear();
+    for (int k = 1; k <= 4; k++) begin
+      expect_frame(k % u_case.frames, k - 1, 1'b0);
+    end
+    u_east_res.checking = 1'b1;
+    u_east_bnd.checking = 1'b1;
+    for (int k = 1; k <= 4; k++) begin
+      feed_frame(k % u_case.frames);
+    end
+    await_own_frames(4, "frames B to E");
+    if (east_first_rows != 4) begin
+      report($sformatf("%0d first-row records sent east, expected those of frames B to E", east_first_rows));
+    end
+
+    // frame F after the second reset
+    u_east_bnd.checking = 1'b0;
+    counted_reset("second", 24'hC00000);
+    expect_frame(5 % u_case.frames, 0, 1'b0);
+    u_east_bnd.checking = 1'b1;
+    feed_frame(5 % u_case.frames);
+    await_own_frames(1, "frame F");
+  endtask
+
   initial begin
     int seed;
     void'($value$plusargs("test=%s", test));
@@ -1284,6 +1383,7 @@ module barbtail_tb;
         "chain": run_chain();
         "early_sof": run_early_sof();
         "link": run_link();
+        "second_reset": run_second_reset();
         "labels", "depths", "rotate", "invalid_window": run_frames();
         default: report({"unknown test ", test});
       endcase

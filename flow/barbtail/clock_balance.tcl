@@ -8,9 +8,10 @@ set core [$block getCoreArea]
 set centre_x [expr {([$core xMin] + [$core xMax]) / 2.0 / $dbu}]
 set centre_y [expr {([$core yMin] + [$core yMax]) / 2.0 / $dbu}]
 
-# The leaves aim 0.1 ns below the centre of the 2.0 to 2.7 ns window, because extraction after routing puts the
-# port registers about 0.1 ns later than this estimate.
-set target_insertion 2.25
+# The leaves aim 0.25 ns below the centre of the 2.0 to 2.7 ns window. Aimed at 2.25 ns, the port registers came
+# out at 2.419 to 2.650 ns at slow after extraction in run restart_count, and a row that clocks the macro's pin
+# counts that insertion in full against its chain and depth outputs (constraints/barbtail_flow.sdc).
+set target_insertion 2.10
 set memory_lead 1.0
 
 # The deepest gated branches can land later than the planned insertion. The others then aim no more than 0.3 ns

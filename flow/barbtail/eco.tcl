@@ -148,6 +148,9 @@ repair_timing -hold -hold_margin 0.05 -max_buffer_percent 2
 read_constraints $sdc
 
 # diodes for the memory pins and gates that the buffers and repairs above put on new nets
+# The new cells are legalized first, because a buffer still at its memory pin lies inside the keep-out, and the
+# reach of its input from there can miss every free site.
+detailed_placement
 set memory_diodes [place_memory_diodes]
 puts "eco: $memory_diodes diodes beside memory inputs and the gates that memories drive"
 

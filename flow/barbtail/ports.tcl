@@ -82,15 +82,21 @@ foreach port $ports {
   set port_buffer [[output_driver [$bterm getNet]] getInst]
   set wire_net [[$port_buffer findITerm A] getNet]
   set register [[output_driver $wire_net] getInst]
-  if {[[$port_buffer getMaster] getName] ne "sg13g2_buf_4" || [[$register getMaster] getName] ne "sg13g2_sdfrbpq_1"} {
+  # the flow's own port budget can have the repairs upsize the register already
+  if {[[$port_buffer getMaster] getName] ni {sg13g2_buf_4 sg13g2_buf_8}
+      || [[$register getMaster] getName] ni {sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2}} {
     error "ports: $port is driven by [[$port_buffer getMaster] getName] behind [[$register getMaster] getName]"
   }
 
   insert_buffer -net [$wire_net getName] -load_pins [get_pins [$port_buffer getName]/A] -buffer_cell sg13g2_buf_8 \
     -location [location_um $register] -buffer_name ${port}_wire -net_name ${port}_wire
   set wire_buffer [[output_driver [[$port_buffer findITerm A] getNet]] getInst]
-  replace_cell [get_cells [$register getName]] sg13g2_sdfrbpq_2
-  replace_cell [get_cells [$port_buffer getName]] sg13g2_buf_8
+  if {[[$register getMaster] getName] ne "sg13g2_sdfrbpq_2"} {
+    replace_cell [get_cells [$register getName]] sg13g2_sdfrbpq_2
+  }
+  if {[[$port_buffer getMaster] getName] ne "sg13g2_buf_8"} {
+    replace_cell [get_cells [$port_buffer getName]] sg13g2_buf_8
+  }
   lappend edited $register $wire_buffer $port_buffer
   puts "ports: $port from [$register getName] through [$wire_buffer getName] and [$port_buffer getName]"
 }
