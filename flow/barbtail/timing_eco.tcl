@@ -31,7 +31,8 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -setup_margin 0.15 -repair_tns 100 -max_passes 100
+# buffer removal stopped this stage with a segmentation fault in its slew estimate, so it is left out
+repair_timing -setup -setup_margin 0.15 -repair_tns 100 -max_passes 100 -skip_buffer_removal
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 1
 read_constraints $sdc
