@@ -310,11 +310,11 @@ below come from the views of run ``closure`` in the row of run ``row_final`` bui
 Antennas at the edge
 --------------------
 
-The abstract gives the antenna areas of every signal pin of the routed macro of release 1.5 (run
-``restart_count``, commit ``a2ec5b0``).
+The abstract gives the antenna areas of every signal pin of the routed macro of release 1.6 (run
+``second_reset``, commit ``f2e508a``).
 An input carries the gate area of the cells that its net reaches inside, mostly one buffer or hold delay cell, and
-an output the diffusion area of its driver. The five inputs with an antenna diode inside, ``ahb_hwdata[0]``,
-``[1]``, ``[3]``, ``[7]`` and ``[12]``, carry the diode's diffusion area as well. Gate and diffusion areas are
+an output the diffusion area of its driver. The six inputs with an antenna diode inside, ``ahb_hwdata[0]``,
+``[1]``, ``[7]``, ``[8]``, ``[11]`` and ``[12]``, carry the diode's diffusion area as well. Gate and diffusion areas are
 given at the top layer of the inside wire, because the cells may join the pin only through that layer. Every pin
 also carries the area of its inside wire on each metal and via layer. The six inputs that reach no cell,
 ``ahb_haddr[1:0]``, ``ahb_hsize[2:0]`` and ``ahb_htrans[0]``, carry none. ``make antenna-share``
@@ -323,33 +323,34 @@ also carries the area of its inside wire on each metal and via layer. The six in
 OpenROAD's ``check_antennas`` and ``repair_antennas`` read the gate and diffusion areas but not their layer, and
 leave the inside wire out. So the inside wire of an input takes an unseen share of the kit's limit of 200 for the
 cumulative metal area against the gate area (rule Ant.b of the kit's layout rules, section Antenna Rules). That
-share, the sum of the pin's ``ANTENNAPARTIALMETALAREA`` over its ``ANTENNAGATEAREA``, is at most 60 at 87 of the
-133 inputs without a diode inside, and largest at ``ahb_hwdata[15]`` with 299.3. The sum counts every inside layer
+share, the sum of the pin's ``ANTENNAPARTIALMETALAREA`` over its ``ANTENNAGATEAREA``, is at most 60 at 76 of the
+132 inputs without a diode inside, and largest at ``ahb_hwdata[14]`` with 275.2. The sum counts every inside layer
 as joined to the gate from the start and so bounds the share from above: the macro alone passes OpenROAD's check
 and the kit's antenna deck, because before the top layer of the inside wire is made the gate sees only its own side
 of the net. Once that layer joins the pin, the gate sees the whole inside wire and whatever the chip has joined to
-the pin, so ``ahb_hwdata[15]`` and ``[14]``, whose bounds exceed 200 on their own, relies on a diode on the chip's side like the
+the pin, so ``ahb_hwdata[14]`` and ``[2]``, whose bounds exceed 200 on their own, rely on a diode on the chip's side like the
 others above 60. OpenROAD's per-layer figure for these pins was read on release 1.0's macro only (182.8 at
-``ahb_hwdata[1]``). The inside vias take at most 1.98 of the limit of 20 for the via area (Ant.d), at
-``west_res_data[24]``.
+``ahb_hwdata[1]``). The inside vias take at most 2.31 of the limit of 20 for the via area (Ant.d), at
+``depth_data[9]``.
 
 The chip runs ``repair_antennas`` on the abstract with a ratio margin of at least 30, as the test row does, which
 holds its own wire on a macro input under a ratio of 140 and leaves 60 for the inside wire. A margin of M percent
 covers the inputs up to 2M. The inputs above 60 still get an antenna diode (``sg13g2_antennanp``) beside the pin on
-the chip's side of the edge, before global routing. These are 15 AHB inputs (``ahb_hwdata[2]``, ``[6]``, ``[13]``, ``[14]``, ``[15]``,
-``[16]``, ``[17]``, ``[19]``, ``[22]``, ``[26]`` and ``[28]``, ``ahb_haddr[4]``, ``[10]`` and ``[11]`` and
-``ahb_hwrite``, 67.7 to 299.3), ``hresetn`` (61.0), ``scan_in[7]`` (76.7) and 29 of the 58 west chain inputs (60.8
-to 114.1). No depth or east input is above 60. The chain inputs carry a
+the chip's side of the edge, before global routing. These are 15 AHB inputs (``ahb_hwdata[2]``, ``[4]``, ``[14]``, ``[15]``, ``[20]``,
+``[22]``, ``[24]``, ``[25]``, ``[27]``, ``[29]`` and ``[31]``, and ``ahb_haddr[2]``, ``[4]``, ``[7]`` and ``[11]``,
+62.1 to 275.2), four depth inputs (``depth_data[2]``, ``[4]``, ``[9]`` and ``[11]``, 66.1 to 119.4),
+``east_res_ready`` (73.1) and 36 of the 58 west chain inputs (60.1 to 140.9). The chain inputs carry a
 chip wire only at the ends of the row. ``make antenna-share`` prints the list.
 
 A chip gate that a macro output drives is protected by the driver's diffusion, which OpenROAD counts at every
-layer. At 45 outputs the driver joins the pin on the pin's own layer, and the gates they drive need no diode. At
-the other 58, whose ``ANTENNADIFFAREA`` names a layer above the pin's, a gate sees its own wire on the lower layers
-and up to 9.4 square microns of the macro's wire without the driver (``east_res_data[29]``). OpenROAD cannot tell
+layer. At 47 outputs the driver joins the pin on the pin's own layer, and the gates they drive need no diode. At
+the other 56, whose ``ANTENNADIFFAREA`` names a layer above the pin's, a gate sees its own wire on the lower layers
+and up to 12.4 square microns of the macro's wire without the driver (``east_res_data[12]``). OpenROAD cannot tell
 these apart, so each chip gate that one of them drives keeps a diode beside it. The abutted chain pins carry no
 chip wire and get no diode: before the driver joins, the receiving gate of a link sees the wires of both instances,
-by the same upper bound at most a ratio of 191.5 (``west_res_data[29]``), under the limit, against 216.0 on
-release 1.1's abstract. The bound takes every inside layer of both sides as joined at once; the strict antenna deck
+by the same upper bound at most a ratio of 224.2 (``west_res_data[21]``), above the limit of 200, against
+191.5 on the abstract of release 1.5 and 216.0 on that of release 1.1. The strict deck was not run on the row of
+release 1.6, so whether a link reaches that bound is not known. The bound takes every inside layer of both sides as joined at once; the strict antenna deck
 below reads the real ratios in the row's GDS.
 
 The test row of release 1.1 (run ``release_1_1``) is built on the committed abstract. It places a diode 6 um

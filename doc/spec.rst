@@ -801,7 +801,7 @@ the register file and the fabric side of the crossing.
 
 .. figure:: images/barbtail_clock.png
 
-   Clock nets of the routed macro of release 1.2 (run ``link_mend``), drawn by ``make clock-picture``
+   Clock nets of the routed macro of release 1.6 (run ``second_reset``), drawn by ``make clock-picture``
 
 As built, the trunk is five ``sg13g2_buf_16`` from the north pin to the core centre, one every 350 um or less.
 At the centre it splits into four branches, each behind a pair of inverters: the ungated flip-flops, the clock

@@ -40,3 +40,5 @@ cut_mend,make signoff at 1c31839 (macro SIGNOFF PASS; row OPEN on the tool item 
 frame_index,make signoff at fbdec95 (macro FAIL on lock clocks record; row FAIL; not the final RTL),0.017,0.000,0.046,0,0,3114949
 memory_diodes,make signoff at 7accc64 (macro SIGNOFF PASS; row FAIL on output setup at slow -0.029 ns beside the tool item; strict antenna deck two inputs at 200.0 and 200.6),0.215,0.000,0.050,0,0,3114949
 restart_count,make signoff at a2ec5b0 (macro SIGNOFF PASS; row FAIL on output setup at slow -0.102 ns and control mutants 65%, beside the tool item; strict antenna deck one memory input at 201.2 and one flip-flop input at 200.5),0.331,0.000,0.050,0,0,3114949
+second_reset_first,make signoff at adbc2c5 stopped (macro FAIL on output hold at typical and fast; the flow's budget had replaced the minimum output delay),,,-0.218,0,,3114949
+second_reset,make signoff at f2e508a (macro FAIL on clock slew 204.75 ps at two pins; row FAIL on levels alone with output setup +0.237 ns and control mutants 70%; strict antenna deck 200.9 at a memory input and 200.2),0.200,0.000,0.046,0,0,3114949

@@ -10,7 +10,7 @@ in [doc/interface.rst](doc/interface.rst).
 
 ![routed macro](doc/images/barbtail_routed.png)
 
-The picture shows the floorplan of the routed macro of release 1.5 (run `restart_count`, layout at commit `a2ec5b0`) without its nets: the four
+The picture shows the floorplan of the routed macro of release 1.6 (run `second_reset`, layout at commit `f2e508a`) without its nets: the four
 512 x 64 memories upright against the west and east edges with the chain channel between them, the row buffer and
 the equivalence table along the north edge, the chain pins in the channel on both edges, the depth input on the
 south edge and the AHB and clock pins on the north edge. The clock nets are drawn in the specification's clock tree
@@ -18,10 +18,11 @@ section.
 
 ## Releases
 
-Release 1.3 (commit `1c31839`, run `cut_mend`, `runs/cut_mend.rst`) is the last design signed off at both levels:
-SIGNOFF PASS for the macro and SIGNOFF OPEN for the row on its 'tool:' item alone. The macros of 1.4 (`7accc64`) and
-1.5 (`a2ec5b0`) pass their sign-off; their test rows do not (below). Releases 1.2 (`f2b9403`), 1.1 (`88ff2d7`) and
-1.0 (`88bd52c`) stay buildable from their commits with their records in `runs/`.
+Release 1.6 (commit `f2e508a`, run `second_reset`, `runs/second_reset.rst`) is not signed off. Its macro fails on
+the clock slew at two flip-flops, and its test row, whose own checks all pass, fails on that verdict alone. Release
+1.3 (commit `1c31839`, run `cut_mend`) is the last design signed off at both levels. The macros of 1.4 (`7accc64`)
+and 1.5 (`a2ec5b0`) passed their sign-off and their test rows did not. Releases 1.2 (`f2b9403`), 1.1 (`88ff2d7`)
+and 1.0 (`88bd52c`) stay buildable from their commits with their records in `runs/`.
 
 Release 1.4 replaced the cut record of 1.3 in the boundary link by a frame index: every instance counts the sof
 pixels that it takes in an index that only power-up clears, the link keeps the west's index and its own count of
@@ -31,24 +32,28 @@ runs of the cases that hung 1.3. Run `memory_diodes` (`runs/memory_diodes.rst`) 
 `7accc64`, with an antenna diode beside every memory input and every gate that a memory drives (specification,
 section Antenna diodes at the memories) and a timing ECO stage on the extracted layout.
 
-Release 1.5 mends the link of 1.4 (design review, L14 to L16). A restart record now moves the west index by its count
-alone, in whatever state it arrives, so a core reset of one strip while its east neighbour waits for the first row of
-a frame that the strip has not admitted no longer hangs the row, with independent feeds or one readout. Both resets
-of one instance may be asserted together only with those of every other instance, as at power-up. `make row-link`
-holds eight row runs of the cases; all eight stop the row on the RTL of 1.4 and pass on that of 1.5. Run
-`restart_count` (`runs/restart_count.rst`) lays out the RTL of 1.5 (`384b0bb`) with the flow of 1.4 unchanged, and
-`make signoff` at `a2ec5b0` gives the macro SIGNOFF PASS (30 checks passed, none open). The test row fails on an
-east end output that misses setup at slow by 0.102 ns, beside its 'tool:' item (below). The strict antenna deck
-finds one memory input of the new layout over the limit, at 201.2 against 200. Release 1.5 is therefore not signed
-off as a whole.
+Release 1.5 mended the link of 1.4 (design review, L14 to L16): a restart record moves the west index by its count
+alone, in whatever state it arrives, and both resets of one instance may be asserted together only with those of
+every other instance. `make row-link` holds eight row runs of those cases (run `restart_count`,
+`runs/restart_count.rst`).
+
+Release 1.6 mends the count of the restart record (design review, L17). A restart record counts only the frames
+that no first-row record and no earlier restart record has reported east, so a second core reset of one instance
+no longer makes its east neighbour skip a frame or stop a shared readout. `make row-restart` holds the macro and
+row runs of the case; the eleven restart runs fail on the RTL of 1.5 and pass on that of 1.6. The macro's flow
+also holds the chain outputs and `depth_ready` to the budget that a row counts from its own clock pin
+(`constraints/barbtail_flow.sdc`, specification, Timing budgets), so the test row's east end outputs, which missed
+setup on 1.4 and 1.5, now meet it.
 
 The picture, the committed views in `views/` and the antenna figures of the integration notes are those of the
-layout of `a2ec5b0`. The ports stage (`flow/barbtail/ports.tcl`) buffers the long wires of chain outputs whose
+layout of `f2e508a`. The ports stage (`flow/barbtail/ports.tcl`) buffers the long wires of chain outputs whose
 registers lie far from their pins. The reroute stage of 1.1 (`flow/barbtail/reroute.tcl`) stays in the tree for
 the netlist of 1.1 and runs at `88ff2d7`; later builds do not call it.
 
 ## RTL freeze
 
+Release 1.6 changes the RTL of 1.5 (`384b0bb`) in `chain_boundary.sv` alone, for the failing `make row-restart`
+runs, and its RTL is frozen at commit `e483ed9`, the RTL of run `second_reset`.
 Release 1.5 changes the RTL of 1.4 (`c6e22ce`) in `chain_boundary.sv` alone, for the failing `make row-link` runs,
 and its RTL is frozen at commit `384b0bb`, the RTL of run `restart_count`.
 Release 1.4 changes the RTL of 1.3 (`de6ee0a`) in `chain_boundary.sv`, `barbtail.sv`, `integral_builder.sv` and
@@ -69,114 +74,96 @@ After scan, the clock tree and repair the cells and memories cover 68.8% of the 
 
 ## Targets and results
 
-The 1.5 figures come from run `restart_count`, `make signoff` at `a2ec5b0` (`runs/restart_count.rst`), and the
-1.4 figures from run `memory_diodes`, `make signoff` at `7accc64` (`runs/memory_diodes.rst`). Timing is extracted,
+The 1.6 figures come from run `second_reset`, `make signoff` at `f2e508a` (`runs/second_reset.rst`), and the
+1.5 figures from run `restart_count`, `make signoff` at `a2ec5b0` (`runs/restart_count.rst`). Timing is extracted,
 at the slow (1.08 V, 125 C), typical and fast (1.32 V, -40 C) corners with 5% derates and the specification's
 uncertainties, each corner in a session of its own.
 
-| target | required | 1.5 (`restart_count`) | 1.4 (`memory_diodes`) | state of 1.5 |
+| target | required | 1.6 (`second_reset`) | 1.5 (`restart_count`) | state of 1.6 |
 |---|---|---|---|---|
-| sign-off of `barbtail` | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, none open (the record was written by this run) | SIGNOFF PASS, 30 passed | met |
-| function | bit-exact against the reference model | macro bench 16 of 16 items, gate-level simulation of both netlists 24 of 24; row bench 16 of 16 items and its gate-level simulation 24 of 24; `make row-cut` 9 of 9, `make row-align` 12 of 12, `make row-link` 8 of 8 | macro bench 16 of 16, row bench 16 of 16, `make row-cut` 9 of 9, `make row-align` 12 of 12 | met |
+| sign-off of `barbtail` | SIGNOFF PASS | SIGNOFF FAIL, 29 checks passed, failed on `clocks` alone (the record was written by this run) | SIGNOFF PASS, 30 passed | not met: the clock slew of two flip-flops |
+| function | bit-exact against the reference model | macro bench 16 of 16 items, gate-level simulation 24 of 24; row bench 12 of 12 runs (gate-level simulation 24 of 24); `make row-cut` 9 of 9, `make row-align` 12 of 12, `make row-link` 8 of 8, `make row-restart` 12 of 12 | macro bench 16 of 16, row bench 16 of 16, `make row-cut` 9 of 9, `make row-align` 12 of 12, `make row-link` 8 of 8 | met |
 | throughput | at most 8 cycles a point, 6 to 12 multipliers | 5.99 (6, the default), 4.18 (8), 3.94 (12) | 5.99, 4.18, 3.94 | met |
-| core clock `clk` | 8.51 ns at every corner, both modes | setup WNS `func` +0.331 ns slow, +2.155 typical, +2.803 fast; `shift` +7.262, +7.784, +8.062 | `func` +0.215, +1.758, +2.590; `shift` +7.295, +7.808, +8.077 | met |
-| hold | every corner, both modes | hold WNS `func` +0.200 ns slow, +0.110 typical, +0.050 fast; `shift` +0.200, +0.110, +0.050 | `func` +0.201, +0.111, +0.050 | met |
+| core clock `clk` | 8.51 ns at every corner, both modes | setup WNS `func` +0.200 ns slow, +1.988 typical, +2.722 fast; `shift` +7.202, +7.740, +8.043 | `func` +0.331, +2.155, +2.803; `shift` +7.262, +7.784, +8.062 | met |
+| hold | every corner, both modes | hold WNS `func` +0.108 ns slow, +0.101 typical, +0.046 fast; `shift` +0.108, +0.101, +0.046 | `func` +0.200, +0.110, +0.050 | met |
 | fabric clock `hclk` | 20 ns | included above | included | met |
-| insertion delay | 2.0 to 2.7 ns at every port register of `clk`, slow corner | 2.419 to 2.650 ns (221 port registers, `make clock-check`) | 2.375 to 2.532 ns | met |
-| skew | at most 0.5 ns over the flip-flops | 0.437 ns at slow by `make clock-check` (2.361 to 2.799 ns), 0.291 typical, 0.216 fast | 0.454 ns at slow | met |
-| memory clock lead | about 1 ns ahead of the flip-flops | 1.247 ns at slow, 0.793 typical, 0.536 fast | 1.179, 0.755, 0.514 | met |
+| insertion delay | 2.0 to 2.7 ns at every port register of `clk`, slow corner | 2.263 to 2.556 ns (229 port registers, `make clock-check`) | 2.419 to 2.650 ns | met |
+| skew | at most 0.5 ns over the flip-flops | 0.444 ns at slow by `make clock-check` (2.259 to 2.703 ns), 0.308 typical, 0.221 fast | 0.437 ns at slow | met |
+| clock slew | at most 150 ps at the clock pins | 204.75 ps at typical at two flip-flops (`u_normal_datapath.cls_valid` and one more) on one balancing buffer's net, 1,070 um long | at most 99.5 ps | not met |
+| memory clock lead | about 1 ns ahead of the flip-flops | 1.114 ns at slow, 0.716 typical, 0.488 fast | 1.247, 0.793, 0.536 | met |
 | outline | die at most 3,170,000 um2, 1.3 tall to 1 wide at 56% | 1561.44 x 2029.86 um (3,169,505 um2), unchanged | the same | met |
-| size | about 32,000 placed cells | 56,129 logic cells and 11,398 flip-flops at synthesis, 80,929 placed cells without fill (1,829 antenna diodes), 1,422,950 um2 | 56,195 and 11,398; 81,155 placed, 1,426,657 um2 | planned size corrected |
+| size | about 32,000 placed cells | 55,780 cells at synthesis without buffers and ties (the sign-off's count), 1,414,100 um2 of placed cells | 56,129 logic cells and 11,398 flip-flops at synthesis, 80,929 placed cells without fill | planned size corrected |
 | routing | no violation, signals on Metal1 to Metal5 | no router marker, no open or short | the same | met |
-| DRC and LVS | clean, no waiver | no DRC violation with the kit's deck and its extra rule sets, LVS 12 of 12 with the memories as the kit's black boxes | the same | met |
-| antennas | none | no net over the ratio by OpenROAD's check and the kit's deck; by the strict deck one memory input at 201.2 (`A_DIN[4]` of `u_region_stats.u_bank_b`) and one flip-flop input at 200.5 | sign-off's checks clean; strict deck no memory pin over, two standard-cell inputs at 200.6 and 200.0 | met by the sign-off's checks; two misses by the strict deck, one of them at a memory pin |
+| DRC and LVS | clean, no waiver | no DRC violation with the kit's deck and its extra rule sets (2,886 s), LVS 12 of 12 with the memories as the kit's black boxes | no DRC violation, LVS 12 of 12 | met |
+| antennas | none | no net over the ratio by OpenROAD's check and the sign-off; by the strict deck one memory input at 200.9 (beside `A_DIN[3]` of `u_region_stats.u_bank_b`) and one standard-cell input at 200.2 (`_179001_`, `sg13g2_nand2_1`) | strict deck 201.2 at a memory input, 200.5 at a flip-flop input | met by the sign-off's checks; by the strict deck two inputs over 200, each below its figure of 1.5 |
+| static IR drop and power | 1.5% of the 2% in the macro | 0.070% on VDD (0.841 mV), 0.036% on VSS; power 38.456 mW | 0.063%, 38.885 mW | met |
 | power grid | Metal5 and TopMetal1 | TopMetal1 straps, Metal5 straps between the rails and over the memories | the same | met |
-| static IR drop | 1.5% of the 2% in the macro | 0.063% on VDD (0.753 mV) | 0.062% (0.744 mV) | met |
-| electrical | Liberty slew, capacitance, fanout; a buffer at every port | 19 of 19 items, clock slew at most 99.5 ps at typical | 19 of 19, 135.8 ps | met |
-| RTL and netlist compared | every register | netlist against synthesis 6 of 6 proved; RTL 7 of 7 items, with 9 of 35,715 compare points resting on random simulation, not a proof | the same | met |
-| scan | every chain flushes | 8 chains of 1511 (six), 1507 and 825 flip-flops flush in the final netlist | the same | met |
-| four-state | no unknown control output after reset | passes at both levels (110,629 and 112,073 samples, none unknown) | passes | met |
+| electrical | Liberty slew, capacitance, fanout; a buffer at every port | 19 of 19 items of the electrical check | 19 of 19 | met |
+| RTL and netlist compared | every register | netlist against synthesis 6 of 6 proved; RTL 7 of 7 items, with 9 of 35,739 compare points resting on random simulation, not a proof | the same, 9 of 35,715 | met |
+| scan | every chain flushes | 8 chains of 1512 (six), 1509 and 825 flip-flops flush in the final netlist | the same | met |
+| four-state | no unknown control output after reset | passes at both levels | passes | met |
 | configuration crossing through a fabric reset | the core keeps its set | `make config-reset` 222 of 222 trials | 222 of 222 | met |
-| mutants | 26 of 30 and 14 of 20 (macro), 85% and 70% (row) | macro 90% and 95%, row 86.7% and 65% | macro 90% and 95%, row 83.3% and 65% | macro met; row missed on control mutants (65% against 70%) |
-| coverage | line and branch | 98.8% of lines, 97.9% of branches | 98.8%, 97.9% | met |
-| Liberty views | slow, typical, fast; chain slack within 50 ps of flat timing | 0 of 360 chain paths over 50 ps at slow (worst -0.042 ns in setup, +0.048 ns in hold) and at fast (-0.020, +0.020 ns) | 0 of 360 over 50 ps | met |
-| test row | abutted, routed, no opens or shorts at the chain pins | four instances on a 6326.40 x 2113.02 um die, `make check-row` 0 failed, routed with no violation, DRC 0, LVS 10 of 10; setup WNS -0.102 ns at slow (output `east_bnd_data[23]` of `u_strip3`, 1 of 192 outputs), hold WNS +0.077 ns at fast; SIGNOFF FAIL, 26 passed, failed on `slack` and `mutants`, open on the parasitics of abutted nets (a fault of the command) | SIGNOFF FAIL, 26 passed; setup WNS -0.029 ns at slow | not met: the row's output setup by 0.102 ns and its control mutants |
-| release check | `signoff run --release` at both levels | macro run at `a2ec5b0` beside `make signoff`: all checks passed but `record`, which it compared with the figures of 1.4 before the sign-off run had written those of 1.5; not run again; row not run | not run | not met |
+| mutants | 26 of 30 and 14 of 20 (macro), 85% and 70% (row) | macro 90% and 95% (27 of 30, 19 of 20); row 86.7% and 70% (26 of 30, 14 of 20) | macro 90% and 95%, row 86.7% and 65% | met |
+| coverage | line and branch | 98.7% of lines, 97.9% of branches | 98.8%, 97.9% | met |
+| Liberty views | slow, typical, fast; chain slack within 50 ps of flat timing | 0 of 360 chain paths over 50 ps at slow (worst -0.037 ns in setup, +0.043 ns in hold) and at fast (-0.019, +0.020 ns) | 0 of 360 over 50 ps | met |
+| test row | abutted, routed, no opens or shorts at the chain pins | four instances on a 6326.40 x 2113.02 um die, `make check-row` 0 failed, routed with no violation, DRC 0, LVS 10 of 10; setup WNS +0.195 ns at slow (output setup +0.237 ns at `east_bnd_data[19]` of `u_strip3`), hold WNS +0.073 ns at fast; SIGNOFF FAIL, 27 passed, failed on `levels` alone (the macro's verdict), open on the parasitics of abutted nets (a fault of the command) | SIGNOFF FAIL, 26 passed; setup WNS -0.102 ns at slow | met at the row's own checks; not signed off while the macro fails |
+| release check | `signoff run --release` at both levels | not run: the macro's sign-off fails | not run to a verdict | not met |
 
-| power target of 1.1 | 1.0 | required | 1.5 (`restart_count`) | 1.4 (`memory_diodes`) | state of 1.5 |
+| power target of 1.1 | 1.0 | required | 1.6 (`second_reset`) | 1.5 (`restart_count`) | state of 1.6 |
 |---|---|---|---|---|---|
-| power at the workload, typical corner (`power_mw`) | 61.8 mW | at most 53.0 mW | 38.885 mW | 39.293 mW | met |
-| clock network at the workload | 28.7 mW | at most 20.0 mW | 14.202 mW (`make clock-power`) | 14.607 mW | met |
-| idle power (`make idle-power`) | 48.041 mW | at most 14.412 mW (30%) | 11.876 mW, 24.7% of 1.0 | 12.039 mW, 25.1% of 1.0 | met |
-| frame average at 30 fps (`checks/frame_power.py`) | 53.7 mW | reported | 22.957 mW | 23.221 mW | reported |
+| power at the workload, typical corner (`power_mw`) | 61.8 mW | at most 53.0 mW | 38.456 mW | 38.885 mW | met |
+| clock network at the workload | 28.7 mW | at most 20.0 mW | 13.821 mW (`make clock-power`) | 14.202 mW | met |
+| idle power (`make idle-power`) | 48.041 mW | at most 14.412 mW (30%) | 11.612 mW, 24.2% of 1.0 | 11.876 mW | met |
+| frame average at 30 fps (`checks/frame_power.py`) | 53.7 mW | reported | 22.626 mW | 22.957 mW | reported |
 
 ## Status
 
 Closed:
 
-- The boundary link of 1.4 hung a row when a core reset of a strip reached its east neighbour waiting for the first
-  row of a frame that the strip had not admitted, with independent feeds (short and long resets) or under one
-  readout whose sof the other strips took during the reset (design review, L14 and L15). A restart record now moves
-  the west index by its count alone; `make row-link` passes 8 of 8 runs on the RTL of 1.5, and all eight stop the
-  row on the RTL of 1.4. The same holds for a west instance released from its power-up reset after its neighbour
-  has begun its first frame: the neighbour loses that frame's pairs and pairs the later frames with the same camera
-  frame (the model's unit test; no row run).
-- Both resets of one instance asserted together while the others run (L16): the specification, the interface and
-  the integration notes allow them only together with those of every other instance, as at power-up, and state no
-  outcome otherwise. The design is unchanged for it.
-- The RTL of 1.5 (`384b0bb`) is laid out (run `restart_count`) with the flow of 1.4 unchanged, and the macro's
-  sign-off passes at `a2ec5b0` (SIGNOFF PASS, 30 checks passed, none open): setup WNS +0.331 ns at slow, hold WNS
-  +0.050 ns at fast, clock skew 0.437 ns at slow by `make clock-check`. runs/signoff.csv was written by that run.
-- The own checks of `make signoff` on the layout of `a2ec5b0`, run by the same make targets beside the row's
-  sign-off run, all passed: scan shift (8 chains), clock check at three corners, row timing (0 of 360 chain paths
-  over 50 ps), row check, four-state, throughput, `make config-reset` (222 of 222), `make row-cut` (9 of 9),
-  `make row-align` (12 of 12), `make row-link` (8 of 8), clock power (14.202 mW), idle power (11.876 mW),
-  `make antenna-share` and `make check-diodes`. Each damaged input was then refused (scan shift, clock check on
-  the placed database, row timing against the typical view, damaged row, clock power without gates, idle power
-  without an idle window, abstract without a gate area, database without memory diodes).
-- CI (`.ci/run` in a clean clone with an empty home folder) passed at `384b0bb` in 47.2 minutes, run beside the
-  flow's clock tree and routing stages.
+- A second core reset of one instance sent a restart record that counted again a frame which its first restart
+  record had reported, so the east neighbour paired later frames one apart and a shared readout stopped (design
+  review, L17). The sending side now adds each restart record's count to the frames it has reported.
+  `make row-restart` passes 12 of 12 runs on the RTL of 1.6, and its eleven restart runs fail on the RTL of 1.5.
+- The test row's east end outputs: the macro's flow holds its chain outputs and `depth_ready` to their budgets
+  counted from the clock edge, with 0.8 ns for a row's feed, port buffer and margin, so its slowest chain output
+  leaves 4.117 ns after the clock at slow (4.479 ns on 1.5). The row's output setup at slow is +0.237 ns (at `east_bnd_data[19]` of `u_strip3`) against -0.102 ns on 1.5, with its constraints and limits unchanged.
+- The row's control mutants: the row bench's run `west_restart`, in which the bench sends strip 0 a restart record
+  with a count of 1, catches the mutant that took a west record as a restart record in any state. The sign-off at `f2e508a` gives 70% (14 of 20) against 65% on 1.5, and the first draw 86.7% (26 of 30).
+- The strict antenna deck on the GDS of `f2e508a` (`make antenna-strict`) reads no ratio above those of 1.5: 200.9
+  at a memory input and 200.2 at a standard-cell input.
 
 Open:
 
-- One memory input is over the antenna limit by the strict deck on the GDS of `a2ec5b0`: `A_DIN[4]` of
-  `u_region_stats.u_bank_b` at 201.2 against 200, from Metal4 on. Its diode lies 190 um away, since the pin sits at
-  the corner where the bank's keep-out meets the equivalence table's and no row lies near it, and the route joins
-  the diode only above Metal4. The layout of 1.4 had no memory pin over the limit. A repair (a route of that net that
-  reaches its diode below Metal4, by a scripted ECO on the routed database) was not made, because a new layout
-  needs a new sign-off of both levels, which did not fit in this run's time.
-- One flip-flop input is over the limit by the strict deck: an input of `u_chain_result.arbiter_data[18]`
-  (`sg13g2_sdfrbpq_1`) at 200.5 from Metal4 on, under the 220 that the sign-off command's notes allow to stand. The
-  two standard-cell inputs of 1.4's layout are gone with its route.
-- The test row's sign-off at `a2ec5b0` fails on `slack`: the east end output `east_bnd_data[23]` of `u_strip3`
-  misses setup at slow by 0.102 ns (1 of 192 outputs; -0.029 ns at `east_bnd_data[12]` on the layout of 1.4). No
-  stage has been changed for it.
-- The row's control mutants: 65% (13 of 20) against 70%; the first draw stands at 86.7% (26 of 30)
-  against 85%. The survivors include mutants of `chain_boundary` (`ending`, `west_take`, `first_dropped`,
-  `held_valid`), `chain_result`, `corner_cache` and `config_cdc`, which the row bench of the sign-off does not reach;
-  `make row-align` and `make row-link` are not among its runs. No test was added for them.
-- `barbtail_row:parasitics` ('tool:'): tried again at `a2ec5b0`; the command still reads the 180 chain nets
-  between abutted strips as unrouted, though their pins meet and need no wire (`runs/row_closure.rst`).
-  `make check-row` stands in.
-- `make release` did not give a verdict at `a2ec5b0`: its macro run, started beside `make signoff`, compared its
-  record with the figures of 1.4 and failed on `record` alone (every other check passed); it was not run again,
-  and the row's release run was not made. `make handoff` was not run.
+- The macro's sign-off at `f2e508a` fails on the clock slew at the typical corner: two flip-flops see 204.75 ps
+  against 150 ps. A balancing delay buffer of the clock tree stage (`clk_delay_8828825`, `sg13g2_buf_4`) stands
+  beside `u_chain_result.arbiter_valid` and also clocks `u_normal_datapath.cls_valid` 1,070 um away, because both
+  hung directly on one upper buffer of the tree and the stage puts a group's delay beside its first flip-flop. A
+  repair (a scripted ECO on the routed database that gives the far flip-flop a buffer of its own beside it, or a
+  balancing stage that places each delay at the centre of its group) was not made in this run. Release 1.6 is
+  therefore not signed off, and the last macro that passed its sign-off is that of `a2ec5b0` (RTL `384b0bb`).
+- `make release` and `make handoff` were not run at `f2e508a`.
+- The test row's sign-off at `f2e508a` fails on `levels` alone, which reads the macro's verdict; every other check of the row passes but its 'tool:' item.
+- `barbtail_row:parasitics` ('tool:'): the command reads the 180 chain nets between abutted strips as unrouted,
+  though their pins meet and need no wire (`runs/row_closure.rst`). `make check-row` stands in.
+- The sign-off takes at most twelve runs of a bench. The row's list holds `west_restart` in place of
+  `reset +strip=0`, which `make row-restart` runs, so the row's gate-level simulation no longer runs it. The
+  macro's `second_reset` runs in `make row-restart` alone for the same reason.
+- On the abstract of `f2e508a` the upper bound of an abutted link's antenna ratio before its driver joins is 224.2
+  (`west_res_data[21]`), over the limit of 200, against 191.5 on that of `a2ec5b0` (integration notes, Antennas at
+  the edge). The bound counts every inside layer of both instances as joined at once. The strict deck on the row's GDS of `f2e508a` found no gate of an abutted link over 200; on the row's own level it found one input over 200, a hold delay cell on `ahb_hwdata[122]` at 202.1 from Metal5 on, under the 220 that the sign-off command's notes allow to stand.
 - 155 or so memory inputs have their diode more than 30 um from the pin (up to about 250 um), near the two corners
   where a statistics bank's keep-out meets that of the row buffer or the equivalence table; one of them is the
-  strict deck's miss above.
-- The strict deck was not run on the test row. On the abstract of `a2ec5b0` the upper bound of an abutted link's
-  ratio before its driver joins is 191.5 (`west_res_data[29]`), under the limit (integration notes, Antennas at the
-  edge).
+  strict deck's figure above.
 - The stages `5_3_eco`, `5_5_ports` and `5_6_timing` repeat the same reroute and antenna-repair rounds in three
-  scripts (about 20 lines each), and `checks/row_link.sh` repeats the bench build and the run loop of
-  `checks/row_align.sh` and `checks/row_cut.sh`.
+  scripts (about 20 lines each), and `checks/row_link.sh` and `checks/row_restart.sh` repeat the bench build and
+  the run loop of `checks/row_align.sh` and `checks/row_cut.sh`.
 - The row bench's runs see only the row's ports: a stop is detected from the ports, and the reset moment is checked
-  from the admissions and `FRAME_COUNT` alone. The strips' boundary records other than strip 3's are seen only
-  through the pairs. Resets of strip 3, PAIR_EN 0 and two resets in one run are not in `make row-align` or
-  `make row-link`, and no row run makes a late power-up release.
+  from the admissions and `FRAME_COUNT` alone. The second restart record of `repeat_reset` is checked through the
+  neighbour's pairs and `LOST_LINKS`, not read. Resets of strip 3, PAIR_EN 0 and two resets inside frames are not
+  in the row runs, and no row run makes a late power-up release.
 - The ten deepest endpoints after synthesis lie in the normal datapath at 44 to 47 logic levels against the
   specification's 25; they meet timing and are not restructured.
-- The RTL and netlist comparison leaves 9 of 11,420 registers' next states on random simulation, not on a proof.
+- The RTL and netlist comparison leaves 9 registers' next states on random simulation, not on a proof.
 
 ## Building and testing
 
@@ -193,8 +180,8 @@ The test command is `make test`, which runs `.ci/run`:
 - the project's own checks: a four-state simulation of both levels in Icarus, the throughput at 6, 8 and 12
   multipliers (`checks/`), the configuration crossing through a fabric reset (`make config-reset`), the nine
   core resets early in a frame of the row bench (`make row-cut`), its twelve resets with stray pixels and
-  independent feeds (`make row-align`) and its eight resets while the east neighbour waits for a first row
-  (`make row-link`);
+  independent feeds (`make row-align`), its eight resets while the east neighbour waits for a first row
+  (`make row-link`) and the second core resets of the macro and row benches (`make row-restart`);
 - the flow of `barbtail` from synthesis through global placement, whose stage scripts fail on an unconstrained
   endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply;
 - `signoff run --early` on the placed macro and on the row's netlist, the floorplan and scan check, and the scan
@@ -203,18 +190,17 @@ The test command is `make test`, which runs `.ci/run`:
 `make signoff` rebuilds both levels from the checkout through their GDS and views, runs `signoff` whole on
 `signoff/barbtail.toml` and `signoff/barbtail_row.toml`, and then the project's own checks: the scan shift,
 the clock figures at three corners (`make clock-check`), the flat row timing (`make row-timing`), the
-four-state simulation, the throughput, the configuration reset simulation, the cut, align and link runs, the row check, the clock
+four-state simulation, the throughput, the configuration reset simulation, the cut, align, link and restart runs, the row check, the clock
 network's power against its 20 mW (`make clock-power`), the idle power and frame average (`make idle-power`) and
 the inside antenna shares of the committed abstract (`make antenna-share`) and the memory diodes
 (`make check-diodes`), with the damaged inputs that each must refuse. It exits non-zero when a check
-fails or a level's verdict is neither PASS nor OPEN. For run `restart_count` the macro's stages took, on 8
-threads from an empty folder with CI beside the clock tree and routing stages: synthesis 151 s, floorplan to
-placement 19 minutes, the clock tree stages 30, global route 12, detailed route 48, the ECO 29, the patch and ports
-stages 34, the timing ECO 22 and the final stage 4; the views and the row's stages then took about 15 minutes
-(`runs/restart_count.rst`). `make signoff NUM_CORES=8` at `a2ec5b0` ran the macro's sign-off in 95 minutes (DRC 80
-of them, with the macro's release run beside it) and the row's in about 40; the own checks were run by the same
-make targets in a command of their own beside the row's run, and `make signoff` was stopped after the row's
-verdict.
+fails or a level's verdict is neither PASS nor OPEN. For run `second_reset` the macro's stages took, on 8
+threads from the floorplan with CI beside the placement stages: floorplan to placement 10 minutes, the clock tree
+stages 15, global route 6, detailed route 34, the ECO 25, the patch and ports stages 12, the timing ECO 27 and the
+final stage 3; the views and the row's stages then took about 15 minutes (`runs/second_reset.rst`).
+`make signoff NUM_CORES=8` at `f2e508a` ran the macro's sign-off in 51 minutes (DRC 48 of them) and the row's in
+28 minutes; the own checks were run by the same make targets in a command of their own beside them, and
+`make clock-power` once more after the macro's report had been written, since it reads that report.
 `make release` runs the command's release bars at both levels on what `make signoff` built. `make antenna-strict`
 runs the strict copy of the kit's antenna deck on the row's GDS, and with `ANTENNA_GDS=build/barbtail/6_final.gds
 ANTENNA_TOP=barbtail` on the macro's (33 minutes), outside `make signoff`.
