@@ -131,6 +131,7 @@ Closed:
   with a count of 1, catches the mutant that took a west record as a restart record in any state. The sign-off at `f2e508a` gives 70% (14 of 20) against 65% on 1.5, and the first draw 86.7% (26 of 30).
 - The strict antenna deck on the GDS of `f2e508a` (`make antenna-strict`) reads no ratio above those of 1.5: 200.9
   at a memory input and 200.2 at a standard-cell input.
+- CI (`.ci/run` in a clean clone with an empty home folder) passed at `2d7a28f` in 29.1 minutes.
 
 Open:
 
